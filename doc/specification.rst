@@ -274,3 +274,381 @@ cycles (64 at P = 16, 48 at P = 21): bands then arrive as fast as they are
 decoded, and the first pixels of consecutive bands of a frame are exactly
 1,008 x ceil(63 / P) cycles apart with no band dropped. Partial load is
 200-cycle chips (500 kHz), one band and one listen slot.
+
+Memories
+--------
+
+The engine uses six single-port SRAM macros of the kit. Each sits behind a
+wrapper that holds its clock gate and the register that captures its output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 8 20 14
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Clock to output, slow (ns)
+   * - Band buffers
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2
+     - 596.48 x 118.78
+     - 5.3
+   * - Calibration memory
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 3
+     - 784.48 x 336.46
+     - 7.3
+   * - Code table
+     - RM_IHPSG13_1P_1024x16_c2_bm_bist
+     - 1
+     - 236.8 x 336.46
+     - 7.1
+
+The six macros cover 1,013,212 um2. Their signal pins lie on the bottom edge
+on Metal2, Metal1 to Metal4 are blocked over them, and their supply pins are
+vertical Metal4 stripes. The BIST inputs are tied off and A_DLY is tied high.
+The band buffers and the code table write whole words, so their bit masks are
+tied high. The calibration memory is written through its bit mask, one host
+word at a time.
+
+Read path
+~~~~~~~~~
+
+The 1024-word macros set the clock period. Every macro output is captured by a
+register placed at the macro's pin edge, ahead of the bank mux and any logic,
+and the macro's clock pin is taken about 0.5 ns ahead of the registers' clock.
+The calibration read at the slow corner then has this budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - clock period
+     - 10.0
+   * - setup uncertainty
+     - -0.3
+   * - setup of the capture register
+     - -0.2
+   * - macro clock taken early
+     - +0.5
+   * - clock to output, 7.3 ns with the 5% late derate
+     - -7.7
+   * - wire from the macro pin to the capture register
+     - -0.1
+   * - 5% derate on the clock branches below their common point
+     - -0.1
+   * - margin
+     - 2.1
+
+The code table has about 0.2 ns more and the band buffers about 2.1 ns more. A
+bank mux or the first correction step in front of the capture register would
+take most of the margin, so the mux works in the following cycle.
+
+The early macro clock costs the macro inputs 0.5 ns of setup. Their setup at
+the slow corner is at most 0.85 ns, so about 8.3 ns of the period remains for
+the launching register, a hold delay cell and the wire.
+
+Input hold
+~~~~~~~~~~
+
+The macros need a long hold on their inputs. At the slow corner it is 0.85 ns
+on the address and up to 1.02 ns on data and mask at the slews expected in
+the channels, against about 0.35 ns from clock to output of the launching
+register. There are 570 inputs driven from registers: 59 on each band buffer,
+141 on each calibration macro and 29 on the code table. On a common clock each
+would be short by 0.55 to 0.72 ns, including the 0.05 ns hold uncertainty.
+The early macro clock removes 0.5 ns, which leaves 0.05 to 0.22 ns, less than
+the 0.54 ns of one sg13g2_dlygate4sd3_1 at the slow corner. At the fast corner
+the hold is 0.34 to 0.41 ns.
+
+Hold is repaired with delay cells placed in the channels, budgeted at about
+1,000 cells. That is one cell on each of the 570 inputs, with the rest for the
+fast corner and for register paths elsewhere. The delay cells count in the
+placed cell count and not in the synthesized count that sets ``LANES``.
+
+Floorplan
+---------
+
+The core is a rectangle of about 1.6 to 1 with the long side east to west, and
+data flows from west to east. It is sized so that the macros and the standard
+cells fill 54% of it at the start. With 1,013,212 um2 of macros and about
+0.5 mm2 of standard cells, the core needs 1.513 mm2 / 0.54 = 2.80 mm2. A
+1.6 to 1 rectangle of that area is 2,117 by 1,323 um, so the core is about
+2,120 by 1,325 um (53.9%). The floorplan script computes the size from the
+synthesized cell area, and the outline is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West edge, mid-height
+     - Band buffers, one above the other. The lower one is mirrored, so both
+       pin edges face the ingress channel between them. The ``afe_in_`` pins
+       are at the channel's west end.
+   * - West, below the band buffers
+     - Row sequencer, with the ``afe_row_`` and ``afe_col_band`` pins on the
+       west edge beside it.
+   * - West, above the band buffers
+     - Monitor.
+   * - Centre
+     - MAC lanes in a compact array around the broadcast registers, kernel
+       register and scaler.
+   * - North centre
+     - Code table, with its pins facing down toward the kernel register, and
+       the host port and registers. The ``ahb_`` pins are on the north edge west of the
+       table, and the clock, reset and ``scan_`` pins east of it.
+   * - East column
+     - Calibration macros. The lowest is mirrored and the middle one upright,
+       so they face a shared lower channel. The top one faces down into the
+       upper channel.
+   * - West of the calibration column
+     - Correction, beside the lower channel.
+   * - East end of the lower channel
+     - Pixel output registers, next to the ``pix_`` pins on the east edge.
+
+The calibration column stacks 3 x 336.46 um of macro and 240 um of channel,
+1,249 um of the 1,325 um core height. Every macro keeps a halo of 20 um.
+
+Channels
+~~~~~~~~
+
+A channel between two facing pin edges holds floor((W - 40) / 3.78) rows,
+since each macro keeps a 20 um halo and a row is 3.78 um high. Its row length
+is the number of rows times the macro edge, 784.48 um for the calibration
+macros and 596.48 um for the band buffers. A channel holds only capture and
+address registers, tie cells and hold delay cells, and the lower one also the
+pixel output registers.
+
+The contents below are counted with scan flops at 18.24 um, delay cells at
+4.32 um and one tie cell of 1.92 um for every tied pin. Every calibration
+macro is given its own input registers, so the figures are upper estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 7 12 36 11 9
+
+   * - Channel
+     - Width (um)
+     - Rows
+     - Row length (um)
+     - Contents
+     - Needed (um)
+     - Fill
+   * - Ingress
+     - 100
+     - 15
+     - 8,950
+     - 215 flops (96 capture, 58 write, 10 read, 51 beat register), 118 delay
+       cells, 316 ties
+     - 5,040
+     - 56%
+   * - Lower calibration
+     - 140
+     - 26
+     - 20,400
+     - 429 flops (128 capture, 282 input, 19 pixel output), 282 delay cells,
+       288 ties
+     - 9,600
+     - 47%
+   * - Upper calibration
+     - 100
+     - 15
+     - 11,770
+     - 205 flops (64 capture, 141 input), 141 delay cells, 144 ties
+     - 4,630
+     - 39%
+
+A channel of 60 um would hold five rows, 3,920 um along a calibration macro,
+which is short of even the upper channel's contents. The ingress channel is
+the fullest. The west edge has height to spare, so it can be widened without
+moving any other region.
+
+Clock tree and gating
+---------------------
+
+The ``core_clk`` pin is on the north edge just east of the code table, above
+the lane array, which holds most of the sinks. The ``hclk`` tree serves only the
+host port in the north centre. At the slow corner the ``core_clk`` tree must
+keep insertion delay within 2.7 ns and skew within 0.6 ns.
+
+Gating has a single level. Synthesis puts each bank of four or more flops
+with a common enable on the root clock behind one sg13g2_slgcp_1, and the gates
+written in the RTL (lanes and macros) are never gated a second time. At least
+90% of the flops are gated. The flops left on the root clock are the
+synchronizers, the handshake toggles, the few registers that load in every
+cycle and banks of fewer than four flops. Each lane's product register and
+accumulator sit behind gates of the lane's own, open only while the lane has
+work, and the multiplier inputs hold their values while it is idle. Each macro clock passes through its own gate in the wrapper, open
+only in cycles with an access.
+
+Clock nets are limited to a fanout of 8, so a gate with more than eight flops
+drives them through one level of leaf buffers. At the slow corner a buffer
+level with its wire takes about 0.25 ns and a gate about 0.35 ns. The pin is
+about 2,600 um from the farthest corner of the core. The first budget below is
+replaced by the tree's own report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ns
+   * - buffer levels from the pin to the gates, about six
+     - 1.5
+   * - clock gate
+     - 0.35
+   * - leaf buffer behind the gate
+     - 0.25
+   * - wire to the flops
+     - 0.2
+   * - insertion delay
+     - 2.3
+
+The 0.4 ns left under the limit has no room for a second gating level. A
+macro clock gate drives only its macro's clock pin, with no leaf buffer, and
+is tapped so that the pin is reached about 0.5 ns ahead of the flops (see
+Memories). That offset is deliberate,
+but it appears as about 0.5 ns of skew on the paths into and out of the
+macros. The 0.6 ns limit covers those paths too, so on them the tree itself
+may add only about 0.1 ns.
+
+At idle (clocks running, no band in flight) every enable is low, so every gate
+is closed and every macro is deselected with its clock stopped. Only the tree
+above the gates, the ungated flops and leakage remain.
+
+Power grid
+----------
+
+The grid has three layers:
+
+* Metal1 rails along the standard-cell rows,
+* horizontal Metal5 straps across the core, which cross the macros' vertical
+  Metal4 supply pins and are joined to them there,
+* vertical TopMetal1 straps, joined to the Metal5 straps and by via stacks to
+  the Metal1 rails where they cross.
+
+The TopMetal1 straps are the block's VDD and VSS pins. The macros' VDDARRAY!
+pins are joined to VDD. Nothing is drawn on TopMetal2, which belongs to the
+chip.
+
+Static drop must stay within 2% on each rail, 24 mV of the 1.2 V typical
+supply. A first estimate of the power at full load is 30 mW at the typical
+corner, most of it in the lanes, the kernel register and the clock tree. This
+is an estimate only and is replaced by the figure that sign-off measures on
+the workload run. It gives 25 mA per rail. With 60% of it in the lane array,
+which covers about 0.4 mm2, the local density is about 38 mA/mm2.
+
+Because the TopMetal1 straps are the pins, the drop inside the block is the
+via stack under a strap and the Metal1 rail between two straps. A rail
+0.44 um wide (0.31 ohm/um) feeds a strip of two rows, 7.56 um, and so carries
+about 0.28 uA per um in the lane array. At a strap pitch of 75.6 um the drop
+in the middle of the rail is r i L^2 / 8 = 0.06 mV. Each via stack carries
+i L = 21 uA through about 22 ohm (four cuts of 20 ohm on each of Via1 to Via4
+and two TopVia1 cuts of 4 ohm), which is 0.5 mV. The cells therefore see about
+1 mV against the 24 mV limit, and the strap pitch is set by the macros' supply
+pins and by the chip's grid above, not by the drop.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside delay of every port group is counted from the mean clock arrival
+at the block's registers. Minimum outside delays are 0. Inputs are driven by
+sg13g2_buf_2 and outputs load 15 fF. The inside figure is what remains for
+the port's own path in the functional mode, after uncertainty and, for
+inputs, about 0.2 ns of register setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Ports
+     - Clock
+     - Outside, func (ns)
+     - Inside, func (ns)
+     - Outside, shift (ns)
+   * - ``afe_in_*``
+     - ``core_clk``
+     - 4.5
+     - 5.0
+     - 10
+   * - ``afe_row_*``, ``afe_col_band``
+     - ``core_clk``
+     - 4.5
+     - 5.2
+     - 10
+   * - ``pix_*``
+     - ``core_clk``
+     - 4.0
+     - 5.7
+     - 10
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 10
+     - 9.2 to 9.4
+     - 10
+
+Every port register sits next to its pins: the beat register at the mouth of
+the ingress channel, the row drive registers on the west edge, the pixel
+registers at the east end of the lower channel and the AHB-Lite registers
+below the north pins. With a minimum outside delay of 0, an input changes at
+the mean clock arrival, so a port register clocked later than the mean needs
+that much delay in its input path. The port registers are therefore kept
+close to the mean arrival.
+
+The release of ``hresetn`` is timed as recovery and removal at the host port
+registers with the AHB-Lite budget of 10 ns. The scan ports carry no data in
+``func`` mode, and in ``shift`` mode each is timed on its own chain's clock.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+Every path between ``hclk`` and ``core_clk`` is bounded at 10 ns, the shorter
+period, measured without clock latency, and has no hold check. This covers the
+request and acknowledge toggles, the held address, write data, read data and
+error bit, and the core ready and link ready levels. A held value is launched
+no later than its toggle and is read at least two destination cycles after the
+toggle was launched, at least 20 ns, so the 10 ns bound leaves it 10 ns ahead
+of its use.
+
+``core_rst_n`` reaches only the first stage of its synchronizer and is bounded
+at 10 ns. ``hresetn`` enters the ``core_clk`` domain only through the link
+reset synchronizer and is bounded at 20 ns, its 10 ns outside budget and one
+``core_clk`` period.
+
+Modes and uncertainty
+~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` mode both clocks run at 25 MHz (40 ns), ``scan_mode`` and
+``scan_en`` are held at 1, and every port has 10 ns outside. In ``func`` mode
+both are held at 0. The crossing bounds are the same in both modes, because
+the same wires carry them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func (ns)
+     - Period, shift (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - ``core_clk``
+     - 10
+     - 40
+     - 0.3
+     - 0.05
+   * - ``hclk``
+     - 20
+     - 40
+     - 0.6
+     - 0.05
+
+Derates of 5%, early and late, apply to cells and nets at every corner.

@@ -108,6 +108,7 @@ module fpr_engine #(
   logic [9:0]  cfg_hysteresis;
   logic [7:0]  cfg_set_valid;
   logic        force_req;
+  logic        mon_take;
   logic [2:0]  force_set;
   logic [2:0]  active_set;
   logic        seq_loaded;
@@ -172,6 +173,7 @@ module fpr_engine #(
     .cfg_set_valid   (cfg_set_valid),
     .force_req       (force_req),
     .force_set       (force_set),
+    .hop_decision    (mon_take),
     .active_set      (active_set),
     .seq_loaded      (seq_loaded),
     .kernel_loaded   (kernel_loaded),
@@ -232,7 +234,6 @@ module fpr_engine #(
   logic [15:0] mload_data;
   logic        mon_busy;
   logic        mon_scores_valid;
-  logic        mon_take;
   logic        swap_queued;
 
   fpr_row_seq u_row_seq (

@@ -1,0 +1,223 @@
+Design review of fpr_engine
+===========================
+
+The plan was reviewed before any design work, against the requirements alone.
+Concrete cases were worked through it by reading and arithmetic: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Only faults that could
+be shown with a failing case were kept. The plan was then fixed, and the
+specification carries each fix. The last column says whether the covering
+test or run exists yet.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - high
+     - The lane count was to be set by cell count alone, with full load fixed
+       at 64-cycle chips. At P = 21 a band decodes in 3,024 cycles, so the
+       decoder idles a quarter of the time and no back-to-back load exists.
+       At P = 13 to 15 a band takes 5,040 cycles and every third band is
+       dropped. P = 17 to 20 adds lanes that shorten nothing.
+     - P is one of 9, 11, 13, 16 and 21. The chip period floor is 48 cycles,
+       and full load runs at 16 x ceil(63 / P) cycles a chip.
+     - workload run, ``band_cycles`` equal to 1,008 x ceil(63 / P) with no
+       band dropped
+     - open until the run exists
+   * - 2
+     - high
+     - Every pass streamed chips 0 to 62 with the kernel at the same phase, so
+       passes 1 to 3 recomputed rows 0 to 15, and lane 15 of pass 3 gave a
+       64th pixel that copies row 0.
+     - Pass p streams chip (pP + t) mod 63, each lane reads one fixed tap of
+       the rotating register, and a row above 62 is dropped before the scaler.
+     - golden run, every pixel against the model with kernels that are not
+       symmetric
+     - open until the run exists
+   * - 3
+     - medium
+     - A set change with the listen slot off and a 32-cycle gap. Band 11 holds
+       the kernel register until about 4,035 cycles after its last beat, the
+       63-word reload ends near 4,100, and band 0 of the next frame, complete
+       at 4,064, gives its first pixel after about 106 cycles. The delay then
+       drops band 2.
+     - The frame gap is at least 80 cycles, which covers the reload at any P.
+       The kernel is loaded into a shadow register (see case f).
+     - hop run, forced set change at full load with the listen slot off,
+       checking latency and drops
+     - open until the run exists
+   * - 4
+     - high
+     - After a core reset the active set and the decoder's set are both 0, so
+       nothing is loaded. Rows are driven with the reset sequence and the
+       decoder uses an empty kernel with no flag. A host rewrite of the active
+       set never takes effect either.
+     - The sequence and the kernel have loaded flags, cleared by a core reset,
+       a set change or a host write into the active set, and reloaded at the
+       next frame boundary.
+     - golden run (table loaded after reset, first frame checked), hop run
+       (active set rewritten between frames)
+     - open until the run exists
+   * - 5
+     - high
+     - ``core_rst_n`` alone for 25 ns with both toggles at 1. The core clears
+       its acknowledge at once, the host side clears its request only after
+       its synchronizer, so the core replays the last transfer. The toggles
+       then disagree, and the next transfer completes without reaching the
+       core or hangs.
+     - Both resets are synchronized to ``core_clk``. The core side of the link
+       is reset by the host reset only, and a core reset ends a pending
+       request with ERROR (see case d). The host port answers ERROR until core
+       ready returns. Each reset lasts at least 80 ns.
+     - reset_core, reset_host and reset_both runs, at the minimum length, in
+       each handshake phase, with an access in the first cycle after each
+       reset
+     - open until the run exists
+   * - 6
+     - medium
+     - A band of 251 beats either decodes with one stale word (252 wrong
+       pixels, no flag) or shifts every later beat by one word until reset.
+       An extra beat or a mark in mid-band fails the same way.
+     - A band mark restarts at word 0. A short band is dropped whole, beats
+       past the 252nd are discarded, beats before the first frame mark after
+       reset are ignored, and each case is counted and flagged.
+     - malformed run (short band, long band, mark in mid-band, beats before
+       the first mark)
+     - open until the run exists
+   * - 7
+     - low
+     - Read data was held only while the toggles differ, but the host samples
+       it after the acknowledge has crossed, when they are equal. A status
+       read can mix two values (0111 and 1000 read as 1111).
+     - The core captures read data when it toggles the acknowledge, and the
+       host side holds it until its next request.
+     - host run, status reads while the band counter changes
+     - open until the run exists
+   * - 8
+     - low
+     - ``band_cycles`` averaged over whole frames includes the frame gap and
+       the listen slot (4,034.7 or 4,370.7 cycles), so the bound of 4,032
+       fails.
+     - The figure is measured between the first pixels of consecutive bands
+       of one frame.
+     - workload run, the figure's definition
+     - open until the run exists
+   * - 9
+     - high
+     - A 60 um channel with 20 um halos holds five rows, 3,920 um of row
+       along a 784 um macro edge. The lower calibration channel needed about
+       10,400 um (capture flops, ties, hold buffers and all of correction),
+       and the ingress channel about 4,000 um against 2,980 um.
+     - The ingress channel is about 100 um, the calibration channels about
+       140 and 100 um. Correction sits west of the calibration column, and
+       the channels hold only capture and address registers, ties and hold
+       buffers.
+     - placed utilization per channel in the floorplan check, and a clean
+       global route
+     - open until the run exists
+   * - 10
+     - high
+     - Macro input hold at the slow corner is 0.85 to 1.02 ns against a
+       0.35 ns register launch, so about 570 macro inputs are short by 0.55
+       to 0.72 ns and need up to 1,140 delay cells that no budget held.
+     - Each macro clock pin is taken about 0.5 ns early, which also helps the
+       read path, and about 1,000 hold cells are budgeted in the channels.
+     - routed hold at slow and fast, and the placed cell count
+     - open until the run exists
+   * - 11
+     - medium
+     - "Within 5% of the period" at placement accepts a -0.5 ns product or
+       accumulate path, which routing can only worsen and sizing cannot
+       recover, since the xor and gate cells come in one size.
+     - 5% stays the gate to move on, but the product, accumulate and macro
+       read paths must have positive slack at placement.
+     - placed timing by path group
+     - open until the run exists
+
+Further cases
+-------------
+
+A later reading of the plan found the cases below. The specification handles
+each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - a
+     - medium
+     - A listen slot that loses one beat never completes. The next frame waits
+       for the hop decision, so the engine hangs.
+     - The slot closes at the next frame boundary (the end of the gap) as a
+       timeout. Its scores are discarded, the active set is kept and
+       LISTEN_SHORT is set.
+     - malformed run (listen slot with a missing beat), hop run
+     - open until the run exists
+   * - b
+     - high
+     - A reset asserted asynchronously during a host calibration write or a
+       code table read can change macro inputs between clock edges.
+     - Both resets are synchronized to ``core_clk`` in both edges for all
+       core logic. The core copies the host address and data into its own
+       registers, and the core side of the link is reset on ``core_clk``.
+     - reset_core, reset_host and reset_both runs, asserted during a
+       calibration write and a code table read
+     - open until the run exists
+   * - c
+     - high
+     - The AFE was never told where a band or frame starts. After a core reset
+       in mid-frame its chip count drifts, and every image is rotated with no
+       flag.
+     - New outputs ``afe_row_band_start`` and ``afe_row_frame_start`` come
+       with the strobe of the first chip, and the AFE returns them as the
+       band and frame marks.
+     - reset_core run (core reset in mid-frame, next frame checked), golden
+       run (marks returned from the strobes)
+     - open until the run exists
+   * - d
+     - medium
+     - Clearing both toggles did not cancel an access in flight or report its
+       loss. A core reset answered a lost write with OKAY. A host reset let an
+       old read finish later and match a new request with stale data.
+     - The core-side link registers are reset only by the synchronized host
+       reset. A core reset completes a pending request with ERROR, a host
+       reset cancels an access that the core has not performed, and a new
+       transfer waits for link ready.
+     - reset_core, reset_host and reset_both runs, each in every phase of a
+       transfer
+     - open until the run exists
+   * - e
+     - medium
+     - The first transfer after ``hresetn`` was accepted while the port was
+       still in reset, and was lost.
+     - The host port is reset directly by ``hresetn``, which is released on
+       ``hclk`` as AHB-Lite requires and timed as recovery and removal. The
+       port then waits for link ready.
+     - reset_host run, access in the first cycle after the reset
+     - open until the run exists
+   * - f
+     - high
+     - A code set rewritten across a frame start paired the old sequence with
+       the new kernel.
+     - SET_VALID bits, loads only from a valid set, and the kernel loaded in
+       the frame gap into a shadow register that the decoder takes at the
+       frame's first stored band. Sequence and kernel then come from one
+       table state.
+     - hop run, active set rewritten across a frame start
+     - open until the run exists
