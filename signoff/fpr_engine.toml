@@ -14,14 +14,19 @@ sdc = ["flow/constraints/fpr_engine_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/fpr_engine_shift.sdc"]
 
+# the kit's own Liberty, since the flow platform's copy gives A_DOUT a
+# max_capacitance a thousand times too small
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # the host reset is released on hclk like the ahb inputs
 [[timing.port]]
@@ -29,19 +34,19 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 10.0]
 
-# scan ports keep their shift budget in the functional mode
+# scan ports carry no data in the functional mode and keep a small budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # reset bypass in test mode
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "hresetn"]
+from = ["core_rst_n", "u_ahb_port.h_up"]
 modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers, so in shift the tester drives each reset straight to its registers, timed as an input of its own clock"
+reason = "scan_mode bypasses both reset synchronizers, so in shift the core reset and the host port's link-up register reach their registers directly, held inactive by the tester while shifting"
 
 # resets
 [[crossing]]
@@ -50,24 +55,11 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, taken into core_clk by the two-stage u_core_reset"
 
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_link_reset.*"]
-modes = ["func"]
-reason = "the host reset reaches core_clk only through the two-stage u_link_reset, which clears the core side of the host link"
-
-[[crossing]]
-scheme = "other"
-from = ["hresetn"]
-modes = ["func"]
-reason = "the AHB-Lite host releases hresetn on hclk, so at the host port registers its release is timed as recovery and removal against its input delay"
-
 # host handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["h_req", "c_ack", "c_ready", "c_link_ready"]
-reason = "request and acknowledge toggles and the two ready levels, each through a two-flop fpr_sync at the receiving side"
+from = ["h_req", "c_ack", "c_ready", "c_link_ready", "u_ahb_port.h_up"]
+reason = "request and acknowledge toggles and the two ready levels, each through a two-flop fpr_sync at the receiving side; the host port's link-up level enters core_clk through the two flops of u_link_reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -34,11 +34,13 @@ set_output_delay {*}$core_outside -max 4.5 [get_ports {afe_row_* afe_col_*}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports pix_*]
 set_output_delay {*}$core_outside -max 4.0 [get_ports pix_*]
 
-# scan chains on core_clk
+# scan chains on core_clk. the chain ends carry no data in this mode, but
+# their registers still switch, so they keep a small outside budget that
+# the shift mode's 10 ns covers
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -max 2.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # ahb-lite host port, north
 set host_outside [at_mean_arrival hclk]
@@ -54,9 +56,9 @@ set_input_delay {*}$host_outside -max 10.0 [get_ports hresetn]
 
 # scan chain on hclk
 set_input_delay {*}$host_outside -min 0.0 [get_ports {scan_in[4]}]
-set_input_delay {*}$host_outside -max 10.0 [get_ports {scan_in[4]}]
+set_input_delay {*}$host_outside -max 2.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[4]}]
-set_output_delay {*}$host_outside -max 10.0 [get_ports {scan_out[4]}]
+set_output_delay {*}$host_outside -max 2.0 [get_ports {scan_out[4]}]
 
 # core_rst_n is asynchronous and reaches only the first stage of
 # u_core_reset. one core_clk period bounds the path, and the synchronizer
@@ -64,13 +66,6 @@ set_output_delay {*}$host_outside -max 10.0 [get_ports {scan_out[4]}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-
-# hresetn enters core_clk only through the first stage of u_link_reset. it
-# can change up to 10 ns after hclk, and the path to the synchronizer gets
-# one core_clk period on top of that. the hold check into core_clk is
-# removed because the clocks are unrelated.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
 # the host handshake is the only crossing between the clocks: two toggles
 # through two-flop synchronizers, with address, data and status held beside

@@ -41,13 +41,6 @@ set_input_delay {*}$host_outside -max 10.0 $host_inputs
 set_output_delay {*}$host_outside -min 0.0 $host_outputs
 set_output_delay {*}$host_outside -max 10.0 $host_outputs
 
-# hresetn also reaches the core_clk link registers through the bypass of
-# u_link_reset. it can change up to 10 ns after hclk, and the path gets one
-# functional core_clk period on top of that. the hold check into core_clk is
-# removed because the clocks are unrelated.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk]
-set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
-
 # the host handshake keeps its functional bound of one core_clk period,
 # because the same wires carry it. hold between the unrelated clocks is
 # removed.

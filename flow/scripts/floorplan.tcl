@@ -1,0 +1,162 @@
+source flow/scripts/settings.tcl
+set_thread_count $thread_count
+
+read_libraries
+read_lefs
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+set block [ord::get_db_block]
+
+# core size from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_ux + $core_margin_x}] [expr {$core_uy + $core_margin_y}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch
+}
+
+# macros
+proc snap_x {x direction} {
+  global core_lx site_width
+  return [expr "$core_lx + $site_width * ${direction}(($x - $core_lx) / $site_width)"]
+}
+
+proc snap_y {y direction} {
+  global core_ly row_height
+  return [expr "$core_ly + $row_height * ${direction}(($y - $core_ly) / $row_height)"]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "macro %s %s at %.2f %.2f" [$inst getName] $orientation $x $y]
+}
+
+set band_rams [insts_of_master $band_master]
+set cal_rams [insts_of_master $cal_master]
+set table_rams [insts_of_master $table_master]
+if {[llength $band_rams] != 2 || [llength $cal_rams] != 3 || [llength $table_rams] != 1} {
+  utl::error FLW 1 "expected 2, 3 and 1 macros of $band_master, $cal_master and $table_master"
+}
+
+# band buffers on the west edge, pins facing the ingress channel
+lassign [macro_size [lindex $band_rams 0]] band_width band_height
+set band_upper_y [snap_y [expr {($core_ly + $core_uy + $ingress_channel) / 2.0}] ceil]
+set band_lower_y [snap_y [expr {$band_upper_y - $ingress_channel - $band_height}] floor]
+put_macro [lindex $band_rams 0] $core_lx $band_upper_y R0
+put_macro [lindex $band_rams 1] $core_lx $band_lower_y MX
+set ingress_lo [expr {$band_lower_y + $band_height}]
+set ingress_hi $band_upper_y
+
+# code table at north centre, pins down
+lassign [macro_size [lindex $table_rams 0]] table_width table_height
+set table_x [snap_x [expr {($core_lx + $core_ux - $table_width) / 2.0}] round]
+set table_y [snap_y [expr {$core_uy - $table_height}] floor]
+put_macro [lindex $table_rams 0] $table_x $table_y R0
+
+# calibration column on the east edge: the lower pair faces a shared
+# channel, the top macro faces down into the second one
+lassign [macro_size [lindex $cal_rams 0]] cal_width cal_height
+set cal_x [snap_x [expr {$core_ux - $cal_width}] floor]
+set cal_y0 $core_ly
+set cal_y1 [snap_y [expr {$cal_y0 + $cal_height + $cal_lower_channel}] ceil]
+set cal_y2 [snap_y [expr {$cal_y1 + $cal_height + $cal_upper_channel}] ceil]
+if {$cal_y2 + $cal_height > $core_uy} {
+  utl::error FLW 2 [format "calibration column needs %.1f um, core is %.1f um high" \
+    [expr {$cal_y2 + $cal_height - $core_ly}] $core_height]
+}
+put_macro [lindex $cal_rams 0] $cal_x $cal_y0 MX
+put_macro [lindex $cal_rams 1] $cal_x $cal_y1 R0
+put_macro [lindex $cal_rams 2] $cal_x $cal_y2 R0
+set cal_lower_lo [expr {$cal_y0 + $cal_height}]
+set cal_lower_hi $cal_y1
+set cal_upper_lo [expr {$cal_y1 + $cal_height}]
+set cal_upper_hi $cal_y2
+
+# halos: no rows within the keep-out of any macro
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Partial blockages over the channels: a hard or soft blockage would push the
+# capture registers and hold buffers away from the macro pins, so the channels
+# only cap the density and leave room for those cells.
+set band_channel_ux [expr {$core_lx + $band_width}]
+set cal_channel_lx $cal_x
+create_blockage -max_density $channel_max_density \
+  -region [list $core_lx $ingress_lo $band_channel_ux $ingress_hi]
+create_blockage -max_density $channel_max_density \
+  -region [list $cal_channel_lx $cal_lower_lo $core_ux $cal_lower_hi]
+create_blockage -max_density $channel_max_density \
+  -region [list $cal_channel_lx $cal_upper_lo $core_ux $cal_upper_hi]
+
+# pins by edge
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc pin_region {edge low high} {
+  return [format "%s:%.2f-%.2f" $edge $low $high]
+}
+
+set afe_in_pins [port_names afe_in_*]
+set afe_out_pins [concat [port_names afe_row_*] [port_names afe_col_*]]
+set pix_pins [port_names pix_*]
+set ahb_pins [port_names ahb_*]
+set control_pins [concat core_clk hclk core_rst_n hresetn [port_names scan_*]]
+
+set_io_pin_constraint -pin_names $afe_in_pins -region [pin_region left $ingress_lo $ingress_hi]
+set_io_pin_constraint -pin_names $afe_out_pins \
+  -region [pin_region left [expr {$core_ly + $macro_halo}] [expr {$band_lower_y - $macro_halo}]]
+set_io_pin_constraint -pin_names $pix_pins -region [pin_region right $cal_lower_lo $cal_lower_hi]
+set_io_pin_constraint -pin_names $ahb_pins \
+  -region [pin_region top [expr {$table_x - 440.0}] [expr {$table_x - 40.0}]]
+set_io_pin_constraint -pin_names $control_pins \
+  -region [pin_region top [expr {$table_x + $table_width + 40.0}] [expr {$table_x + $table_width + 240.0}]]
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
+
+file mkdir $report_dir
+set report [open $report_dir/2_floorplan.rpt w]
+puts $report [format "core_width_um %.2f" $core_width]
+puts $report [format "core_height_um %.2f" $core_height]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "utilization %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "ingress_channel_um %.2f" [expr {$ingress_hi - $ingress_lo}]]
+puts $report [format "cal_lower_channel_um %.2f" [expr {$cal_lower_hi - $cal_lower_lo}]]
+puts $report [format "cal_upper_channel_um %.2f" [expr {$cal_upper_hi - $cal_upper_lo}]]
+close $report
+
+write_db $build_dir/2_floorplan.odb
