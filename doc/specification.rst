@@ -102,9 +102,10 @@ at P = 16, 3,024 at P = 21).
 
 A lane has three register stages: the broadcast sample with the lane's own
 coefficient register, the product register (12 x 10 bits signed), and the
-28-bit accumulator. Each lane's product and accumulator registers sit behind
-their own clock gate, open only while the lane has work, and the multiplier
-inputs hold their values when idle.
+28-bit accumulator. Each lane's coefficient, product and accumulator registers
+sit behind their own clock gates, open only while the decoder runs, and the
+multiplier inputs hold their values when idle. A lane whose row is dropped in
+the last pass still runs, since the gates are shared by all lanes.
 
 Scaling
 ~~~~~~~
@@ -250,10 +251,10 @@ port is at most 80 core cycles when the decoder is idle.
 
    * - Step
      - Cycles
-   * - beat register, band complete, first buffer read
+   * - beat register, band complete
      - 2
-   * - buffer read and capture
-     - 1
+   * - buffer read address register, macro read, capture at the macro
+     - 3
    * - sample select and broadcast, coefficient
      - 1
    * - product
@@ -267,7 +268,7 @@ port is at most 80 core cycles when the decoder is idle.
    * - output register
      - 1
    * - total
-     - 74
+     - 76
 
 Full load is the shortest chip that the decoder sustains, 16 x ceil(63 / P)
 cycles (64 at P = 16, 48 at P = 21): bands then arrive as fast as they are

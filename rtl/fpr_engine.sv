@@ -47,6 +47,7 @@ module fpr_engine #(
   // resets
   logic core_reset_n;
   logic link_reset_n;
+  logic h_up;
 
   fpr_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -57,7 +58,7 @@ module fpr_engine #(
 
   fpr_reset_sync u_link_reset (
     .clk       (core_clk),
-    .rst_in_n  (hresetn),
+    .rst_in_n  (h_up),
     .scan_mode (scan_mode),
     .rst_out_n (link_reset_n)
   );
@@ -86,6 +87,7 @@ module fpr_engine #(
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
+    .h_up          (h_up),
     .h_req         (h_req),
     .h_addr        (h_addr),
     .h_write       (h_write),
