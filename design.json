@@ -32,12 +32,13 @@
   ],
   "bench": {
     "top": "fpr_engine_tb",
-    "files": ["tb/fpr_engine_tb.sv"],
+    "files": ["tb/fpr_tb_ref.sv", "tb/fpr_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases/golden"],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=golden", "+test=hop", "+test=malformed",
+                 "+test=host", "+test=reset_core", "+test=reset_host", "+test=reset_both"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fpr_model.py",

@@ -132,7 +132,8 @@ beat on a cycle with ``afe_in_valid`` high, and the last beat of a chip at most
 of the listen slot, carries ``afe_in_band_start``, and that of band 0 also
 carries ``afe_in_frame_start``. The marks are the AFE's copies of
 ``afe_row_band_start`` and ``afe_row_frame_start``, returned with the chip that
-was strobed with them.
+was strobed with them. Marks are read only on cycles with
+``afe_in_valid`` high.
 
 Host interface
 --------------
@@ -307,3 +308,5 @@ below.
      - The AHB-Lite side returns to idle at once. An access that the core had not performed yet is cancelled and never performed.
    * - First transfer after ``hresetn`` ends
      - Accepted in its address phase. It takes wait states until the core side of the link has left its reset, then completes normally.
+   * - First transfer after both resets end together
+     - Accepted and held in wait states until the core side of the link has left its reset. It is then performed if the core has left reset too, and answered ERROR otherwise.

@@ -194,8 +194,11 @@ band. Bands stored before keep the previous kernel. A frame therefore always
 uses a sequence and a kernel from the same table contents, and a set whose
 SET_VALID bit is 0 is never loaded and never hopped to.
 
-With the loads of 67 words (about 75 cycles with the read latency) inside the
-frame gap of at least 80 cycles, a set change does not delay the next frame.
+The loads follow the gap, so a frame boundary that loads a set stretches the
+gap by at most 84 cycles (67 reads with the read latency and the decision).
+Nothing is added to the latency from a band's last beat to its first pixel,
+and the first pixels of the bands of one frame stay 1,008 x ceil(63 / P)
+cycles apart.
 
 Clocks, resets and modes
 ------------------------
