@@ -878,6 +878,10 @@ module fpr_engine_tb;
         if (spacing - frame_chip - frame_gap > (boundary_loaded ? 100 : 32))
           fail($sformatf("frame started %0d cycles after CHIP_PERIOD + FRAME_GAP, %s", spacing - frame_chip - frame_gap,
                          boundary_loaded ? "with a set loaded" : "with nothing to load"));
+        // the 67 reads of a set load take a cycle each and come before the frame start
+        if (boundary_loaded && spacing - frame_chip - frame_gap < 67)
+          fail($sformatf("frame started %0d cycles after CHIP_PERIOD + FRAME_GAP, before the 67 reads of its set load",
+                         spacing - frame_chip - frame_gap));
       end
       frame_open = 1'b1;
       frame_no++;
@@ -1837,6 +1841,7 @@ module fpr_engine_tb;
     burst_frame = start + 2;
     add_fault(start + 3, 2, 30, 0, FAULT_MARK);
     add_fault(start + 4, 3, 40, 1, FAULT_DROP);
+    add_fault(start + 5, 3, 0, 0, FAULT_DROP);
     set_ctrl(1, 1, 0, 3);
 
     // short band, long band, long slot
@@ -1867,16 +1872,24 @@ module fpr_engine_tb;
     wait_core(18);
     check(COUNTER_BASE + 16'(4 * C_LISTEN_SHORT));
     bench_expect(done_cycle < frame_start_cycle + 50 && issue_cycle > frame_start_cycle + 16, "read before the first beat");
-    set_ctrl(0, 1, 0, 3);
+    set_ctrl(1, 0, 0, 1);
     check_counters();
     bench_expect(counter[C_LISTEN_SHORT] == 2 && active_set == 0, "listen slot timeout");
+    check_status(0, 1, 1, -1);
+    check_scores();
+
+    // a slot that loses its marked beat never opens, so its beats make the last band long
+    wait_frame(1);
+    set_ctrl(0, 0, 0, 1);
+    check_counters();
+    bench_expect(counter[C_LISTEN_SHORT] == 2 && counter[C_LONG] == 3, "slot without its mark");
     check_status(0, 1, 1, -1);
     check_scores();
     wait_quiet();
     check_counters();
     check_status(0, 1, 0, 0);
-    if (bands_decoded != 2 + 2 + 2 + 3 + 3)
-      fail($sformatf("%0d bands decoded, 12 expected", bands_decoded));
+    if (bands_decoded != 2 + 2 + 2 + 3 + 3 + 1)
+      fail($sformatf("%0d bands decoded, 13 expected", bands_decoded));
     check(SCORE_BASE);
     mark_noise = 1'b0;
     write(FLAGS, 32'h15);
