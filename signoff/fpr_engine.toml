@@ -44,9 +44,9 @@ output_ns = [0.0, 2.0]
 # reset bypass in test mode
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "u_ahb_port.h_up"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers, so in shift the core reset and the host port's link-up register reach their registers directly, held inactive by the tester while shifting"
+reason = "scan_mode bypasses the reset synchronizers, so in shift the core reset reaches its registers directly, held inactive by the tester while shifting"
 
 # resets
 [[crossing]]
@@ -55,11 +55,17 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "asynchronous core reset, taken into core_clk by the two-stage u_core_reset"
 
+[[crossing]]
+scheme = "reset"
+from = ["h_up_reg"]
+modes = ["func"]
+reason = "the host port's link-up register, cleared by hresetn, releases the core side of the link only through the two-stage u_link_reset"
+
 # host handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["h_req", "c_ack", "c_ready", "c_link_ready", "u_ahb_port.h_up"]
-reason = "request and acknowledge toggles and the two ready levels, each through a two-flop fpr_sync at the receiving side; the host port's link-up level enters core_clk through the two flops of u_link_reset"
+from = ["h_req", "c_ack", "c_ready", "c_link_ready"]
+reason = "request and acknowledge toggles and the two ready levels, each through a two-flop fpr_sync at the receiving side"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,3 +77,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out low until then"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
