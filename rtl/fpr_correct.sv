@@ -141,6 +141,9 @@ module fpr_correct #(
     .gclk    (port_clk)
   );
 
+  logic [31:0] write_word;
+  logic        write_high;
+
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       cal_wr <= 1'b0;
@@ -161,9 +164,13 @@ module fpr_correct #(
   );
 
   always_ff @(posedge write_clk) begin
-    cal_wr_data <= {cal_host_wdata, cal_host_wdata};
-    cal_wr_mask <= cal_host_addr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    write_word <= cal_host_wdata;
+    write_high <= cal_host_addr[0];
   end
+
+  // both halves take the same host word, and the mask picks the half
+  assign cal_wr_data = {write_word, write_word};
+  assign cal_wr_mask = {{32{write_high}}, {32{~write_high}}};
 
   // read data returns three cycles after the port registers load
   always_ff @(posedge clk or negedge rst_n) begin

@@ -50,17 +50,19 @@ module fpr_engine #(
   logic h_up;
 
   fpr_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_reset_n)
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .test_rst_n (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (core_reset_n)
   );
 
   fpr_reset_sync u_link_reset (
-    .clk       (core_clk),
-    .rst_in_n  (h_up),
-    .scan_mode (scan_mode),
-    .rst_out_n (link_reset_n)
+    .clk        (core_clk),
+    .rst_in_n   (h_up),
+    .test_rst_n (hresetn),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (link_reset_n)
   );
 
   // host link

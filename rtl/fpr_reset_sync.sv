@@ -1,6 +1,7 @@
 module fpr_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
+  input  logic test_rst_n,
   input  logic scan_mode,
   output logic rst_out_n
 );
@@ -15,6 +16,8 @@ module fpr_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // in test mode the reset comes straight from a port, never from a
+  // register that a scan chain shifts through
+  assign rst_out_n = scan_mode ? test_rst_n : stage2;
 
 endmodule

@@ -36,7 +36,7 @@ read_slang --ignore-assertions --top $top -G LANES=$lanes {*}[lsort [glob rtl/*.
 hierarchy -check -top $top
 
 # coarse, with booth multipliers and kogge-stone carry chains
-synth -top $top -flatten -booth -run :fine
+synth -top $top -flatten -booth -nofsm -run :fine
 synth -top $top -run fine:check -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
