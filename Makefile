@@ -35,7 +35,7 @@ INPUTS_ci := $(BUILD_DIR)/4_place.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/ci_che
 .PHONY: all synth floorplan scan pdn place report ci-flow check-ci-bad check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
-all: report
+all: report gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -125,3 +125,207 @@ check-floorplan-bad: $(BUILD_DIR)/4_place.odb
 
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(REPORTS) $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/ci.ok $(BUILD_DIR)/bad_ci
+	rm -rf $(BUILD_DIR)/6_final.* $(BUILD_DIR)/*.spef $(VIEWS)
+
+# clock tree, routing and the final layout
+INPUTS_cts := $(BUILD_DIR)/4_place.odb $(SDC) $(SETTINGS) $(SCRIPTS)/cts.tcl $(SCRIPTS)/back_end.tcl
+INPUTS_cts_repair := $(BUILD_DIR)/4_1_cts.odb $(SDC) $(SETTINGS) $(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/back_end.tcl
+INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) $(SCRIPTS)/grt.tcl $(SCRIPTS)/back_end.tcl
+INPUTS_drt := $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(SCRIPTS)/drt.tcl $(SCRIPTS)/back_end.tcl
+INPUTS_route_repair := $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl \
+  $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl
+INPUTS_final := $(BUILD_DIR)/5_3_repair.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
+  $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
+INPUTS_views := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef $(SDC) \
+  $(SETTINGS) $(SCRIPTS)/views.tcl $(SCRIPTS)/timing_views.tcl
+
+VIEWS := $(BUILD_DIR)/views
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach size,256x48 1024x64 1024x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
+
+.PHONY: cts grt route final gds views
+
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_3_repair.odb
+final gds: $(BUILD_DIR)/6_final.gds
+views: $(VIEWS)/$(DESIGN).lef
+
+$(STAMPS)/cts.sum: $(BUILD_DIR)/4_place.odb
+$(STAMPS)/cts_repair.sum: $(BUILD_DIR)/4_1_cts.odb
+$(STAMPS)/grt.sum: $(BUILD_DIR)/4_cts.odb
+$(STAMPS)/drt.sum: $(BUILD_DIR)/5_1_grt.odb
+$(STAMPS)/route_repair.sum: $(BUILD_DIR)/5_2_route.odb
+$(STAMPS)/final.sum: $(BUILD_DIR)/5_3_repair.odb
+$(STAMPS)/views.sum: $(BUILD_DIR)/6_final.gds
+
+define back_stage
+$(BUILD_DIR)/$(1): $(STAMPS)/$(2).sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(SCRIPTS)/$(2).tcl > $(LOGS)/$(basename $(1)).log 2>&1 || { tail -20 $(LOGS)/$(basename $(1)).log; exit 1; }
+	@cat $(addprefix $(REPORTS)/,$(3))
+endef
+
+$(eval $(call back_stage,4_1_cts.odb,cts,4_cts_macro_clock.rpt 4_cts_tree.rpt))
+$(eval $(call back_stage,4_cts.odb,cts_repair,4_cts_timing.rpt 4_cts_cells.rpt))
+$(eval $(call back_stage,5_1_grt.odb,grt,5_grt_timing.rpt 5_grt_cells.rpt))
+$(eval $(call back_stage,5_2_route.odb,drt,5_route_summary.rpt))
+
+# repair on the parasitics extracted from the routed layout
+$(BUILD_DIR)/5_3_repair.odb: $(STAMPS)/route_repair.sum
+	@mkdir -p $(LOGS)
+	EXTRACT_STAGE=5_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/5_2_extract.log 2>&1 || { tail -20 $(LOGS)/5_2_extract.log; exit 1; }
+	$(OPENROAD) $(SCRIPTS)/route_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || { tail -20 $(LOGS)/5_3_repair.log; exit 1; }
+	@cat $(REPORTS)/5_repair_unrepaired.rpt $(REPORTS)/5_repair_summary.rpt
+
+# The GDS is streamed from the DEF with the kit's cell and macro layouts.
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(SCRIPTS)/final.tcl > $(LOGS)/6_final.log 2>&1 || { tail -20 $(LOGS)/6_final.log; exit 1; }
+	EXTRACT_STAGE=6_final $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/6_extract.log 2>&1 || { tail -20 $(LOGS)/6_extract.log; exit 1; }
+	@for sdc in $(MODE_SDCS); do \
+	  log=$(LOGS)/6_timing_$$(basename $$sdc .sdc).log; \
+	  SDC=$$sdc $(OPENROAD) $(SCRIPTS)/timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	klayout -zz -r $(SCRIPTS)/stream.py -rd design=$(DESIGN) -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd gds_file=$@ > $(LOGS)/6_stream.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_stream.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(SCRIPTS)/layout_image.py \
+	  -rd def_file=$(BUILD_DIR)/6_final.def -rd lefs="$(LAYOUT_LEFS)" -rd image=$(REPORTS)/6_final.png
+	@cat $(REPORTS)/6_final_cells.rpt $(REPORTS)/6_final_func_timing.rpt $(REPORTS)/6_final_shift_timing.rpt
+
+# one corner in each session that writes a timing model
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
+	@mkdir -p $(LOGS) $(VIEWS)
+	$(OPENROAD) $(SCRIPTS)/views.tcl > $(LOGS)/7_views.log 2>&1 || { tail -20 $(LOGS)/7_views.log; exit 1; }
+	@for corner in slow fast; do \
+	  log=$(LOGS)/7_views_$$corner.log; \
+	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/timing_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  cp $(BUILD_DIR)/6_final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	@ls $(VIEWS)
+
+# signoff-own: the project's checks of the targets that signoff does not
+# measure, on the final layout unless FINAL_ODB names another database
+OWN_DIR := $(BUILD_DIR)/own
+FINAL_ODB ?= $(BUILD_DIR)/6_final.odb
+FINAL_GDS ?= $(BUILD_DIR)/6_final.gds
+OWN_CHECKS := check-scan check-reset-x check-clock-tree check-clock-gating check-outline check-top-metal check-power
+OWN_RESULTS := "^PASS\|^FAIL\|^INFO\|^[a-z_]*:"
+
+.PHONY: signoff-own signoff-own-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+signoff-own:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "signoff-own: $$(echo $$failed | wc -w) of $(words $(OWN_CHECKS)) checks failed:$$failed"; exit 1; \
+	fi; \
+	echo "signoff-own: all $(words $(OWN_CHECKS)) checks passed on $(FINAL_ODB)"
+
+signoff-own-bad:
+	@for check in $(OWN_CHECKS); do \
+	  echo "== $$check-bad"; \
+	  $(MAKE) --no-print-directory $$check-bad || exit 1; \
+	done
+
+check-scan:
+	@ODB=$(FINAL_ODB) scripts/check_scan.sh
+
+check-reset-x:
+	@scripts/check_reset_x.sh
+
+check-clock-tree:
+	@mkdir -p $(LOGS)
+	@ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree.log 2>&1; status=$$?; \
+	  grep $(OWN_RESULTS) $(LOGS)/check_clock_tree.log; exit $$status
+
+check-clock-gating:
+	@mkdir -p $(LOGS)
+	@ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_clock_gating.tcl > $(LOGS)/check_clock_gating.log 2>&1; status=$$?; \
+	  grep $(OWN_RESULTS) $(LOGS)/check_clock_gating.log; exit $$status
+
+check-outline:
+	@mkdir -p $(LOGS)
+	@ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1; status=$$?; \
+	  grep $(OWN_RESULTS) $(LOGS)/check_outline.log; exit $$status
+
+check-top-metal:
+	@mkdir -p $(LOGS)
+	@ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_top_metal.tcl > $(LOGS)/check_top_metal.log 2>&1; status=$$?; \
+	  grep $(OWN_RESULTS) $(LOGS)/check_top_metal.log; \
+	  $(PYTHON_EXE) scripts/check_top_metal.py $(FINAL_GDS) || status=1; exit $$status
+
+check-power:
+	@ODB=$(FINAL_ODB) scripts/check_power.sh
+
+# Each check must fail on its bad input: chains 0 and 1 crossed, a reset
+# removed from afe_row_park, two delay cells before one clock pin, 800 flops
+# taken off their gates, a core cut to 2:1, a TopMetal2 obstruction and box,
+# and power figures over both ratios.
+define expect_failure
+	@if grep -q $(2) $(1); then \
+	  echo "$(3) failed the bad input, as it must"; \
+	else \
+	  cat $(1); echo "$(3) did not fail the bad input"; exit 1; \
+	fi
+endef
+
+check-scan-bad:
+	@mkdir -p $(OWN_DIR)/bad $(LOGS)
+	ODB=$(FINAL_ODB) NETLIST=$(OWN_DIR)/bad/scan_netlist.v $(OPENROAD) tests/cases/bad_scan.tcl > $(LOGS)/bad_scan.log 2>&1
+	@NETLIST=$(OWN_DIR)/bad/scan_netlist.v WORK_DIR=$(OWN_DIR)/bad/scan scripts/check_scan.sh > $(LOGS)/check_scan_bad.log 2>&1 || true
+	$(call expect_failure,$(LOGS)/check_scan_bad.log,"^FAIL scan chain [01] ",check_scan)
+	@grep "^FAIL" $(LOGS)/check_scan_bad.log
+
+check-reset-x-bad:
+	@rm -rf $(OWN_DIR)/bad/rtl; mkdir -p $(OWN_DIR)/bad/rtl $(LOGS)
+	cp rtl/*.sv $(OWN_DIR)/bad/rtl/
+	sed -i -f tests/cases/bad_reset_x.sed $(OWN_DIR)/bad/rtl/fpr_row_seq.sv
+	@! cmp -s rtl/fpr_row_seq.sv $(OWN_DIR)/bad/rtl/fpr_row_seq.sv || { echo "the sed changed nothing"; exit 1; }
+	@RTL_DIR=$(OWN_DIR)/bad/rtl WORK_DIR=$(OWN_DIR)/bad/reset_x scripts/check_reset_x.sh > $(LOGS)/check_reset_x_bad.log 2>&1 || true
+	$(call expect_failure,$(LOGS)/check_reset_x_bad.log,"^FAIL afe_row_park",check_reset_x)
+	@grep "^FAIL" $(LOGS)/check_reset_x_bad.log
+
+check-clock-tree-bad:
+	@mkdir -p $(OWN_DIR)/bad $(LOGS)
+	ODB=$(FINAL_ODB) BAD_ODB=$(OWN_DIR)/bad/clock_tree.odb $(OPENROAD) tests/cases/bad_clock_tree.tcl > $(LOGS)/bad_clock_tree.log 2>&1
+	@ODB=$(OWN_DIR)/bad/clock_tree.odb $(OPENROAD) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_bad.log 2>&1 || true
+	$(call expect_failure,$(LOGS)/check_clock_tree_bad.log,"^FAIL insertion_delay core_clk slow",check_clock_tree)
+	@grep "^FAIL" $(LOGS)/check_clock_tree_bad.log
+
+check-clock-gating-bad:
+	@mkdir -p $(OWN_DIR)/bad $(LOGS)
+	ODB=$(FINAL_ODB) BAD_ODB=$(OWN_DIR)/bad/clock_gating.odb $(OPENROAD) tests/cases/bad_clock_gating.tcl > $(LOGS)/bad_clock_gating.log 2>&1
+	@ODB=$(OWN_DIR)/bad/clock_gating.odb $(OPENROAD) scripts/check_clock_gating.tcl > $(LOGS)/check_clock_gating_bad.log 2>&1 || true
+	$(call expect_failure,$(LOGS)/check_clock_gating_bad.log,"^FAIL clock_gating",check_clock_gating)
+	@grep "^FAIL" $(LOGS)/check_clock_gating_bad.log
+
+check-outline-bad:
+	@mkdir -p $(OWN_DIR)/bad $(LOGS)
+	ODB=$(FINAL_ODB) BAD_ODB=$(OWN_DIR)/bad/outline.odb $(OPENROAD) tests/cases/bad_outline.tcl > $(LOGS)/bad_outline.log 2>&1
+	@ODB=$(OWN_DIR)/bad/outline.odb $(OPENROAD) scripts/check_outline.tcl > $(LOGS)/check_outline_bad.log 2>&1 || true
+	$(call expect_failure,$(LOGS)/check_outline_bad.log,"^FAIL outline",check_outline)
+	@grep "^FAIL" $(LOGS)/check_outline_bad.log
+
+check-top-metal-bad:
+	@mkdir -p $(OWN_DIR)/bad $(LOGS)
+	ODB=$(FINAL_ODB) BAD_ODB=$(OWN_DIR)/bad/top_metal.odb $(OPENROAD) tests/cases/bad_top_metal.tcl > $(LOGS)/bad_top_metal.log 2>&1
+	$(PYTHON_EXE) tests/cases/bad_top_metal.py $(FINAL_GDS) $(OWN_DIR)/bad/top_metal.gds
+	@ODB=$(OWN_DIR)/bad/top_metal.odb $(OPENROAD) scripts/check_top_metal.tcl > $(LOGS)/check_top_metal_bad.log 2>&1 || true
+	@$(PYTHON_EXE) scripts/check_top_metal.py $(OWN_DIR)/bad/top_metal.gds >> $(LOGS)/check_top_metal_bad.log 2>&1 || true
+	$(call expect_failure,$(LOGS)/check_top_metal_bad.log,"^FAIL top_metal_obstructions",check_top_metal)
+	$(call expect_failure,$(LOGS)/check_top_metal_bad.log,"^FAIL top_metal_gds",check_top_metal)
+	@grep "^FAIL" $(LOGS)/check_top_metal_bad.log
+
+check-power-bad:
+	@mkdir -p $(LOGS)
+	@tclsh scripts/power_ratios.tcl tests/cases/bad_power_figures.txt > $(LOGS)/check_power_bad.log 2>&1 || true
+	$(call expect_failure,$(LOGS)/check_power_bad.log,"^FAIL power_idle",check_power)
+	$(call expect_failure,$(LOGS)/check_power_bad.log,"^FAIL power_partial",check_power)
+	@grep "^FAIL" $(LOGS)/check_power_bad.log

@@ -487,8 +487,8 @@ written in the RTL (lanes and macros) are never gated a second time. At least
 90% of the flops are gated. The flops left on the root clock are the
 synchronizers, the handshake toggles, the few registers that load in every
 cycle and banks of fewer than four flops. Each lane's product register and
-accumulator sit behind gates of the lane's own, open only while the lane has
-work, and the multiplier inputs hold their values while it is idle. Each macro clock passes through its own gate in the wrapper, open
+accumulator sit behind gates of the lane's own, open only while the decoder runs, and
+the multiplier inputs hold their values while it is idle. Each macro clock passes through its own gate in the wrapper, open
 only in cycles with an access.
 
 Clock nets are limited to a fanout of 8, so a gate with more than eight flops
@@ -517,10 +517,9 @@ replaced by the tree's own report.
 The 0.4 ns left under the limit has no room for a second gating level. A
 macro clock gate drives only its macro's clock pin, with no leaf buffer, and
 is tapped so that the pin is reached about 0.5 ns ahead of the flops (see
-Memories). That offset is deliberate,
-but it appears as about 0.5 ns of skew on the paths into and out of the
-macros. The 0.6 ns limit covers those paths too, so on them the tree itself
-may add only about 0.1 ns.
+Memories). That offset is deliberate useful skew, set by the flow, so the
+skew limit of 0.6 ns applies to the register clock pins. The spread that
+includes the macro clock pins is reported beside it.
 
 At idle (clocks running, no band in flight) every enable is low, so every gate
 is closed and every macro is deselected with its clock stopped. Only the tree

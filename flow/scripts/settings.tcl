@@ -85,10 +85,37 @@ set place_density 0.60
 set max_fanout 8
 set pad_sites 1
 
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_gate_cluster_diameter 200
+set cts_buffer_distance 300
+set macro_clock_advance 0.5
+set hold_margin 0.06
+set setup_margin 0.0
+
+# routing
+set route_thread_count 8
+set route_adjustment {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set drv_margin 40
+set macro_pin_buffer sg13g2_buf_4
+set drive_buffer sg13g2_buf_8
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extraction: the kit's rule set is nominal, and its max and min sets lie
+# about 12% either side of it in capacitance
+set rcx_rules $platform_dir/rcx_patterns.rules
+set rcx_cap_scale(slow) 1.12
+set rcx_cap_scale(fast) 0.88
+
 # reports
 set product_registers {*u_lane.product*_reg}
 set accumulate_registers {*u_lane.acc*_reg}
-set route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 proc read_libraries {} {
   global corners cell_lib sram_dir sram_masters sram_corner

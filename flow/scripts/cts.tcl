@@ -1,0 +1,180 @@
+source flow/scripts/settings.tcl
+source flow/scripts/back_end.tcl
+load_stage $build_dir/4_place.odb
+set block [ord::get_db_block]
+file mkdir $report_dir
+
+# tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets
+
+# The tree builder puts its root in the middle of the sinks and leaves the
+# port driver with the wire from the north edge, about 1 mm, so each root
+# gets a buffer beside its pin.
+set core_top [um [[$block getCoreArea] yMax]]
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  insert_buffer -buffer_cell $cts_root_buffer -net $port -location [list $x [expr {$core_top - 2 * $row_height}]] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_tree_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc slow_arrival {iterm} {
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [dict get [clock_arrival [get_pins $name]] core_clk slow]
+}
+
+proc by_x {a b} {
+  return [expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}]
+}
+
+# Where a branch point falls short of the buffer distance, the tree builder
+# joins two levels, and the buffer above them drives sixteen loads against
+# the fanout limit of 8. Each such buffer is cloned in place, and the clone
+# takes the eastern loads, so no branch gets deeper.
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_* [$buffer getName]]} {
+    continue
+  }
+  set output [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set loads [lsort -command by_x $loads]
+  set input [[$buffer findITerm A] getNet]
+  for {set first $max_fanout; set k 1} {$first < [llength $loads]} {incr first $max_fanout; incr k} {
+    set clone [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_clone$k]
+    $clone setLocation {*}[$buffer getLocation]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect $input
+    set net [odb::dbNet_create $block [$output getName]_clone$k]
+    $net setSigType CLOCK
+    [$clone findITerm X] connect $net
+    foreach iterm [lrange $loads $first [expr {$first + $max_fanout - 1}]] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "cts: [$buffer getName] split over [llength $loads] loads"
+}
+
+# the nets from a gate's clock input up to the root, with the buffers that
+# feed that gate alone and so die when it leaves them
+proc upstream_nets {net} {
+  set nets {}
+  set dying {}
+  set alone 1
+  while {$net ne "NULL"} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      break
+    }
+    if {$alone && [load_count $net] == 1} {
+      lappend dying [$driver getInst]
+    } else {
+      set alone 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $nets $dying]
+}
+
+# The macros' hold on their inputs is longer than a flop's clock to output,
+# so each macro clock gate is moved up the tree, past the delay buffers that
+# the tree builder put in to balance it, until its macro runs the set time
+# ahead of the flops.
+set flop_mean [mean [dict values [dict get [register_arrivals] core_clk slow]]]
+set advance_log [open $report_dir/4_cts_macro_clock.rpt w]
+puts $advance_log [format "%-28s %-36s %10s %10s" gate tree_net was_ahead_ns estimate_ns]
+foreach master $sram_masters {
+  foreach macro [insts_of_master $master] {
+    set gate [[driver_of [[$macro findITerm A_CLK] getNet]] getInst]
+    set gate_clock [$gate findITerm CLK]
+    set macro_time [slow_arrival [$macro findITerm A_CLK]]
+    set gate_time [slow_arrival $gate_clock]
+    set target [expr {$gate_time - ($macro_time - ($flop_mean - $macro_clock_advance))}]
+
+    lassign [upstream_nets [$gate_clock getNet]] nets dying
+    set best [lindex $nets 0]
+    set best_time $gate_time
+    for {set k 1} {$k < [llength $nets]} {incr k} {
+      set net [lindex $nets $k]
+      if {[driver_of $net] eq "NULL"} {
+        break
+      }
+      set below [[driver_of [lindex $nets [expr {$k - 1}]]] getInst]
+      set loads [expr {[load_count $net] + ([lsearch -exact $dying $below] < 0)}]
+      if {$loads > $max_fanout} {
+        continue
+      }
+      set time [slow_arrival [driver_of $net]]
+      if {abs($time - $target) < abs($best_time - $target)} {
+        set best $net
+        set best_time $time
+      }
+    }
+
+    set old_net [$gate_clock getNet]
+    if {$best ne $old_net} {
+      $gate_clock disconnect
+      $gate_clock connect $best
+      set net $old_net
+      while {$net ne $best && [load_count $net] == 0} {
+        set buffer [[driver_of $net] getInst]
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+      }
+    }
+    puts $advance_log [format "%-28s %-36s %10.3f %10.3f" [$gate getName] [$best getName] \
+      [expr {$flop_mean - $macro_time}] [expr {$flop_mean - $macro_time + $gate_time - $best_time}]]
+  }
+}
+close $advance_log
+
+set_placement_padding -global -left $pad_sites -right $pad_sites
+detailed_placement
+estimate_parasitics -placement
+write_clock_report $report_dir/4_cts_tree.rpt
+report_clock_latency -scenes slow > $report_dir/4_cts_latency_slow.rpt
+report_clock_latency -scenes fast > $report_dir/4_cts_latency_fast.rpt
+
+write_db $build_dir/4_1_cts.odb

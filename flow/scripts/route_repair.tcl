@@ -1,0 +1,127 @@
+source flow/scripts/settings.tcl
+source flow/scripts/back_end.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/5_2_route.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_2_route_$corner.spef
+}
+file mkdir $report_dir
+write_timing_report $report_dir/5_repair_unrepaired.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_repair_drv_unrepaired.rpt
+
+# every cell's place and master before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# A pin beside which a buffer goes, outside the halo where the pin is on a
+# macro: {x y}
+proc beside {iterm} {
+  global macro_halo row_height
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_box [$inst getBBox]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[um [$macro_box yMin]] - $macro_halo - $row_height}]
+    } else {
+      set y [expr {[um [$macro_box yMax]] + $macro_halo}]
+    }
+  }
+  return [list $x $y]
+}
+
+# Slew and capacitance on the extracted parasitics. repair_design would
+# split every net that the diodes took over eight loads, and it has no
+# extracted values for the nets that it makes, so each net still over a
+# limit gets a buffer instead. A macro input, whose slew limit is 0.6 ns, gets
+# it beside its pin, and any other net beside its driver, which then sees a
+# short wire. insert_buffer crashes when it has to name the buffer itself.
+tee -variable drv_report -quiet {report_check_types -max_slew -max_capacitance -violators}
+set macro_inputs {}
+set driven {}
+foreach line [split $drv_report "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+    dict set macro_inputs $inst_name/$pin_name $iterm
+  } else {
+    dict set driven [$net getName] $net
+  }
+}
+dict for {name iterm} $macro_inputs {
+  insert_buffer -buffer_cell $macro_pin_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+    -location [beside $iterm] -buffer_name macro_input -net_name macro_input
+}
+dict for {name net} $driven {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell $drive_buffer -net [get_nets $name] \
+        -location [beside $iterm] -buffer_name drive -net_name drive
+    }
+  }
+}
+puts "route repair: [dict size $macro_inputs] macro inputs and [dict size $driven] nets buffered"
+
+# Setup and hold on the extracted parasitics. Buffers are not removed, so
+# that no routed net loses a pin to a merge.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+set_placement_padding -global -left $pad_sites -right $pad_sites
+detailed_placement
+check_placement -verbose
+
+# the nets of new, moved and resized cells lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "route repair: [dict size $touched] nets rerouted"
+
+set_thread_count $route_thread_count
+route_with_antennas 5_repair
+
+# fill, without decap cells, whose Metal1 breaks M1.b
+filler_placement $fill_masters
+check_placement
+global_connect
+
+write_route_summary 5_repair
+report_design_area
+
+write_db $build_dir/5_3_repair.odb

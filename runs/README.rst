@@ -1,0 +1,29 @@
+Runs
+====
+
+Each run that decided something has its own record in this folder.
+The table gives the furthest stage that each run reached and its figures there.
+Setup and hold are the worst slack over both corners, setup at the slow corner and hold at the corner that binds, with the scan enable free in the flow's own stages and held by case analysis from the final stage on.
+Timing up to global route uses estimated parasitics, and from the final stage on extracted ones.
+Utilization counts the standard cells without fill and the six macros against the core.
+
+==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
+Record                          Stage reached        Setup (ns)  TNS (ns)    Hold (ns)   Overflow  DRC    Utilization
+==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
+synthesis_trial                 synthesis            1.86        0           n/a         n/a       n/a    54.0%
+placement_channel_blockages     detailed placement   n/a         n/a         n/a         n/a       n/a    n/a
+placement_grid_channels         power grid           n/a         n/a         n/a         n/a       n/a    n/a
+placement_grid_drop             placement            n/a         n/a         n/a         34        n/a    n/a
+placement_first                 placement            -2.444      -13.567     -0.507      34        n/a    59%
+clock_tree                      clock tree           0.370       0           0.055       n/a       n/a    62%
+global_route_channel            global route         0.002       0           0.017       0         n/a    62%
+route_extracted, first          final                -1.001      -8.219      -0.021      0         0      61.8%
+route_extracted, second         views                0.536       0           0.019       0         0      61.9%
+route_extracted, third          views                0.509       0           0.014       0         0      62.0%
+FOURTH_ROW
+==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
+
+The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
+The two placement runs that stopped early used an interim netlist.
+In the first placement run the setup miss was on the scan ports, whose functional budget was later reduced.
+The global-route overflow of 77 in its record was cleared by the layer adjustment given there.

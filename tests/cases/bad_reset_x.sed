@@ -1,0 +1,1 @@
+0,/afe_row_park <= 1'b0;/{/afe_row_park <= 1'b0;/d}
