@@ -329,3 +329,14 @@ check-power-bad:
 	$(call expect_failure,$(LOGS)/check_power_bad.log,"^FAIL power_idle",check_power)
 	$(call expect_failure,$(LOGS)/check_power_bad.log,"^FAIL power_partial",check_power)
 	@grep "^FAIL" $(LOGS)/check_power_bad.log
+
+# the whole sign-off: every stage from a clean checkout to the GDS and the
+# views, the signoff command in full, then the project's own checks
+.PHONY: signoff
+signoff: gds views
+	@status=0; \
+	signoff run signoff/fpr_engine.toml -j $(SIGNOFF_CORES) --out build/signoff/fpr_engine || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+SIGNOFF_CORES ?= 8

@@ -3,7 +3,7 @@ Runs
 
 Each run that decided something has its own record in this folder.
 The table gives the furthest stage that each run reached and its figures there.
-Setup and hold are the worst slack over both corners, setup at the slow corner and hold at the corner that binds, with the scan enable free in the flow's own stages and held by case analysis from the final stage on.
+Setup and hold are the worst slack over both corners, with the scan enable free in the flow's own stages, and over both modes, each with its own case analysis, from the final stage on.
 Timing up to global route uses estimated parasitics, and from the final stage on extracted ones.
 Utilization counts the standard cells without fill and the six macros against the core.
 
@@ -20,10 +20,12 @@ global_route_channel            global route         0.002       0           0.0
 route_extracted, first          final                -1.001      -8.219      -0.021      0         0      61.8%
 route_extracted, second         views                0.536       0           0.019       0         0      61.9%
 route_extracted, third          views                0.509       0           0.014       0         0      62.0%
-FOURTH_ROW
+route_extracted, fourth         detailed routing     n/a         n/a         n/a         0         0      n/a
+route_extracted, fourth again   views                0.509       0           0.014       0         0      62.0%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
 The two placement runs that stopped early used an interim netlist.
 In the first placement run the setup miss was on the scan ports, whose functional budget was later reduced.
 The global-route overflow of 77 in its record was cleared by the layer adjustment given there.
+The first try of the fourth routing run stopped when ``insert_buffer`` crashed in the repair after routing.

@@ -10,6 +10,7 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_masters $build_dir/6_final.v
 
+# cells without fill, and utilization with the macros
 set summary [open $report_dir/6_final_cells.rpt w]
 set cells 0
 set cell_area 0.0

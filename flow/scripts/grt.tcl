@@ -20,10 +20,10 @@ global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_timing_report $report_dir/5_grt_unrepaired.rpt
 
-# Repair on global route parasitics. Extraction reads 20 to 35% more
-# capacitance at the slow corner than these estimates, and up to twice as
-# much on nets that detour around a macro, so slew and capacitance are
-# repaired with a margin.
+# Repair on global route parasitics. At the slow corner extraction reads
+# about a fifth more capacitance than these estimates on long nets, and up to
+# twice as much on nets that detour around a macro, so slew and capacitance
+# are repaired with a margin.
 set cells_before [llength [$block getInsts]]
 repair_design -match_cell_footprint -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
