@@ -48,3 +48,11 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+
+# both resets reach the registers of the other clock too, through the test
+# bypass of the reset synchronizers and the clock gates that open in reset.
+# the tester holds them inactive while it shifts and changes them only with
+# the clocks stopped, so each path keeps a bound of half the shift period and
+# no hold or removal check.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+set_false_path -hold -from [get_ports {core_rst_n hresetn}]
