@@ -134,7 +134,8 @@ INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) $(SCRIPTS)/grt.tcl $(SCR
 INPUTS_drt := $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(SCRIPTS)/drt.tcl $(SCRIPTS)/back_end.tcl
 INPUTS_route_repair := $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl
-INPUTS_final := $(BUILD_DIR)/5_3_repair.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
+INPUTS_eco := $(BUILD_DIR)/5_3_repair.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/back_end.tcl
+INPUTS_final := $(BUILD_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
 INPUTS_views := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef $(SDC) \
   $(SETTINGS) $(SCRIPTS)/views.tcl $(SCRIPTS)/timing_views.tcl
@@ -143,11 +144,12 @@ VIEWS := $(BUILD_DIR)/views
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach size,256x48 1024x64 1024x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
 
-.PHONY: cts grt route final gds views
+.PHONY: cts grt route eco final gds views
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_3_repair.odb
+eco: $(BUILD_DIR)/5_4_eco.odb
 final gds: $(BUILD_DIR)/6_final.gds
 views: $(VIEWS)/$(DESIGN).lef
 
@@ -156,7 +158,8 @@ $(STAMPS)/cts_repair.sum: $(BUILD_DIR)/4_1_cts.odb
 $(STAMPS)/grt.sum: $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/drt.sum: $(BUILD_DIR)/5_1_grt.odb
 $(STAMPS)/route_repair.sum: $(BUILD_DIR)/5_2_route.odb
-$(STAMPS)/final.sum: $(BUILD_DIR)/5_3_repair.odb
+$(STAMPS)/eco.sum: $(BUILD_DIR)/5_3_repair.odb
+$(STAMPS)/final.sum: $(BUILD_DIR)/5_4_eco.odb
 $(STAMPS)/views.sum: $(BUILD_DIR)/6_final.gds
 
 define back_stage
@@ -177,6 +180,14 @@ $(BUILD_DIR)/5_3_repair.odb: $(STAMPS)/route_repair.sum
 	EXTRACT_STAGE=5_2_route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/5_2_extract.log 2>&1 || { tail -20 $(LOGS)/5_2_extract.log; exit 1; }
 	$(OPENROAD) $(SCRIPTS)/route_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || { tail -20 $(LOGS)/5_3_repair.log; exit 1; }
 	@cat $(REPORTS)/5_repair_unrepaired.rpt $(REPORTS)/5_repair_summary.rpt
+
+# ECO: the last slew and capacitance misses, on the repaired layout's own
+# extracted parasitics
+$(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sum
+	@mkdir -p $(LOGS)
+	EXTRACT_STAGE=5_3_repair $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/5_3_extract.log 2>&1 || { tail -20 $(LOGS)/5_3_extract.log; exit 1; }
+	$(OPENROAD) $(SCRIPTS)/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	@grep "^eco:" $(LOGS)/5_4_eco.log; cat $(REPORTS)/5_eco_summary.rpt
 
 # The GDS is streamed from the DEF with the kit's cell and macro layouts.
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sum

@@ -6,8 +6,8 @@ Concrete cases were worked through it by reading and arithmetic: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Only faults that could
 be shown with a failing case were kept. The plan was then fixed, and the
-specification carries each fix. The last column says whether the covering
-test or run exists yet.
+specification carries each fix. The last column gives the result of the
+covering test or run in the last whole sign-off run of the runs table.
 
 Findings on the plan
 --------------------
@@ -33,7 +33,7 @@ Findings on the plan
        and full load runs at 16 x ceil(63 / P) cycles a chip.
      - workload run, ``band_cycles`` equal to 1,008 x ceil(63 / P) with no
        band dropped
-     - open until the run exists
+     - passes: band_cycles 4,032 at P = 16, no band dropped
    * - 2
      - high
      - Every pass streamed chips 0 to 62 with the kernel at the same phase, so
@@ -43,7 +43,7 @@ Findings on the plan
        the rotating register, and a row above 62 is dropped before the scaler.
      - golden run, every pixel against the model with kernels that are not
        symmetric
-     - open until the run exists
+     - passes: 2,016 of 2,016 golden pixels
    * - 3
      - medium
      - A set change with the listen slot off and a 32-cycle gap. Band 11 holds
@@ -55,7 +55,7 @@ Findings on the plan
        The kernel is loaded into a shadow register (see case f).
      - hop run, forced set change at full load with the listen slot off,
        checking latency and drops
-     - open until the run exists
+     - passes: latency 76 cycles after a forced change, no drop
    * - 4
      - high
      - After a core reset the active set and the decoder's set are both 0, so
@@ -67,7 +67,7 @@ Findings on the plan
        next frame boundary.
      - golden run (table loaded after reset, first frame checked), hop run
        (active set rewritten between frames)
-     - open until the run exists
+     - passes
    * - 5
      - high
      - ``core_rst_n`` alone for 25 ns with both toggles at 1. The core clears
@@ -82,7 +82,7 @@ Findings on the plan
      - reset_core, reset_host and reset_both runs, at the minimum length, in
        each handshake phase, with an access in the first cycle after each
        reset
-     - open until the run exists
+     - passes
    * - 6
      - medium
      - A band of 251 beats either decodes with one stale word (252 wrong
@@ -93,7 +93,7 @@ Findings on the plan
        reset are ignored, and each case is counted and flagged.
      - malformed run (short band, long band, mark in mid-band, beats before
        the first mark)
-     - open until the run exists
+     - passes
    * - 7
      - low
      - Read data was held only while the toggles differ, but the host samples
@@ -102,7 +102,7 @@ Findings on the plan
      - The core captures read data when it toggles the acknowledge, and the
        host side holds it until its next request.
      - host run, status reads while the band counter changes
-     - open until the run exists
+     - passes
    * - 8
      - low
      - ``band_cycles`` averaged over whole frames includes the frame gap and
@@ -111,7 +111,7 @@ Findings on the plan
      - The figure is measured between the first pixels of consecutive bands
        of one frame.
      - workload run, the figure's definition
-     - open until the run exists
+     - passes
    * - 9
      - high
      - A 60 um channel with 20 um halos holds five rows, 3,920 um of row
@@ -124,7 +124,7 @@ Findings on the plan
        buffers.
      - placed utilization per channel in the floorplan check, and a clean
        global route
-     - open until the run exists
+     - passes: channels 31%, 17% and 19% used at placement, no global-route overflow
    * - 10
      - high
      - Macro input hold at the slow corner is 0.85 to 1.02 ns against a
@@ -133,7 +133,7 @@ Findings on the plan
      - Each macro clock pin is taken about 0.5 ns early, which also helps the
        read path, and about 1,000 hold cells are budgeted in the channels.
      - routed hold at slow and fast, and the placed cell count
-     - open until the run exists
+     - passes: routed hold +0.06 ns at fast and +0.21 ns at slow, 471 delay cells
    * - 11
      - medium
      - "Within 5% of the period" at placement accepts a -0.5 ns product or
@@ -142,7 +142,7 @@ Findings on the plan
      - 5% stays the gate to move on, but the product, accumulate and macro
        read paths must have positive slack at placement.
      - placed timing by path group
-     - open until the run exists
+     - passes: product +1.33 ns, accumulate +0.60 ns, macro read +1.59 ns at placement, slow corner
 
 Further cases
 -------------
@@ -168,7 +168,7 @@ each of them.
        timeout. Its scores are discarded, the active set is kept and
        LISTEN_SHORT is set.
      - malformed run (listen slot with a missing beat), hop run
-     - open until the run exists
+     - passes
    * - b
      - high
      - A reset asserted asynchronously during a host calibration write or a
@@ -178,7 +178,7 @@ each of them.
        registers, and the core side of the link is reset on ``core_clk``.
      - reset_core, reset_host and reset_both runs, asserted during a
        calibration write and a code table read
-     - open until the run exists
+     - passes
    * - c
      - high
      - The AFE was never told where a band or frame starts. After a core reset
@@ -189,7 +189,7 @@ each of them.
        band and frame marks.
      - reset_core run (core reset in mid-frame, next frame checked), golden
        run (marks returned from the strobes)
-     - open until the run exists
+     - passes
    * - d
      - medium
      - Clearing both toggles did not cancel an access in flight or report its
@@ -201,7 +201,7 @@ each of them.
        transfer waits for link ready.
      - reset_core, reset_host and reset_both runs, each in every phase of a
        transfer
-     - open until the run exists
+     - passes
    * - e
      - medium
      - The first transfer after ``hresetn`` was accepted while the port was
@@ -210,7 +210,7 @@ each of them.
        ``hclk`` as AHB-Lite requires and timed as recovery and removal. The
        port then waits for link ready.
      - reset_host run, access in the first cycle after the reset
-     - open until the run exists
+     - passes
    * - f
      - high
      - A code set rewritten across a frame start paired the old sequence with
@@ -220,4 +220,4 @@ each of them.
        frame's first stored band. Sequence and kernel then come from one
        table state.
      - hop run, active set rewritten across a frame start
-     - open until the run exists
+     - passes

@@ -1,7 +1,7 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_repair.odb
+load_stage $build_dir/5_4_eco.odb
 set block [ord::get_db_block]
 file mkdir $report_dir
 
