@@ -200,11 +200,14 @@ chains and their BIST ports are tied off inside the block. The code table and
 the calibration memory can be written and read over AHB-Lite, while the band
 buffers are reached only through the sample path.
 
-Not yet delivered
------------------
+Status of the views
+-------------------
 
-The layout is not signed off. No routed database exists yet, so none of the
-views above has been built. They come from the flow once routing exists, and
-their figures are not final until sign-off passes. The chain lengths, the
-block's insertion delay and the power note with the measured full-load, idle
-and partial-load figures will follow from the same runs.
+``make views`` builds every view above from the routed layout into
+``build/fpr_engine/views``. The layout is not signed off: the last whole
+sign-off run failed electrical on one macro output pin, and the idle power
+ratio misses its limit (the README's status and ``signoff/pending`` give the
+figures). The four chains hold 1,427 flops each and the ``hclk`` chain 90.
+The block's insertion delay is 2.04 ns at the registers at the slow corner
+(2.22 ns at the latest macro clock pin), and ``doc/power.rst`` gives the
+measured power.

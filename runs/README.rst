@@ -22,6 +22,9 @@ route_extracted, second         views                0.536       0           0.0
 route_extracted, third          views                0.509       0           0.014       0         0      62.0%
 route_extracted, fourth         detailed routing     n/a         n/a         n/a         0         0      n/a
 route_extracted, fourth again   views                0.509       0           0.014       0         0      62.0%
+signoff_whole, third layout     sign-off             0.536       0           0.020       0         0      61.9%
+signoff_whole, commit aae3afc   sign-off             0.187       0           0.060       0         n/a    62.0%
+signoff_whole, with the ECO     sign-off             0.187       0           0.041       0         0      62.0%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.

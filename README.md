@@ -8,36 +8,52 @@ offset and gain, and hops once per frame to the quietest of eight code sets.
 The datapath runs on `core_clk` at 100 MHz and the AHB-Lite host port on `hclk`
 at 50 MHz, with six kit SRAMs and about 32,000 cells.
 
-![Placed layout of fpr_engine](doc/images/placed.png)
+![Routed layout of fpr_engine: band buffers on the west edge, code table at north centre, calibration column on the east edge, lanes in the centre](doc/images/layout.png)
 
 ## Targets and results
 
+Figures are from the whole sign-off run of the final layout (`make signoff`,
+recorded in `runs/signoff.csv`) and the project's own checks of that layout
+(`make signoff-own`), unless the run column says otherwise. The SRAM figures
+rest on the kit's Liberty views at each corner.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, slow corner (1.08 V, 125 C) | 100 MHz, slack at least 0 | not measured yet | |
-| `core_clk` hold, slow and fast corners | slack at least 0 | not measured yet | |
-| `hclk` setup and hold | 50 MHz, slack at least 0 | not measured yet | |
-| Port budgets (outside) | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns | not measured yet | |
-| Latency, last beat to first pixel | at most 80 cycles | not measured yet | |
-| Band cycles at full load | at most 4,032 | not measured yet | |
-| Clock insertion delay, slow | at most 2.7 ns | not measured yet | |
-| Clock skew, slow | within 0.6 ns | not measured yet | |
-| Flops behind clock gates | at least 90% | not measured yet | |
-| Idle power, share of full load | at most 15% | not measured yet | |
-| Partial-load power, share of full load | at most 35% | not measured yet | |
-| Static IR drop per rail | within 2% | not measured yet | |
-| Outline | about 1.6:1, 54% starting utilization | not measured yet | |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | not measured yet | |
-| Cells | about 32,000 | not measured yet | |
-| Macros placed | 6 | not measured yet | |
+| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.19 ns worst setup slack over both modes and corners | sign-off `slack` |
+| Hold, slow and fast, both modes | slack at least 0 | +0.04 ns worst hold slack | sign-off `slack` |
+| `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | sign-off `slack` |
+| Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | sign-off `slack`, `sdc` |
+| Latency, last beat to first pixel | at most 80 cycles | 76 cycles | bench `workload` |
+| Band cycles at full load | at most 4,032 | 4,032 | bench `workload` |
+| Clock insertion delay, slow | at most 2.7 ns | 2.22 ns (at the band buffer's clock pin after the ECO; 2.04 ns at the registers) | `make check-clock-tree` |
+| Clock skew over the registers, slow | within 0.6 ns | 0.47 ns; 0.87 ns with the six macro clock pins, which are offset on purpose | `make check-clock-tree` |
+| Flops behind clock gates | at least 90% | 97.4% | `make check-clock-gating` |
+| Idle power against full load | at most 15% | **16.3% (miss)** | `make check-power` |
+| Partial-load power against full load | at most 35% | 30.4% | `make check-power` |
+| Static IR drop per rail | within 2% | 0.04% on VDD and VSS, fed at every TopMetal1 pin shape; 1.6% in the flow's vectorless estimate at placement | sign-off `ir` |
+| Outline | about 1.6:1, 54% starting utilization | 2,130.7 x 1,330.6 um core, 1.601:1, 54.0% at the floorplan, 62.0% routed | `make check-outline` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | sign-off `routing`, `make check-top-metal` |
+| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,354 placed with buffers, ties and 471 hold cells | sign-off `size`, flow report |
+| Macros placed | 6 | 6, 1,013,212 um2 | sign-off `macros` |
+| Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | `make check-scan` |
+| Control outputs after reset | never unknown | known from the end of reset | `make check-reset-x` |
+
+Standard-cell power is 32.8 mW at full load, 5.36 mW at idle and 9.98 mW at
+partial load (typical corner, parasitics estimated from placement,
+`doc/power.rst`).
 
 ## Status
 
-The design is not signed off. The specification, the interface and the design
-review are written. The RTL, the testbench, the reference model and the flow
-are in progress, and no layout exists yet.
+The design is not signed off. Two misses are listed in `signoff/pending` with
+their figures and causes: the idle power ratio and one macro output's
+capacitance. The last whole sign-off run, recorded in
+`runs/signoff.csv`, passed 28 checks, DRC and LVS among them, and failed
+electrical on one pin (`u_band_ram0` output `A_DOUT[24]` loads 64.26 fF
+against 64 fF), which is also listed there. The project's own checks pass
+apart from the idle ratio.
 
-Commit: not recorded yet.
+The RTL is frozen at commit aa3ff5c. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Documents
 
@@ -68,7 +84,9 @@ Commit: not recorded yet.
 | `make floorplan` | floorplan with macros and pins |
 | `make place` | placed design |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off |
-| `bash .ci/run` | the CI test, `signoff run signoff/fpr_engine.toml --only lock,design,bench` |
+| `make route`, `make eco`, `make gds`, `make views` | routed layout, ECO, GDS, and the hand-off views in `build/fpr_engine/views` |
+| `make signoff-own` | the project's own checks of the final layout |
+| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 
 Built files go to `build/`, which is not committed. `make signoff` takes hours
 and runs outside CI.
@@ -85,5 +103,4 @@ and runs outside CI.
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | test inputs written by the project |
-| `tests/fixtures/` | test inputs taken from elsewhere |
 | `scripts/` | the project's own checks |
