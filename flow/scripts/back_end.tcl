@@ -150,3 +150,22 @@ proc write_route_summary {stage} {
   puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
   close $summary
 }
+
+# A pin beside which a buffer goes, outside the halo where the pin is on a
+# macro: {x y}
+proc beside {iterm} {
+  global macro_halo row_height
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_box [$inst getBBox]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[um [$macro_box yMin]] - $macro_halo - $row_height}]
+    } else {
+      set y [expr {[um [$macro_box yMax]] + $macro_halo}]
+    }
+  }
+  return [list $x $y]
+}

@@ -19,24 +19,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# a pin beside which a buffer goes, outside the halo on a macro: {x y}
-proc beside {iterm} {
-  global macro_halo row_height
-  set inst [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  if {[[$inst getMaster] isBlock]} {
-    set macro_box [$inst getBBox]
-    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-      set y [expr {[um [$macro_box yMin]] - $macro_halo - $row_height}]
-    } else {
-      set y [expr {[um [$macro_box yMax]] + $macro_halo}]
-    }
-  }
-  return [list $x $y]
-}
-
 # The last slew and capacitance misses after the repair stage, on its own
 # extracted parasitics. A macro pin, the clock pin too, gets a buffer beside
 # it; any other net gets one beside its driver. The macro clock buffer makes

@@ -20,25 +20,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# A pin beside which a buffer goes, outside the halo where the pin is on a
-# macro: {x y}
-proc beside {iterm} {
-  global macro_halo row_height
-  set inst [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  if {[[$inst getMaster] isBlock]} {
-    set macro_box [$inst getBBox]
-    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-      set y [expr {[um [$macro_box yMin]] - $macro_halo - $row_height}]
-    } else {
-      set y [expr {[um [$macro_box yMax]] + $macro_halo}]
-    }
-  }
-  return [list $x $y]
-}
-
 # Slew and capacitance on the extracted parasitics. repair_design would
 # split every net that the diodes took over eight loads, and it has no
 # extracted values for the nets that it makes, so each net still over a
