@@ -3,7 +3,7 @@
 `fpr_engine` is the spread-spectrum capacitive fingerprint readout engine of an
 under-glass sensor chip, hardened as one flat macro in IHP SG13G2. It drives
 the rows of a 126 by 96 array with code sequences, deconvolves the column
-samples in parallel MAC lanes (16 planned), corrects every pixel with its own
+samples in 16 parallel MAC lanes, corrects every pixel with its own
 offset and gain, and hops once per frame to the quietest of eight code sets.
 The datapath runs on `core_clk` at 100 MHz and the AHB-Lite host port on `hclk`
 at 50 MHz, with six kit SRAMs and about 32,000 cells.
@@ -12,9 +12,10 @@ at 50 MHz, with six kit SRAMs and about 32,000 cells.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of the final layout (`make signoff`,
-recorded in `runs/signoff.csv`) and the project's own checks of that layout
-(`make signoff-own`), unless the run column says otherwise. The SRAM figures
+Figures are from the whole sign-off run of the final layout, built from
+commit d946b3f (`signoff run signoff/fpr_engine.toml` as `make signoff` runs
+it, recorded in `runs/signoff.csv`), and from the project's own checks of that
+layout (`make signoff-own`), unless the run column says otherwise. The SRAM figures
 rest on the kit's Liberty views at each corner.
 
 | Target | Limit | Measured | Run |
@@ -50,7 +51,11 @@ capacitance. The last whole sign-off run, recorded in
 `runs/signoff.csv`, passed 28 checks, DRC and LVS among them, and failed
 electrical on one pin (`u_band_ram0` output `A_DOUT[24]` loads 64.26 fF
 against 64 fF), which is also listed there. The project's own checks pass
-apart from the idle ratio.
+apart from the idle ratio. `make signoff` has run as its stages, its
+sign-off run and its own checks on one build, but not yet once end to end
+from a clean checkout. Closed: function, bench, coverage, mutants,
+equivalence, crossings, timing in both modes at every corner, DRC, LVS,
+antennas, grid and IR drop, and every own check but the idle ratio.
 
 The RTL is frozen at commit aa3ff5c. A later RTL change needs a reason from a
 report, a review or a failing test.
