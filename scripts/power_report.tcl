@@ -44,10 +44,12 @@ proc run_power {} {
   if {[file exists $spef_file]} {
     read_spef $spef_file
     set parasitics "extracted, [file tail $spef_file]"
+  } elseif {[file tail $odb_file] eq "6_final.odb"} {
+    error "no typical SPEF $spef_file for the final layout"
   } else {
     source $rc_file
     estimate_parasitics -placement
-    set parasitics "estimated from placement, since no typical SPEF was written"
+    set parasitics "estimated from placement, since [file tail $odb_file] is not routed"
   }
 
   set figures [open $work/power_figures.txt w]

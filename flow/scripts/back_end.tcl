@@ -169,3 +169,15 @@ proc beside {iterm} {
   }
   return [list $x $y]
 }
+
+# SPEF of the routed layout at both timing corners, and at the typical one
+# for power. adjust_rc scales the nominal extraction, not the last adjusted
+# one.
+proc write_parasitics {stage} {
+  global rcx_rules rcx_cap_scale corners build_dir
+  extract_parasitics -ext_model_file $rcx_rules
+  foreach corner [concat $corners typ] {
+    adjust_rc -res_factor 1.0 -cc_factor $rcx_cap_scale($corner) -gndc_factor $rcx_cap_scale($corner)
+    write_spef $build_dir/${stage}_$corner.spef
+  }
+}

@@ -116,6 +116,18 @@ proc upstream_nets {net} {
   return [list $nets $dying]
 }
 
+# A macro's clock gate goes beside the macro's clock pin. The gate is the
+# weakest driver in the tree, and across the macro its wire broke the pin's
+# slew limit once routed.
+foreach master $sram_masters {
+  foreach macro [insts_of_master $master] {
+    set clock_pin [$macro findITerm A_CLK]
+    lassign [beside $clock_pin] x y
+    [[driver_of [$clock_pin getNet]] getInst] setLocation [dbu $x] [dbu $y]
+  }
+}
+estimate_parasitics -placement
+
 # The macros' hold on their inputs is longer than a flop's clock to output,
 # so each macro clock gate is moved up the tree, past the delay buffers that
 # the tree builder put in to balance it, until its macro runs the set time
@@ -173,6 +185,111 @@ close $advance_log
 set_placement_padding -global -left $pad_sites -right $pad_sites
 detailed_placement
 estimate_parasitics -placement
+
+# The tree builder uses its strongest buffer everywhere, for its delay
+# buffers too. Above the clock gates the tree runs at idle, where it took
+# three quarters of the idle power, so each buffer above the gates is
+# made as small as the spread, insertion delay, macro lead and slew allow.
+proc tree_state {} {
+  global sram_masters
+  estimate_parasitics -placement
+  set arrivals [register_arrivals]
+  set state {}
+  dict for {clock by_corner} $arrivals {
+    set times [dict values [dict get $by_corner slow]]
+    dict set state $clock [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+  }
+  foreach master $sram_masters {
+    foreach macro [insts_of_master $master] {
+      set mean_time [lindex [dict get $state core_clk] 2]
+      dict set state [$macro getName] [expr {$mean_time - [slow_arrival [$macro findITerm A_CLK]]}]
+    }
+  }
+  return $state
+}
+
+proc load_slew {buffer} {
+  set worst 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc tree_allows {state buffer start_state start_slew} {
+  global cts_spread_target cts_insertion_target cts_slew_target
+  dict for {name value} $state {
+    set start [dict get $start_state $name]
+    if {[llength $value] == 3} {
+      lassign $value low high
+      lassign $start start_low start_high
+      if {$high - $low > max($cts_spread_target, $start_high - $start_low)
+          || $high > max($cts_insertion_target, $start_high)} {
+        return 0
+      }
+    } elseif {$value < $start - 0.05} {
+      return 0
+    }
+  }
+  return [expr {[load_slew $buffer] <= max($cts_slew_target, $start_slew)}]
+}
+
+set above_gates {}
+set queue {}
+foreach clock [all_clocks] {
+  lappend queue [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {[$iterm isInputSignal] && [is_tree_buffer $inst] && [$output getNet] ne "NULL"} {
+      if {![string match *_pin_buffer* [$inst getName]]} {
+        lappend above_gates $inst
+      }
+      lappend queue [$output getNet]
+    }
+  }
+}
+
+set start_state [tree_state]
+puts "cts: register spread [format %.3f [expr {[lindex [dict get $start_state core_clk] 1] - [lindex [dict get $start_state core_clk] 0]}]] ns before the trim"
+set trim_log [open $report_dir/4_cts_trim.rpt w]
+puts $trim_log [format "%-36s %-14s %-14s" buffer was now]
+foreach buffer [lreverse $above_gates] {
+  set original [[$buffer getMaster] getName]
+  set kept $original
+  set start_slew [load_slew $buffer]
+  set cell [get_cells -quiet [$buffer getName]]
+  if {$cell eq ""} {
+    set cell [get_cells [string map {[ \\[ ] \\]} [$buffer getName]]]
+  }
+  foreach size [lrange $cts_buffers 0 [expr {[lsearch -exact $cts_buffers $original] - 1}]] {
+    replace_cell $cell $size
+    if {[tree_allows [tree_state] $buffer $start_state $start_slew]} {
+      set kept $size
+      break
+    }
+  }
+  if {$kept eq $original} {
+    replace_cell $cell $original
+  }
+  if {$kept ne $original} {
+    puts $trim_log [format "%-36s %-14s %-14s" [$buffer getName] $original $kept]
+  }
+}
+close $trim_log
+set end_state [tree_state]
+puts "cts: tree above the gates trimmed, register spread [format %.3f [expr {[lindex [dict get $end_state core_clk] 1] - [lindex [dict get $end_state core_clk] 0]}]] ns"
+
 write_clock_report $report_dir/4_cts_tree.rpt
 report_clock_latency -scenes slow > $report_dir/4_cts_latency_slow.rpt
 report_clock_latency -scenes fast > $report_dir/4_cts_latency_fast.rpt

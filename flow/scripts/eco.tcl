@@ -10,90 +10,116 @@ foreach corner $corners {
 file mkdir $report_dir
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_before.rpt
 
-# every cell's place and master before the change
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# The last slew and capacitance misses after the repair stage, on its own
-# extracted parasitics. A macro pin, the clock pin too, gets a buffer beside
-# it; any other net gets one beside its driver. The macro clock buffer makes
-# that macro's clock about 0.1 ns later, still well ahead of the flops.
-tee -variable drv_report -quiet {report_check_types -max_slew -max_capacitance -violators}
-set macro_inputs {}
-set driven {}
-foreach line [split $drv_report "\n"] {
-  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-    continue
-  }
-  # the database keeps bus brackets escaped in instance names
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name"
-  }
-  set iterm [$inst findITerm $pin_name]
-  set net [$iterm getNet]
-  if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-    dict set macro_inputs $inst_name/$pin_name $iterm
-  } elseif {[$net getSigType] ne "CLOCK"} {
-    dict set driven [$net getName] $net
-  }
-}
-dict for {name iterm} $macro_inputs {
-  insert_buffer -buffer_cell $drive_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
-    -location [beside $iterm] -buffer_name eco_macro -net_name eco_macro
-}
-dict for {name net} $driven {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      insert_buffer -buffer_cell $drive_buffer -net [get_nets $name] \
-        -location [beside $iterm] -buffer_name eco_drive -net_name eco_drive
+# slew and capacitance misses on the parasitics loaded now: {macro_inputs nets}
+proc drv_misses {} {
+  global block
+  tee -variable drv_report -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set macro_inputs {}
+  set driven {}
+  foreach line [split $drv_report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
     }
-  }
-}
-puts "eco: [dict size $macro_inputs] macro pins and [dict size $driven] nets buffered"
-
-set_placement_padding -global -left $pad_sites -right $pad_sites
-detailed_placement
-check_placement -verbose
-
-# the nets of new and moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
+    # the database keeps bus brackets escaped in instance names
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      dict set macro_inputs $inst_name/$pin_name $iterm
+    } elseif {[$net getSigType] ne "CLOCK"} {
+      dict set driven [$net getName] $net
     }
   }
+  return [list $macro_inputs $driven]
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# One round of buffers, then the touched nets are routed again. A macro
+# input, the clock pin too, gets a buffer beside it, and any other net one
+# beside its driver, which then sees a short wire.
+proc eco_round {macro_inputs driven} {
+  global block drive_buffer pad_sites fill_masters route_thread_count
+
+  # every cell's place and master before the change
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  dict for {name iterm} $macro_inputs {
+    insert_buffer -buffer_cell $drive_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+      -location [beside $iterm] -buffer_name eco_macro -net_name eco_macro
+  }
+  dict for {name net} $driven {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        insert_buffer -buffer_cell $drive_buffer -net [get_nets $name] \
+          -location [beside $iterm] -buffer_name eco_drive -net_name eco_drive
+      }
+    }
+  }
+  set_placement_padding -global -left $pad_sites -right $pad_sites
+  detailed_placement
+  check_placement -verbose
+
+  # the nets of new and moved cells lose their wires
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [dict size $touched] nets rerouted"
+
+  set_thread_count $route_thread_count
+  route_with_antennas 5_eco
+  filler_placement $fill_masters
+  check_placement
+  global_connect
+}
+
+# A rerouted net can move next to another and raise its load, so each round
+# is judged again on its own extraction, until none is over or the rounds
+# run out.
+define_process_corner -ext_model_index 0 X
+set rounds 0
+while {1} {
+  lassign [drv_misses] macro_inputs driven
+  set misses [expr {[dict size $macro_inputs] + [dict size $driven]}]
+  puts "eco: after $rounds rounds, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit"
+  if {$misses == 0 || $rounds == $eco_rounds} {
+    break
+  }
+  eco_round $macro_inputs $driven
+  incr rounds
+  write_parasitics 5_4_eco
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_4_eco_$corner.spef
   }
 }
-global_route -end_incremental
-puts "eco: [dict size $touched] nets rerouted"
-
-set_thread_count $route_thread_count
-route_with_antennas 5_eco
-
-filler_placement $fill_masters
-check_placement
-global_connect
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_after.rpt
 
 write_route_summary 5_eco
 write_db $build_dir/5_4_eco.odb

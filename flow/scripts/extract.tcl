@@ -1,12 +1,6 @@
 source flow/scripts/settings.tcl
-set stage $::env(EXTRACT_STAGE)
+source flow/scripts/back_end.tcl
 read_lefs
-read_db $build_dir/$stage.odb
-
-# adjust_rc scales the nominal extraction, not the last adjusted one
+read_db $build_dir/$::env(EXTRACT_STAGE).odb
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-foreach corner $corners {
-  adjust_rc -res_factor 1.0 -cc_factor $rcx_cap_scale($corner) -gndc_factor $rcx_cap_scale($corner)
-  write_spef $build_dir/${stage}_$corner.spef
-}
+write_parasitics $::env(EXTRACT_STAGE)

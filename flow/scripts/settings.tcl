@@ -93,6 +93,15 @@ set cts_cluster_diameter 60
 set cts_gate_cluster_diameter 200
 set cts_buffer_distance 300
 set macro_clock_advance 0.5
+
+# The trim of the tree above the gates keeps margin to the skew limit of
+# 0.6 ns and the insertion limit of 2.7 ns, since routing moves both, and to
+# sign-off's clock pin slew of 150 ps at typical. The trim measures slew at
+# the slow corner, where it was 1.29 times the typical slew on the last
+# routed layout, so 150 ps there is about 0.19 ns.
+set cts_spread_target 0.5
+set cts_insertion_target 2.5
+set cts_slew_target 0.16
 set hold_margin 0.06
 set setup_margin 0.0
 
@@ -102,6 +111,7 @@ set route_adjustment {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set drv_margin 40
 set macro_pin_buffer sg13g2_buf_4
 set drive_buffer sg13g2_buf_8
+set eco_rounds 3
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
@@ -112,6 +122,7 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set rcx_cap_scale(slow) 1.12
 set rcx_cap_scale(fast) 0.88
+set rcx_cap_scale(typ) 1.0
 
 # reports
 set product_registers {*u_lane.product*_reg}
