@@ -41,6 +41,14 @@ proc spread {sinks} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
+proc mean_time {sinks} {
+  set total 0.0
+  foreach sink $sinks {
+    set total [expr {$total + [lindex $sink 1]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
 proc describe {sink} {
   lassign $sink pin time kind
   return [format "%s %.3f ns (%s)" $pin $time $kind]
@@ -69,6 +77,8 @@ proc run_checks {} {
       read_spef -corner $corner ${stem}_$corner.spef
     }
     set parasitics "extracted ([file tail $stem]_CORNER.spef)"
+  } elseif {[file tail $odb_file] eq "6_final.odb"} {
+    error "no SPEF of the final layout at every corner"
   } else {
     source $::rc_file
     estimate_parasitics -placement
@@ -119,6 +129,27 @@ proc run_checks {} {
 
       puts [format "INFO spread %s %s, with %d macro clock pins: %.3f ns, from %s to %s" $clock $corner \
         $macros [expr {[lindex $latest 1] - [lindex $earliest 1]}] [describe $earliest] [describe $latest]]
+
+      # Each macro clock pin again, counted at its arrival plus the planned
+      # lead. The lead is planned at the slow corner and scales with the
+      # registers' mean arrival at the others.
+      if {$macros > 0} {
+        set lead [expr {$::macro_clock_advance * [mean_time $registers] \
+          / [mean_time [lsearch -all -inline -index 2 [dict get $sinks [list $clock slow]] register]]}]
+        set aligned {}
+        foreach sink $all {
+          lassign $sink pin time kind
+          if {$kind eq "macro"} {
+            set time [expr {$time + $lead}]
+          }
+          lappend aligned [list $pin $time $kind]
+        }
+        lassign [spread $aligned] first last
+        set skew [expr {[lindex $last 1] - [lindex $first 1]}]
+        result [expr {$skew <= $skew_limit}] "skew_with_macros $clock $corner" \
+          [format "%.3f ns over %d registers and %d macro pins counted %.3f ns later, from %s to %s, limit %.1f" \
+            $skew [llength $registers] $macros $lead [describe $first] [describe $last] $skew_limit]
+      }
     }
   }
 }
