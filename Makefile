@@ -181,13 +181,24 @@ $(BUILD_DIR)/5_3_repair.odb: $(STAMPS)/route_repair.sum
 	$(OPENROAD) $(SCRIPTS)/route_repair.tcl > $(LOGS)/5_3_repair.log 2>&1 || { tail -20 $(LOGS)/5_3_repair.log; exit 1; }
 	@cat $(REPORTS)/5_repair_unrepaired.rpt $(REPORTS)/5_repair_summary.rpt
 
-# ECO: the last slew and capacitance misses, on the repaired layout's own
-# extracted parasitics
+# ECO: the last slew and capacitance misses, in rounds, each on the
+# extracted parasitics of the layout before it, until none is left
+ECO_ROUNDS := 1 2 3 4
+
 $(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sum
 	@mkdir -p $(LOGS)
 	EXTRACT_STAGE=5_3_repair $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/5_3_extract.log 2>&1 || { tail -20 $(LOGS)/5_3_extract.log; exit 1; }
-	$(OPENROAD) $(SCRIPTS)/eco.tcl > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
-	@grep "^eco:" $(LOGS)/5_4_eco.log; cat $(REPORTS)/5_eco_summary.rpt
+	@rm -f $(REPORTS)/5_eco_summary.rpt; input=5_3_repair; \
+	for round in $(ECO_ROUNDS); do \
+	  log=$(LOGS)/5_4_eco_$$round.log; \
+	  ECO_INPUT=$$input ECO_ROUND=$$round $(OPENROAD) $(SCRIPTS)/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^eco:" $$log; \
+	  if grep -q "^eco: done" $$log; then break; fi; \
+	  EXTRACT_STAGE=5_4_eco $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/5_4_extract_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_4_extract_$$round.log; exit 1; }; \
+	  input=5_4_eco; \
+	done
+	@cat $(REPORTS)/5_eco_summary.rpt
 
 # The GDS is streamed from the DEF with the kit's cell and macro layouts.
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sum
@@ -346,8 +357,12 @@ check-power-bad:
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	signoff run signoff/fpr_engine.toml -j $(SIGNOFF_CORES) --out build/signoff/fpr_engine || status=1; \
+	signoff run signoff/fpr_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fpr_engine || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 SIGNOFF_CORES ?= 8
+
+# --record writes the run's figures to runs/signoff.csv, after a change that
+# moves them
+SIGNOFF_FLAGS ?=

@@ -518,12 +518,17 @@ The 0.4 ns left under the limit has no room for a second gating level. A
 macro clock gate drives only its macro's clock pin, with no leaf buffer, and
 is tapped so that the pin is reached about 0.5 ns ahead of the flops (see
 Memories). That offset is deliberate useful skew, set by the flow, so the
-skew limit of 0.6 ns applies to the register clock pins. The spread that
-includes the macro clock pins is reported beside it.
+skew limit of 0.6 ns applies to the register clock pins, and to the macro
+clock pins counted 0.5 ns later than they arrive. The gate is placed beside
+its macro's clock pin, because it is the weakest driver in the tree.
 
 At idle (clocks running, no band in flight) every enable is low, so every gate
 is closed and every macro is deselected with its clock stopped. Only the tree
-above the gates, the ungated flops and leakage remain.
+above the gates, the ungated flops and leakage remain. The tree builder uses
+one buffer size, sg13g2_buf_16, for every buffer and for the delay buffers
+that balance the gates' subtrees. Above the gates each buffer is then
+replaced by the smallest one that keeps register skew within 0.5 ns,
+insertion delay within 2.5 ns, each macro's lead and the clock slew.
 
 Power grid
 ----------

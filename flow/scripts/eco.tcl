@@ -1,14 +1,15 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_repair.odb
+set input $::env(ECO_INPUT)
+set round $::env(ECO_ROUND)
+load_stage $build_dir/$input.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_3_repair_$corner.spef
+  read_spef -corner $corner $build_dir/${input}_$corner.spef
 }
 file mkdir $report_dir
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_before.rpt
 
 # slew and capacitance misses on the parasitics loaded now: {macro_inputs nets}
 proc drv_misses {} {
@@ -100,26 +101,18 @@ proc eco_round {macro_inputs driven} {
   global_connect
 }
 
-# A rerouted net can move next to another and raise its load, so each round
-# is judged again on its own extraction, until none is over or the rounds
-# run out.
-define_process_corner -ext_model_index 0 X
-set rounds 0
-while {1} {
-  lassign [drv_misses] macro_inputs driven
-  set misses [expr {[dict size $macro_inputs] + [dict size $driven]}]
-  puts "eco: after $rounds rounds, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit"
-  if {$misses == 0 || $rounds == $eco_rounds} {
-    break
-  }
+# A rerouted net can move next to another and raise its load, so each
+# round is judged again on an extraction of its own, in a session of its
+# own, because extract_parasitics drops the router's patches from the
+# database that it reads.
+lassign [drv_misses] macro_inputs driven
+set misses [expr {[dict size $macro_inputs] + [dict size $driven]}]
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_round$round.rpt
+if {$misses == 0 || $round > $eco_rounds} {
+  puts "eco: done after [expr {$round - 1}] rounds, $misses pins or nets left over a limit"
+  write_route_summary 5_eco
+} else {
+  puts "eco: round $round, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit"
   eco_round $macro_inputs $driven
-  incr rounds
-  write_parasitics 5_4_eco
-  foreach corner $corners {
-    read_spef -corner $corner $build_dir/5_4_eco_$corner.spef
-  }
 }
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_after.rpt
-
-write_route_summary 5_eco
 write_db $build_dir/5_4_eco.odb

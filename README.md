@@ -93,8 +93,9 @@ report, a review or a failing test.
 | `make signoff-own` | the project's own checks of the final layout |
 | `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 
-Built files go to `build/`, which is not committed. `make signoff` takes hours
-and runs outside CI.
+Built files go to `build/`, which is not committed. `make signoff` takes about
+two hours and runs outside CI. The flow repeats its results exactly only at
+one thread count, so the figures below come from `make signoff THREADS=8`.
 
 ## Repository
 
