@@ -1,17 +1,15 @@
 Power of fpr_engine
 ===================
 
-Draft. The figures below come from the final routed layout (the layout of the
-last whole sign-off run in the runs table), with parasitics estimated from
-placement, because the flow writes no SPEF at the typical corner yet. The note
-stays a draft until they are measured with extracted typical parasitics.
-
 Standard-cell power is the power of every cell of the block except the six
-SRAM macros. It is computed by OpenSTA at the typical corner (1.2 V, 25 C) from
-the activity of the testbench's own runs on the final netlist, with
-``core_clk`` at 100 MHz and ``hclk`` at about 50 MHz. Each run marks its power
-window with the lines ``FIGURE power_start_ns`` and ``FIGURE power_end_ns``,
-and only that window is counted. ``make check-power`` repeats the measurement.
+SRAM macros. It is computed by OpenSTA at the typical corner (1.2 V, 25 C)
+on the final routed layout, with the parasitics extracted at that corner
+(``6_final_typ.spef``) and the activity of the testbench's own runs on the
+final netlist, with ``core_clk`` at 100 MHz and ``hclk`` at about 50 MHz.
+Each run marks its power window with the lines ``FIGURE power_start_ns`` and
+``FIGURE power_end_ns``, and only that window is counted.
+``make check-power`` repeats the measurement. The figures below come from
+the whole sign-off run named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -24,15 +22,15 @@ and only that window is counted. ``make check-power`` repeats the measurement.
    * - Full load
      - ``+test=workload``
      - 1,240,371 to 1,886,175
-     - 32.83
+     - 30.64
    * - Idle
      - ``+test=idle``
      - 1,591 to 21,591
-     - 5.36
+     - 3.42
    * - Partial load
      - ``+test=partial``
      - 113,691 to 623,561
-     - 9.98
+     - 8.00
 
 .. list-table::
    :header-rows: 1
@@ -44,16 +42,23 @@ and only that window is counted. ``make check-power`` repeats the measurement.
      - Result
    * - Idle to full load
      - 15%
-     - 16.3%
-     - missed
+     - 11.2%
+     - met
    * - Partial to full load
      - 35%
-     - 30.4%
+     - 26.1%
      - met
 
-At idle every clock gate is closed. On the layout before the last ECO, 4.73 of
-the 5.66 mW of idle power was in the clock network (the tree above the gates,
-and the gates themselves) and 0.77 mW in the flops, so the idle ratio is set by
-the clock tree. The macros, which are left
-out of every figure, take 1.0 mW at full load and almost nothing at idle, since
-their clocks run only in cycles with an access.
+At idle every clock gate is closed, so what remains is the tree above the
+gates, the 153 flops without a gate, the gates themselves and leakage. The
+tree builder made every buffer an sg13g2_buf_16, and above the gates that
+tree took 4.1 of 5.4 mW at idle. The flow now replaces each buffer above the
+gates by the smallest one that keeps skew, insertion delay, the macros'
+lead and clock slew within their targets, which took the idle power from
+5.36 to 3.42 mW and the full-load power from 32.83 to 30.64 mW.
+
+The macros, which are left out of every figure, take 1.0 mW at full load
+and almost nothing at idle, since their clocks run only in cycles with an
+access. Sign-off's own power check reports 13.5 mW (``power_mw``) for the
+workload run, because it averages the whole run of 1.89 ms, macros
+included, and not only the window.

@@ -25,6 +25,8 @@ route_extracted, fourth again   views                0.509       0           0.0
 signoff_whole, third layout     sign-off             0.536       0           0.020       0         0      61.9%
 signoff_whole, commit aae3afc   sign-off             0.187       0           0.060       0         n/a    62.0%
 signoff_whole, with the ECO     sign-off             0.187       0           0.041       0         0      62.0%
+clock_tree_power                clock tree           0.179       0           0.056       n/a       n/a    n/a
+signoff_whole, commit 58b5971   sign-off             0.440       0           0.056       0         34183  61.8%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -32,3 +34,4 @@ The two placement runs that stopped early used an interim netlist.
 In the first placement run the setup miss was on the scan ports, whose functional budget was later reduced.
 The global-route overflow of 77 in its record was cleared by the layer adjustment given there.
 The first try of the fourth routing run stopped when ``insert_buffer`` crashed in the repair after routing.
+The DRC count of the run of commit 58b5971 is almost all minimum-area markers, from router patches that the ECO's in-session extraction dropped.

@@ -91,3 +91,28 @@ gate of u_band_ram0 sat across the macro from the pin, its routed wire
 broke the pin's 0.6 ns slew limit, and the ECO's buffer on that pin then
 clocked the macro 0.18 ns after the latest register instead of 0.5 ns
 ahead of the mean.
+
+Result
+------
+
+On the layout of the first end-to-end run (commit 58b5971, see
+``signoff_whole``), with the typical-corner SPEF that the extraction now
+writes:
+
+=====================  ===============  ===============
+Figure                 Commit d946b3f   Commit 58b5971
+=====================  ===============  ===============
+Full load (mW)         32.831           30.641
+Idle (mW)              5.356            3.418
+Partial load (mW)      9.977            8.000
+Idle ratio             16.31%           11.16%
+Partial ratio          30.39%           26.11%
+Register skew, slow    0.465 ns         0.571 ns
+Latest register, slow  2.036 ns         2.326 ns
+Setup slack, sign-off  0.187 ns         0.440 ns
+=====================  ===============  ===============
+
+The figures of commit d946b3f rest on placement parasitics, since no
+typical SPEF was written then. The skew grew by 0.09 ns from the clock tree
+stage to the routed layout, so the spread target of the trim is the margin
+to watch.

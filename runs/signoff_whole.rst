@@ -89,5 +89,51 @@ The own checks on this layout:
 
 This run wrote ``runs/signoff.csv`` (``--record``).
 
+End to end from a clean checkout of commit 58b5971
+--------------------------------------------------
+
+The first ``make signoff THREADS=8`` from a clean checkout ran every stage
+from synthesis to the views, the signoff command in full and the own checks
+in 5,444 s. It built the trimmed clock tree of ``clock_tree_power`` and the
+ECO in rounds. 25 checks passed and four failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 10 items passed, 461 s
+           fail rules/Min_Area/Metal2: 8759 in build/signoff/fpr_engine/routing/violations.txt
+   FAIL  drc          3 of 8 items passed, 1429 s
+           fail rule/M2.d: 30939 of 'Min. Metal2 area (µm²) = 0.144'
+           fail rule/M3.d: 2631 of 'Min. Metal3 area (µm²) = 0.144'
+           fail rule/M4.d: 610 of 'Min. Metal4 area (µm²) = 0.144'
+   FAIL  electrical   19 of 20 items passed, 65 s
+           fail pending/capacitance/*/slow_1p08V_125C: nothing fails under the pending row fpr_engine:electrical:capacitance/*/slow_1p08V_125C: remove the row
+   FAIL  record       16 of 19 items passed, 0 s
+           fail setup_slack_ns: 0.43997, recorded as 0.187 (within 0.2)
+   figures: setup_slack_ns=0.43997 hold_slack_ns=0.055805 power_mw=13.536 cell_area_um2=7.4011e+05
+
+The ECO had extracted the layout in its own session between rounds and
+written the database afterwards, and ``extract_parasitics`` drops the
+router's patches from the database that it reads, so every minimum-area
+patch was lost. The router itself had ended with no marker. Each ECO round
+now runs in a session of its own on the layout and the extraction before
+it, with ``extract.tcl`` in a process of its own between rounds (commit
+766fdd0). The capacitance miss of the run before is gone, so its pending
+row was removed, and the record failed because the figures moved with the
+new tree.
+
+Every own check passed on this layout:
+
+.. code-block:: text
+
+   PASS skew core_clk slow: 0.571 ns over 5708 registers ... limit 0.6
+   PASS skew_with_macros core_clk slow: 0.571 ns over 5708 registers and 6 macro pins counted 0.500 ns later ... limit 0.6
+   PASS insertion_delay core_clk slow: 2.326 ns at afe_row_park_reg/CLK, limit 2.7
+   PASS clock_gating: 97.4% of flip-flops behind a clock gate (5645 of 5798), limit 90%
+   PASS power_idle: 11.16% of full load (3.418 of 30.641 mW), limit 15%
+   PASS power_partial: 26.11% of full load (8.000 of 30.641 mW), limit 35%
+
+The register skew grew from 0.477 ns at the clock tree stage to 0.571 ns
+once routed and extracted, which leaves 29 ps to the limit.
+
 Not run in any of these: density rules (not configured), and a transistor
 level check inside the kit's SRAM macros, which sign-off treats as black boxes.
