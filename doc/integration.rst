@@ -204,10 +204,9 @@ Status of the views
 -------------------
 
 ``make views`` builds every view above from the routed layout into
-``build/fpr_engine/views``. The layout is not signed off: the last whole
-sign-off run failed electrical on one macro output pin, and the idle power
-ratio misses its limit (the README's status and ``signoff/pending`` give the
-figures). The four chains hold 1,427 flops each and the ``hclk`` chain 90.
-The block's insertion delay is 2.04 ns at the registers at the slow corner
-(2.22 ns at the latest macro clock pin), and ``doc/power.rst`` gives the
-measured power.
+``build/fpr_engine/views``. The layout is signed off: the whole sign-off run
+of commit e8d0196 gave SIGNOFF PASS and every own check passed (the README
+gives the figures). The four chains hold 1,427 flops each and the ``hclk``
+chain 90. The block's insertion delay at the slow corner is 2.33 ns at the
+latest ``core_clk`` register and 1.31 ns at the latest ``hclk`` register,
+and ``doc/power.rst`` gives the measured power.

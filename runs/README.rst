@@ -27,6 +27,7 @@ signoff_whole, commit aae3afc   sign-off             0.187       0           0.0
 signoff_whole, with the ECO     sign-off             0.187       0           0.041       0         0      62.0%
 clock_tree_power                clock tree           0.179       0           0.056       n/a       n/a    n/a
 signoff_whole, commit 58b5971   sign-off             0.440       0           0.056       0         34183  61.8%
+signoff_whole, commit e8d0196   sign-off             0.440       0           0.056       0         0      61.8%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.

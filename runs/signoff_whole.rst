@@ -135,5 +135,34 @@ Every own check passed on this layout:
 The register skew grew from 0.477 ns at the clock tree stage to 0.571 ns
 once routed and extracted, which leaves 29 ps to the limit.
 
+End to end from a clean checkout of commit e8d0196
+--------------------------------------------------
+
+The second ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+checkout, with the ECO rounds in sessions of their own, ran in 4,906 s and
+passed in full. Its layout is the same, to the byte of the DEF, as a trial
+of the new ECO stage on the repaired layout of the run before, whose
+routing check passed alone.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 440 s
+   PASS  electrical   19 of 19 items passed, 60 s
+   PASS  drc          3 of 3 items passed, 1357 s
+   PASS  lvs          12 of 12 items passed, 580 s
+   figures: setup_slack_ns=0.43997 hold_slack_ns=0.055805 power_mw=13.536 cell_area_um2=7.4011e+05 wire_length_um=2.3245e+06
+   SIGNOFF PASS fpr_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine/6_final.odb
+
+The ECO took one round, two nets over their capacitance limit after the
+repair stage, and the extraction after it found none. The own checks gave
+the same figures as on the run of commit 58b5971, since only the ECO's
+wiring patches differ. The closest margins are the register skew at the
+slow corner (0.571 ns against 0.6 ns), the clock pin slew at typical
+(139 ps against 150 ps, at ``u_ahb_port.u_ready_sync.stage1_reg``) and the
+slew at ``u_cal_ram2`` ``A_DIN[40]`` (0.585 ns against 0.595 ns). This run
+wrote ``runs/signoff.csv`` (``--record``), so its record check was not
+compared.
+
 Not run in any of these: density rules (not configured), and a transistor
 level check inside the kit's SRAM macros, which sign-off treats as black boxes.

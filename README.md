@@ -12,50 +12,46 @@ at 50 MHz, with six kit SRAMs and about 32,000 cells.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of the final layout, built from
-commit d946b3f (`signoff run signoff/fpr_engine.toml` as `make signoff` runs
-it, recorded in `runs/signoff.csv`), and from the project's own checks of that
-layout (`make signoff-own`), unless the run column says otherwise. The SRAM figures
-rest on the kit's Liberty views at each corner.
+Figures are from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` run
+from a clean checkout of commit e8d0196, which built every stage from
+synthesis to the GDS and the views in 4,906 s, gave SIGNOFF PASS and passed
+every own check (`runs/signoff_whole.rst`, figures in `runs/signoff.csv`).
+The SRAM figures rest on the kit's Liberty views at each corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.19 ns worst setup slack over both modes and corners | sign-off `slack` |
-| Hold, slow and fast, both modes | slack at least 0 | +0.04 ns worst hold slack | sign-off `slack` |
+| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.44 ns worst setup slack over both modes and corners | sign-off `slack` |
+| Hold, slow, typical and fast, both modes | slack at least 0 | +0.056 ns worst hold slack (fast corner) | sign-off `slack` |
 | `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | sign-off `slack` |
 | Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | sign-off `slack`, `sdc` |
 | Latency, last beat to first pixel | at most 80 cycles | 76 cycles | bench `workload` |
 | Band cycles at full load | at most 4,032 | 4,032 | bench `workload` |
-| Clock insertion delay, slow | at most 2.7 ns | 2.22 ns (at the band buffer's clock pin after the ECO; 2.04 ns at the registers) | `make check-clock-tree` |
-| Clock skew over the registers, slow | within 0.6 ns | 0.47 ns; 0.87 ns with the six macro clock pins, which are offset on purpose | `make check-clock-tree` |
+| Clock insertion delay, slow | at most 2.7 ns | 2.33 ns (`core_clk`), 1.31 ns (`hclk`) | `make check-clock-tree` |
+| Clock skew, slow | within 0.6 ns | 0.571 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | `make check-clock-tree` |
+| Clock pin slew, typical | at most 150 ps | 139 ps | sign-off `clocks` |
 | Flops behind clock gates | at least 90% | 97.4% | `make check-clock-gating` |
-| Idle power against full load | at most 15% | **16.3% (miss)** | `make check-power` |
-| Partial-load power against full load | at most 35% | 30.4% | `make check-power` |
-| Static IR drop per rail | within 2% | 0.04% on VDD and VSS, fed at every TopMetal1 pin shape; 1.6% in the flow's vectorless estimate at placement | sign-off `ir` |
-| Outline | about 1.6:1, 54% starting utilization | 2,130.7 x 1,330.6 um core, 1.601:1, 54.0% at the floorplan, 62.0% routed | `make check-outline` |
+| Idle power against full load | at most 15% | 11.2% (3.42 of 30.64 mW) | `make check-power` |
+| Partial-load power against full load | at most 35% | 26.1% (8.00 of 30.64 mW) | `make check-power` |
+| Static IR drop per rail | within 2% | 0.04% on VDD and 0.03% on VSS, fed at every TopMetal1 pin shape | sign-off `ir` |
+| Outline | about 1.6:1, 54% starting utilization | 2,130.7 x 1,330.6 um core, 1.601:1, 54.0% at the floorplan, 61.8% routed | `make check-outline` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | sign-off `routing`, `make check-top-metal` |
-| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,354 placed with buffers, ties and 471 hold cells | sign-off `size`, flow report |
+| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
+| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,363 placed with buffers, ties, 487 delay cells and 67 diodes | sign-off `size`, flow report |
 | Macros placed | 6 | 6, 1,013,212 um2 | sign-off `macros` |
 | Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | `make check-scan` |
 | Control outputs after reset | never unknown | known from the end of reset | `make check-reset-x` |
 
-Standard-cell power is 32.8 mW at full load, 5.36 mW at idle and 9.98 mW at
-partial load (typical corner, parasitics estimated from placement,
+Standard-cell power is 30.64 mW at full load, 3.42 mW at idle and 8.00 mW at
+partial load (typical corner, extracted typical parasitics,
 `doc/power.rst`).
 
 ## Status
 
-The design is not signed off. Two misses are listed in `signoff/pending` with
-their figures and causes: the idle power ratio and one macro output's
-capacitance. The last whole sign-off run, recorded in
-`runs/signoff.csv`, passed 28 checks, DRC and LVS among them, and failed
-electrical on one pin (`u_band_ram0` output `A_DOUT[24]` loads 64.26 fF
-against 64 fF), which is also listed there. The project's own checks pass
-apart from the idle ratio. `make signoff` has run as its stages, its
-sign-off run and its own checks on one build, but not yet once end to end
-from a clean checkout. Closed: function, bench, coverage, mutants,
-equivalence, crossings, timing in both modes at every corner, DRC, LVS,
-antennas, grid and IR drop, and every own check but the idle ratio.
+The block is signed off: the run above gave SIGNOFF PASS with 28 checks
+passed and every own check passed. One row stays in `signoff/pending` as a
+note on the locked limits, whose cell count is twice the specification's
+planned size; it changes no check. The register skew at the slow corner,
+0.571 ns against 0.6 ns, is the closest margin.
 
 The RTL is frozen at commit aa3ff5c. A later RTL change needs a reason from a
 report, a review or a failing test.
