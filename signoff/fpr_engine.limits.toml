@@ -79,3 +79,9 @@ max = 80
 [[goal]]
 figure = "macro_area_um2"
 min = 1010000
+
+# outline frozen at rtl freeze: die of 2,150.88 x 1,353.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 2910000
+max = 2911000
