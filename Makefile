@@ -288,8 +288,8 @@ check-power:
 
 # Each check must fail on its bad input: chains 0 and 1 crossed, a reset
 # removed from afe_row_park, two delay cells before one clock pin, 800 flops
-# taken off their gates, a core cut to 2:1, a TopMetal2 obstruction and box,
-# and power figures over both ratios.
+# taken off their gates, a core cut to 2:1 with the die a site wider, a
+# TopMetal2 obstruction and box, and power figures over both ratios.
 define expect_failure
 	@if grep -q $(2) $(1); then \
 	  echo "$(3) failed the bad input, as it must"; \
@@ -332,7 +332,9 @@ check-outline-bad:
 	@mkdir -p $(OWN_DIR)/bad $(LOGS)
 	ODB=$(FINAL_ODB) BAD_ODB=$(OWN_DIR)/bad/outline.odb $(OPENROAD) tests/cases/bad_outline.tcl > $(LOGS)/bad_outline.log 2>&1
 	@ODB=$(OWN_DIR)/bad/outline.odb $(OPENROAD) scripts/check_outline.tcl > $(LOGS)/check_outline_bad.log 2>&1 || true
-	$(call expect_failure,$(LOGS)/check_outline_bad.log,"^FAIL outline",check_outline)
+	$(call expect_failure,$(LOGS)/check_outline_bad.log,"^FAIL outline:",check_outline)
+	$(call expect_failure,$(LOGS)/check_outline_bad.log,"^FAIL outline_die",check_outline)
+	$(call expect_failure,$(LOGS)/check_outline_bad.log,"^FAIL outline_core",check_outline)
 	@grep "^FAIL" $(LOGS)/check_outline_bad.log
 
 check-top-metal-bad:

@@ -381,9 +381,28 @@ The core is a rectangle of about 1.6 to 1 with the long side east to west, and
 data flows from west to east. It is sized so that the macros and the standard
 cells fill 54% of it at the start. With 1,013,212 um2 of macros and about
 0.5 mm2 of standard cells, the core needs 1.513 mm2 / 0.54 = 2.80 mm2. A
-1.6 to 1 rectangle of that area is 2,117 by 1,323 um, so the core is about
-2,120 by 1,325 um (53.9%). The floorplan script computes the size from the
-synthesized cell area, and the outline is frozen with the RTL.
+1.6 to 1 rectangle of that area is 2,117 by 1,323 um. Rounded to whole
+sites (0.48 um) and rows (3.78 um), the core is 2,130.72 by 1,330.56 um
+(352 rows), an aspect of 1.601 and 54.1% of the synthesized netlist at RTL
+freeze. The outline was frozen at that size and stands in the flow settings
+as two boxes, so a later netlist change does not move it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+   * - Die
+     - (0, 0)
+     - (2,150.88, 1,353.24)
+   * - Core
+     - (10.08, 11.34)
+     - (2,140.80, 1,341.90)
+
+The margins of 10.08 um east and west and 11.34 um (three rows) north and
+south hold the pins. The die area is 2,910,637 um2.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +436,7 @@ synthesized cell area, and the outline is frozen with the RTL.
      - Pixel output registers, next to the ``pix_`` pins on the east edge.
 
 The calibration column stacks 3 x 336.46 um of macro and 240 um of channel,
-1,249 um of the 1,325 um core height. Every macro keeps a halo of 20 um.
+1,249 um of the 1,330.56 um core height. Every macro keeps a halo of 20 um.
 
 Channels
 ~~~~~~~~

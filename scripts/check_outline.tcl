@@ -5,7 +5,7 @@ proc rect_um {rect} {
 }
 
 proc run_checks {} {
-  global core_aspect aspect_tolerance fill_masters
+  global core_aspect aspect_tolerance fill_masters die_box core_box
 
   set odb_file [env_or ODB $::build_dir/6_final.odb]
   read_db $odb_file
@@ -54,11 +54,21 @@ proc run_checks {} {
   puts [format "INFO utilization: %.1f%% (standard cells and macros over the core, fill left out)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
+  # the frozen boxes, to the database unit
+  set frozen_ok 1
+  foreach name {die core} box [list [$block getDieArea] [$block getCoreArea]] frozen [list $die_box $core_box] {
+    set found [lmap dbu_value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $dbu_value}]
+    set same [expr {[lmap value $found {dbu $value}] eq [lmap value $frozen {dbu $value}]}]
+    puts [format "%s outline_%s: (%.2f, %.2f) to (%.2f, %.2f) um, frozen (%.2f, %.2f) to (%.2f, %.2f) um" \
+      [expr {$same ? "PASS" : "FAIL"}] $name {*}$found {*}$frozen]
+    set frozen_ok [expr {$frozen_ok && $same}]
+  }
+
   set aspect [expr {$core_width / $core_height}]
   set ok [expr {abs($aspect - $core_aspect) <= $core_aspect * $aspect_tolerance}]
   puts [format "%s outline: core aspect %.3f, long side east to west, target %.1f within %.0f%%" \
     [expr {$ok ? "PASS" : "FAIL"}] $aspect $core_aspect [expr {100 * $aspect_tolerance}]]
-  return $ok
+  return [expr {$ok && $frozen_ok}]
 }
 
 if {[catch {run_checks} ok]} {

@@ -8,7 +8,12 @@ link_design $design
 read_sdc $sdc_file
 set block [ord::get_db_block]
 
-# core size from the synthesized area
+# frozen outline
+lassign $core_box core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,19 +25,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set core_lx $core_margin_x
-set core_ly $core_margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_ux + $core_margin_x}] [expr {$core_uy + $core_margin_y}]] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 foreach layer $track_layers {
   make_tracks $layer -x_offset 0 -x_pitch $track_x_pitch -y_offset 0 -y_pitch $track_y_pitch

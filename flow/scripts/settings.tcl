@@ -39,8 +39,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_margin_x 10.08
-set core_margin_y 11.34
+# The outline is frozen at 54% starting utilization and 1.6:1, as the
+# specification derives it, so a changed netlist no longer moves it.
+set die_box {0 0 2150.88 1353.24}
+set core_box {10.08 11.34 2140.80 1341.90}
 set target_utilization 0.54
 set utilization_tolerance 0.02
 set core_aspect 1.6

@@ -14,4 +14,11 @@ set shorter [odb::Rect]
 $shorter init [$core xMin] [$core yMin] [$core xMax] $cut
 $block setCoreArea $shorter
 
+# and the die one site wider than the frozen box, with the core's aspect
+# unchanged by it
+set die [$block getDieArea]
+set wider [odb::Rect]
+$wider init [$die xMin] [$die yMin] [expr {[$die xMax] + [dbu $site_width]}] [$die yMax]
+$block setDieArea $wider
+
 write_db $::env(BAD_ODB)
