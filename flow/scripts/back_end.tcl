@@ -181,3 +181,39 @@ proc write_parasitics {stage} {
     write_spef $build_dir/${stage}_$corner.spef
   }
 }
+
+# every cell's place and master: {name {location master}}
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+# The nets of cells that are new, moved or resized since the states given
+# lose their wires, so that the incremental global route and the detailed
+# router take them again. Returns the number of nets.
+proc unroute_changed_cells {before} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
+}

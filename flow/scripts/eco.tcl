@@ -46,11 +46,7 @@ proc drv_misses {} {
 proc eco_round {macro_inputs driven} {
   global block drive_buffer pad_sites fill_masters route_thread_count
 
-  # every cell's place and master before the change
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set before [cell_states]
 
   remove_fillers
   global_route -start_incremental
@@ -70,29 +66,9 @@ proc eco_round {macro_inputs driven} {
   detailed_placement
   check_placement -verbose
 
-  # the nets of new and moved cells lose their wires
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  set rerouted [unroute_changed_cells $before]
   global_route -end_incremental
-  puts "eco: [dict size $touched] nets rerouted"
+  puts "eco: $rerouted nets rerouted"
 
   set_thread_count $route_thread_count
   route_with_antennas 5_eco

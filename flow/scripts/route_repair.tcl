@@ -12,11 +12,7 @@ file mkdir $report_dir
 write_timing_report $report_dir/5_repair_unrepaired.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_repair_drv_unrepaired.rpt
 
-# every cell's place and master before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_states]
 
 global_route -start_incremental
 
@@ -70,29 +66,9 @@ set_placement_padding -global -left $pad_sites -right $pad_sites
 detailed_placement
 check_placement -verbose
 
-# the nets of new, moved and resized cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set rerouted [unroute_changed_cells $before]
 global_route -end_incremental
-puts "route repair: [dict size $touched] nets rerouted"
+puts "route repair: $rerouted nets rerouted"
 
 set_thread_count $route_thread_count
 route_with_antennas 5_repair
