@@ -223,15 +223,20 @@ proc load_slew {buffer} {
   return $worst
 }
 
+# The latest register may not get later than before the trim. Placement
+# parasitics overstate the long wires of the strong buffers, so on the
+# routed layout a trimmed branch of small buffers loses about 0.05 ns of
+# its estimate and an untrimmed one 0.2 to 0.3 ns. A trim up to an
+# insertion target of 2.5 ns took the register skew from 0.477 ns here to
+# 0.571 ns extracted.
 proc tree_allows {state buffer start_state start_slew} {
-  global cts_spread_target cts_insertion_target cts_slew_target
+  global cts_spread_target cts_slew_target
   dict for {name value} $state {
     set start [dict get $start_state $name]
     if {[llength $value] == 3} {
       lassign $value low high
       lassign $start start_low start_high
-      if {$high - $low > max($cts_spread_target, $start_high - $start_low)
-          || $high > max($cts_insertion_target, $start_high)} {
+      if {$high - $low > max($cts_spread_target, $start_high - $start_low) || $high > $start_high} {
         return 0
       }
     } elseif {$value < $start - 0.05} {
@@ -261,7 +266,9 @@ while {[llength $queue] > 0} {
 }
 
 set start_state [tree_state]
-puts "cts: register spread [format %.3f [expr {[lindex [dict get $start_state core_clk] 1] - [lindex [dict get $start_state core_clk] 0]}]] ns before the trim"
+dict for {clock times} [dict filter $start_state script {name value} {expr {[llength $value] == 3}}] {
+  puts [format "cts: %s registers from %.3f to %.3f ns before the trim" $clock {*}[lrange $times 0 1]]
+}
 set trim_log [open $report_dir/4_cts_trim.rpt w]
 puts $trim_log [format "%-36s %-14s %-14s" buffer was now]
 foreach buffer [lreverse $above_gates] {
@@ -288,7 +295,9 @@ foreach buffer [lreverse $above_gates] {
 }
 close $trim_log
 set end_state [tree_state]
-puts "cts: tree above the gates trimmed, register spread [format %.3f [expr {[lindex [dict get $end_state core_clk] 1] - [lindex [dict get $end_state core_clk] 0]}]] ns"
+dict for {clock times} [dict filter $end_state script {name value} {expr {[llength $value] == 3}}] {
+  puts [format "cts: %s registers from %.3f to %.3f ns after the trim" $clock {*}[lrange $times 0 1]]
+}
 
 write_clock_report $report_dir/4_cts_tree.rpt
 report_clock_latency -scenes slow > $report_dir/4_cts_latency_slow.rpt

@@ -97,12 +97,11 @@ set cts_buffer_distance 300
 set macro_clock_advance 0.5
 
 # The trim of the tree above the gates keeps margin to the skew limit of
-# 0.6 ns and the insertion limit of 2.7 ns, since routing moves both, and to
-# sign-off's clock pin slew of 150 ps at typical. The trim measures slew at
-# the slow corner, where it was 1.29 times the typical slew on the last
-# routed layout, so 150 ps there is about 0.19 ns.
+# 0.6 ns, since routing moves it, and to sign-off's clock pin slew of 150 ps
+# at typical. The trim measures slew at the slow corner, where it was 1.29
+# times the typical slew on the last routed layout, so 150 ps there is
+# about 0.19 ns.
 set cts_spread_target 0.5
-set cts_insertion_target 2.5
 set cts_slew_target 0.16
 set hold_margin 0.06
 set setup_margin 0.0
