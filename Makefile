@@ -133,8 +133,9 @@ INPUTS_cts_repair := $(BUILD_DIR)/4_1_cts.odb $(SDC) $(SETTINGS) $(SCRIPTS)/cts_
 INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) $(SCRIPTS)/grt.tcl $(SCRIPTS)/back_end.tcl
 INPUTS_drt := $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(SCRIPTS)/drt.tcl $(SCRIPTS)/back_end.tcl
 INPUTS_route_repair := $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl \
-  $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl
-INPUTS_eco := $(BUILD_DIR)/5_3_repair.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/back_end.tcl
+  $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/drv_misses.tcl
+INPUTS_eco := $(BUILD_DIR)/5_3_repair.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/back_end.tcl \
+  $(SCRIPTS)/drv_misses.tcl
 INPUTS_final := $(BUILD_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
 INPUTS_views := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef $(SDC) \

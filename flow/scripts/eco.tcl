@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
+source flow/scripts/drv_misses.tcl
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
@@ -10,35 +11,6 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/${input}_$corner.spef
 }
 file mkdir $report_dir
-
-# slew and capacitance misses on the parasitics loaded now: {macro_inputs nets}
-proc drv_misses {} {
-  global block
-  tee -variable drv_report -quiet {report_check_types -max_slew -max_capacitance -violators}
-  set macro_inputs {}
-  set driven {}
-  foreach line [split $drv_report "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-      continue
-    }
-    # the database keeps bus brackets escaped in instance names
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name"
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-      dict set macro_inputs $inst_name/$pin_name $iterm
-    } elseif {[$net getSigType] ne "CLOCK"} {
-      dict set driven [$net getName] $net
-    }
-  }
-  return [list $macro_inputs $driven]
-}
 
 # One round of buffers, then the touched nets are routed again. A macro
 # input, the clock pin too, gets a buffer beside it, and any other net one
@@ -81,7 +53,7 @@ proc eco_round {macro_inputs driven} {
 # round is judged again on an extraction of its own, in a session of its
 # own, because extract_parasitics drops the router's patches from the
 # database that it reads.
-lassign [drv_misses] macro_inputs driven
+lassign [drv_misses 1] macro_inputs driven
 set misses [expr {[dict size $macro_inputs] + [dict size $driven]}]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_round$round.rpt
 if {$misses == 0 || $round > $eco_rounds} {

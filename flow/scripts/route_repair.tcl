@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
+source flow/scripts/drv_misses.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/5_2_route.odb
 set block [ord::get_db_block]
@@ -22,28 +23,7 @@ global_route -start_incremental
 # limit gets a buffer instead. A macro input, whose slew limit is 0.6 ns, gets
 # it beside its pin, and any other net beside its driver, which then sees a
 # short wire. insert_buffer crashes when it has to name the buffer itself.
-tee -variable drv_report -quiet {report_check_types -max_slew -max_capacitance -violators}
-set macro_inputs {}
-set driven {}
-foreach line [split $drv_report "\n"] {
-  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-    continue
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set iterm [$inst findITerm $pin_name]
-  set net [$iterm getNet]
-  if {[$net getSigType] eq "CLOCK"} {
-    continue
-  }
-  if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
-    dict set macro_inputs $inst_name/$pin_name $iterm
-  } else {
-    dict set driven [$net getName] $net
-  }
-}
+lassign [drv_misses 0] macro_inputs driven
 dict for {name iterm} $macro_inputs {
   insert_buffer -buffer_cell $macro_pin_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
     -location [beside $iterm] -buffer_name macro_input -net_name macro_input
