@@ -402,7 +402,7 @@ as two boxes, so a later netlist change does not move it:
      - (2,140.80, 1,341.90)
 
 The margins of 10.08 um east and west and 11.34 um (three rows) north and
-south hold the pins. The die area is 2,910,637 um2.
+south hold the pins. The die area is 2,910,657 um2.
 
 .. list-table::
    :header-rows: 1
