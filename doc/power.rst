@@ -9,28 +9,35 @@ final netlist, with ``core_clk`` at 100 MHz and ``hclk`` at about 50 MHz.
 Each run marks its power window with the lines ``FIGURE power_start_ns`` and
 ``FIGURE power_end_ns``, and only that window is counted.
 ``make check-power`` repeats the measurement. The figures below come from
-the whole sign-off run named in the README.
+the whole sign-off run of commit e8d0196 (Whole sign-off runs, section End
+to end from a clean checkout of commit e8d0196). The macros' figures were
+printed by ``make check-power`` on the final layout and typical SPEF of that
+run, which gave the same standard-cell figures to the last digit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 28 30
+   :widths: 18 20 26 18 18
 
    * - Load
      - Run
      - Window (ns)
      - Standard cells (mW)
+     - Macros (mW)
    * - Full load
      - ``+test=workload``
      - 1,240,371 to 1,886,175
      - 30.64
+     - 1.002
    * - Idle
      - ``+test=idle``
      - 1,591 to 21,591
      - 3.42
+     - 0.003
    * - Partial load
      - ``+test=partial``
      - 113,691 to 623,561
      - 8.00
+     - 0.021
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +64,9 @@ gates by the smallest one that keeps skew, insertion delay, the macros'
 lead and clock slew within their targets, which took the idle power from
 5.36 to 3.42 mW and the full-load power from 32.83 to 30.64 mW.
 
-The macros, which are left out of every figure, take 1.0 mW at full load
-and almost nothing at idle, since their clocks run only in cycles with an
-access. Sign-off's own power check reports 13.5 mW (``power_mw``) for the
-workload run, because it averages the whole run of 1.89 ms, macros
-included, and not only the window.
+The macros are left out of the standard-cell figures and the ratios. Their
+clocks run only in cycles with an access, so at full load they take 3.2% of
+the block's 31.64 mW and at idle almost nothing. The power check of
+sign-off reports 13.5 mW (``power_mw``) for the workload run, 0.23 mW of it
+in the macros, because it averages the whole run of 1.89 ms and not only
+the window.
