@@ -58,11 +58,13 @@ run, which gave the same standard-cell figures to the last digit.
 
 At idle every clock gate is closed, so what remains is the tree above the
 gates, the 153 flops without a gate, the gates themselves and leakage. The
-tree builder made every buffer an sg13g2_buf_16, and above the gates that
-tree took 4.1 of 5.4 mW at idle. The flow now replaces each buffer above the
-gates by the smallest one that keeps skew, insertion delay, the macros'
-lead and clock slew within their targets, which took the idle power from
-5.36 to 3.42 mW and the full-load power from 32.83 to 30.64 mW.
+tree builder made every buffer an sg13g2_buf_16, and on the layout of commit
+d946b3f, measured with placement parasitics, the tree above the gates took
+4.1 of 5.4 mW at idle (Clock tree power above the gates, section Cause). The
+flow now replaces each buffer above the gates by the smallest one that keeps
+skew, insertion delay, the macros' lead and clock slew within their targets.
+From that layout to the one of the run above, the idle power fell from 5.36
+to 3.42 mW and the full-load power from 32.83 to 30.64 mW.
 
 The macros are left out of the standard-cell figures and the ratios. Their
 clocks run only in cycles with an access, so at full load they take 3.2% of
