@@ -1,192 +1,803 @@
 Integration of fpr_engine
 =========================
 
-``fpr_engine`` is one flat hard macro in IHP SG13G2. It drives the rows of the
-126 by 96 sensor array through the AFE, decodes and corrects the returned
-samples, and streams 12-bit pixels to the host interface. Its registers and
-memories are reached over an AHB-Lite slave. The function, ports and registers
-are given in the Specification of fpr_engine and the Interface of fpr_engine.
+``fpr_engine`` is one flat hard macro in IHP SG13G2 with six SRAM macros of
+the kit and one supply, VDD and VSS. It drives the rows of the sensor array
+and takes the sample beats of the AFE on its west edge, streams corrected
+pixels from its east edge and is reached over an AHB-Lite slave on its north
+edge. The datapath runs on ``core_clk`` and the host port on ``hclk``, which
+are asynchronous to each other. Function, ports and registers are given in
+the Specification of fpr_engine and the Interface of fpr_engine.
+
+The figures measured on a layout are those of the whole sign-off run of
+commit e8d0196, which gave SIGNOFF PASS (Whole sign-off runs, section End to
+end from a clean checkout of commit e8d0196). They stand in tables only, and
+each table names its source in that run. They will be replaced by the
+figures of the release run.
 
 Views
 -----
 
+``make views`` builds the views from the final layout into
+``build/fpr_engine/views``. ``make signoff`` builds them as part of each
+whole run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 14 30 22 34
 
    * - View
+     - File in ``build/fpr_engine/views``
+     - Committed copy
      - Contents
    * - GDS
-     - Layout of the block with the six SRAM macros
+     - ``fpr_engine.gds``
+     - none
+     - Layout of the block, cells and SRAM macros included
    * - LEF
-     - Outline, pins, supply pins on TopMetal1 and obstructions
+     - ``fpr_engine.lef``
+     - ``views/fpr_engine.lef``
+     - Outline, signal and supply pins, obstructions
+   * - Netlist
+     - ``fpr_engine.v``
+     - none
+     - Verilog netlist of the final layout, scan inserted, fill cells left
+       out
+   * - SPEF
+     - ``fpr_engine_slow.spef``, ``fpr_engine_typ.spef``,
+       ``fpr_engine_fast.spef``
+     - none
+     - Parasitics at the slow, typical and fast corners. The extraction rules
+       of the kit are nominal, so the slow and fast extractions scale their
+       capacitance by 1.12 and 0.88.
    * - Liberty, slow
+     - ``fpr_engine_slow.lib``
+     - ``views/fpr_engine_slow.lib``
      - 1.08 V, 125 C
    * - Liberty, fast
-     - 1.32 V, cells at -40 C and SRAM macros at -55 C, the kit's nearest
-       fast views
-   * - Netlist
-     - Verilog netlist of the routed block, scan inserted
-   * - SPEF
-     - Parasitics of the routed block
+     - ``fpr_engine_fast.lib``
+     - ``views/fpr_engine_fast.lib``
+     - 1.32 V, cells at -40 C and SRAM macros at -55 C, the nearest fast
+       views of the kit
    * - SDC
+     - ``fpr_engine_func.sdc``, ``fpr_engine_shift.sdc``
+     - none
      - Constraints of the ``func`` and ``shift`` modes
 
-The views are built by the Makefile from a clean checkout and the installed
-tools, into ``build/fpr_engine/``. None of them is committed.
+Each Liberty view is written in a session that has only its own corner
+loaded, because with both corners loaded the fast model takes the clock to
+output of the slow corner. The arcs are timed with the propagated clocks of
+the block, so they include its clock insertion delay.
 
-Outline and pins
-----------------
+The LEF and both Liberty views are written by make and committed under
+``views/``. The ``rebuilt`` check of sign-off compares them with the views
+that each whole run builds. The GDS, the netlist and the SPEF are not
+committed. The run of commit e8d0196 had no committed view, so its
+``rebuilt`` check was not applicable.
 
-The core is about 2,120 by 1,325 um, long side east to west, with a 10.08 um
-margin to the die edge on every side. The signal pins lie on the edges below.
-Pins on the west and east edges use Metal3 and Metal5, pins on the north edge
-Metal2 and Metal4. The LEF gives each pin's exact place.
+Outline
+-------
 
-.. list-table::
+The outline is frozen at the boxes below, which the settings of the flow
+hold as fixed values. The Specification of fpr_engine, section Floorplan,
+derives them from 54% utilization at the start and a core of about 1.6 to 1.
+The margins between core and die are three rows high on the north and south
+edges. The origin is the lower left corner of the die, and the long side
+runs east to west.
+
+.. list-table:: Outline, whole sign-off run of commit e8d0196
    :header-rows: 1
-   :widths: 14 36 50
+   :widths: 34 40 26
 
-   * - Edge
-     - Ports
-     - Place
-   * - West
-     - ``afe_in_*``
-     - Mid-height, at the mouth of the channel between the band buffers
-   * - West
-     - ``afe_row_*``, ``afe_col_band``
-     - Below the lower band buffer
-   * - East
-     - ``pix_*``
-     - Along the lower channel of the calibration column
-   * - North
-     - ``ahb_*``
-     - West of the code table
-   * - North
-     - ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``, ``scan_*``
-     - East of the code table
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - (0, 0) to (2,150.88, 1,353.24) um
+     - final DEF
+   * - Core
+     - (10.08, 11.34) to (2,140.80, 1,341.90) um
+     - final DEF, rows
+   * - Die size and area
+     - 2,150.88 x 1,353.24 um, 2,910,657 um2
+     - final DEF
+   * - Core size and area
+     - 2,130.72 x 1,330.56 um, 2,835,051 um2
+     - floorplan report
+   * - Margins, west and east
+     - 10.08 um each
+     - final DEF
+   * - Margins, south and north
+     - 11.34 um each, three rows of 3.78 um
+     - final DEF
+   * - Core aspect
+     - 1.601 to 1
+     - ``make check-outline``
+   * - Utilization, floorplan and routed
+     - 54.06% and 61.8%
+     - floorplan report, ``make check-outline``
+   * - Signal pin shape
+     - 0.20 um wide, 0.72 um deep from the die edge
+     - final DEF
+
+.. figure:: images/layout.png
+   :width: 100%
+
+   Final layout of the whole sign-off run of commit e8d0196. The band
+   buffers are on the west edge, the code table at north centre and the
+   calibration column on the east edge.
+
+Signal pins
+-----------
+
+Pins on the west and east edges are on Metal3 and pins on the north edge on
+Metal2, apart from three scan outputs on Metal4. The south edge has no pin.
+Along the west and east edges a place is given as y, along the north edge as
+x, both at the centre of the pin.
+
+.. list-table:: Signal pins by group, whole sign-off run of commit e8d0196 (PINS of the final DEF)
+   :header-rows: 1
+   :widths: 30 8 10 20 32
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``afe_in_*``
+     - 51
+     - west
+     - Metal3
+     - y 656.04 to 698.04
+   * - ``afe_row_*``
+     - 68
+     - west
+     - Metal3
+     - y 432.60 to 489.72
+   * - ``afe_col_band[2:0]``
+     - 3
+     - west
+     - Metal3
+     - y 430.92 to 442.68
+   * - ``pix_*``
+     - 19
+     - east
+     - Metal3
+     - y 475.44 to 490.56
+   * - ``ahb_*``
+     - 90
+     - north
+     - Metal2
+     - x 831.36 to 916.80
+   * - ``core_clk``
+     - 1
+     - north
+     - Metal2
+     - x 1,241.28
+   * - ``hclk``
+     - 1
+     - north
+     - Metal2
+     - x 1,239.36
+   * - ``core_rst_n``
+     - 1
+     - north
+     - Metal2
+     - x 1,240.32
+   * - ``hresetn``
+     - 1
+     - north
+     - Metal2
+     - x 1,238.40
+   * - ``scan_*``
+     - 12
+     - north
+     - Metal2 (9), Metal4 (3)
+     - x 1,234.56 to 1,433.28
+
+The ``afe_in_`` pins sit at the mouth of the channel between the band
+buffers, the ``afe_row_`` and ``afe_col_band`` pins below the lower band
+buffer, and the ``pix_`` pins at the east end of the lower calibration
+channel. The ``ahb_`` pins are west of the code table, and the clock, reset
+and scan pins east of it. Each of the three scan outputs on Metal4 shares
+its x with a pin on Metal2.
+
+.. list-table:: Clock, reset and scan pins, whole sign-off run of commit e8d0196 (PINS of the final DEF)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Port
+     - Layer
+     - x (um)
+   * - ``scan_out[1]``
+     - Metal2
+     - 1,234.56
+   * - ``scan_out[3]``
+     - Metal4
+     - 1,234.56
+   * - ``scan_out[0]``
+     - Metal2
+     - 1,235.52
+   * - ``scan_out[4]``
+     - Metal4
+     - 1,235.52
+   * - ``scan_mode``
+     - Metal2
+     - 1,236.48
+   * - ``scan_out[2]``
+     - Metal4
+     - 1,236.48
+   * - ``scan_en``
+     - Metal2
+     - 1,237.44
+   * - ``hresetn``
+     - Metal2
+     - 1,238.40
+   * - ``hclk``
+     - Metal2
+     - 1,239.36
+   * - ``core_rst_n``
+     - Metal2
+     - 1,240.32
+   * - ``core_clk``
+     - Metal2
+     - 1,241.28
+   * - ``scan_in[4]``
+     - Metal2
+     - 1,429.44
+   * - ``scan_in[3]``
+     - Metal2
+     - 1,430.40
+   * - ``scan_in[2]``
+     - Metal2
+     - 1,431.36
+   * - ``scan_in[1]``
+     - Metal2
+     - 1,432.32
+   * - ``scan_in[0]``
+     - Metal2
+     - 1,433.28
+
+The AFE must return the beats of each chip with the marks that the chip was
+strobed with, as the Interface of fpr_engine, section AFE timing, requires.
+Neither the ingress nor the pixel stream takes back-pressure. The bursts of
+the pixel stream and the spacing of its bands are given in the Specification
+of fpr_engine, sections Decoder and Latency and throughput. A host transfer
+takes wait states while it crosses to ``core_clk`` and back (Interface of
+fpr_engine, section Host interface).
 
 Supplies
 --------
 
-The block has one supply, VDD and VSS. Both are vertical TopMetal1 straps
-across the whole block, which are its supply pins. The chip connects to them
-from its own TopMetal2 grid. The block draws nothing on TopMetal2, so that
-layer belongs to the chip, including its spacing rules. The static drop inside
-the block is held within 2% of the supply on each rail, so the chip's own
-drop to the TopMetal1 straps adds to it.
+The supply pins are the vertical TopMetal1 straps of the grid, VDD and VSS
+in turn across the whole core. The chip joins them from its own TopMetal2
+grid. Signals are routed on Metal2 to Metal5, and the grid uses Metal1,
+Metal5 and TopMetal1. Nothing of the block is drawn on TopVia2 or TopMetal2,
+so that layer is left to the chip, including its spacing rules. In the run
+of commit e8d0196 ``make check-top-metal`` found no TopVia2 or TopMetal2
+shape in the database, the GDS or the LEF.
 
-Clocks and resets
------------------
+.. list-table:: Supply pins, whole sign-off run of commit e8d0196 (PINS of the final DEF)
+   :header-rows: 1
+   :widths: 10 14 10 12 24 10 20
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres, x (um)
+     - Pitch (um)
+     - Extent, y (um)
+   * - VDD
+     - TopMetal1
+     - 42
+     - 3.0
+     - 47.88 to 2,114.28
+     - 50.4
+     - 11.12 to 1,342.12
+   * - VSS
+     - TopMetal1
+     - 43
+     - 3.0
+     - 22.68 to 2,139.48
+     - 50.4
+     - 10.71 to 1,342.53
+
+The grid is made by the power grid stage of the flow. Pitches are those of
+one net, and VDD and VSS alternate at half the pitch. Offsets are measured
+from the lower left corner of the core to the centre of a strap. The macros'
+VDDARRAY! pins are joined to VDD.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 22 14 12 16 14 22
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Offset (um)
+     - Joined to
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 7.56 (two rows)
+     - on the rows
+     - cell supply pins, TopMetal1 through via stacks
+   * - Metal5, core
+     - horizontal
+     - 2.2
+     - 83.16 (22 rows)
+     - 35.91 (9.5 rows)
+     - TopMetal1
+   * - Metal5, over the macros
+     - horizontal
+     - 2.2
+     - 30.0
+     - 7.5
+     - the macros' Metal4 supply pins, TopMetal1
+   * - TopMetal1
+     - vertical
+     - 3.0
+     - 50.4
+     - 12.6
+     - Metal1, Metal5, TopMetal2 of the chip
+
+A static drop of 2% is allowed on each rail (Specification of
+fpr_engine, section Power grid). The analysis of sign-off holds each
+TopMetal1 pin shape at the ideal supply, so the figures below are the drop
+inside the block, and the drop of the chip down to the straps adds to them.
+
+.. list-table:: Static IR drop, whole sign-off run of commit e8d0196 (sign-off ``ir``)
+   :header-rows: 1
+   :widths: 10 14 16 10 50
+
+   * - Rail
+     - Drop (mV)
+     - Of 1.2 V
+     - Limit
+     - Worst at
+   * - VDD
+     - 0.495
+     - 0.04%
+     - 2%
+     - delaybuf_3_hclk, (1,215.82, 1,338.61) um
+   * - VSS
+     - 0.348
+     - 0.03%
+     - 2%
+     - delaybuf_2_hclk, (1,215.06, 1,334.03) um
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 18 18 48
 
    * - Port
-     - Requirement
+     - Functional
+     - Scan shift
+     - Notes
    * - ``core_clk``
-     - 100 MHz in functional use, 25 MHz in scan shift.
+     - 100 MHz
+     - 25 MHz
+     - Datapath, code table, calibration memory, band buffers and scan
+       chains 0 to 3
    * - ``hclk``
-     - 50 MHz in functional use, 25 MHz in scan shift. Asynchronous to
-       ``core_clk``.
-   * - ``core_rst_n``
-     - Active low, asynchronous. It is synchronized to ``core_clk`` in both
-       edges, so it takes effect two ``core_clk`` edges after it asserts.
-   * - ``hresetn``
-     - Active low. It resets the host port directly and may assert at any
-       time, but must be released on a rising edge of ``hclk``, within the
-       AHB-Lite input budget of 10 ns.
+     - 50 MHz
+     - 25 MHz
+     - AHB-Lite port and scan chain 4, asynchronous to ``core_clk``
 
-Each reset must be held for at least 80 ns, four ``hclk`` cycles and eight
-``core_clk`` cycles, with both clocks running. Both clocks must therefore run
-during power-on reset. The resets may be applied alone or together. While the
-core is in reset the host port answers every transfer with ERROR, and after
-``hresetn`` a transfer waits until the core side of the link has left its
-reset. The Specification of fpr_engine, section Resets, gives what each reset
-clears.
+The registers of the block see a clock at its pin plus the insertion delay
+in the table below. The port budgets are counted from the mean arrival at
+these registers, and the Liberty views carry the insertion delay inside
+their arcs. To clock the registers of the block in step with the flops of
+the chip, the clock tree of the chip must reach each clock pin of the block
+earlier than those flops by the mean arrival at the corner in question. The
+figures below leave out the 5% derates of the constraints.
+
+.. list-table:: Clock arrival at the registers, whole sign-off run of commit e8d0196 (``make check-clock-tree``, mean from sign-off ``clocks``)
+   :header-rows: 1
+   :widths: 12 9 10 12 12 15 13 17
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest, insertion delay (ns)
+     - Register skew (ns)
+     - Skew with macro pins at their lead (ns)
+   * - ``core_clk``
+     - slow
+     - 5,708
+     - 1.756
+     - 2.001
+     - 2.326
+     - 0.571
+     - 0.571
+   * - ``core_clk``
+     - fast
+     - 5,708
+     - 0.746
+     - 0.851
+     - 0.945
+     - 0.199
+     - 0.199
+   * - ``hclk``
+     - slow
+     - 90
+     - 1.155
+     - 1.175
+     - 1.312
+     - 0.157
+     - no macro
+   * - ``hclk``
+     - fast
+     - 90
+     - 0.496
+     - 0.524
+     - 0.531
+     - 0.035
+     - no macro
+
+The insertion delay is limited to 2.7 ns and the skew to 0.6 ns at the
+slow corner (Specification of fpr_engine, section Clock tree and gating). The clock pin of each SRAM macro is taken ahead of the registers on
+purpose, by a lead planned at 0.5 ns at the slow corner, so that the macros'
+read fits the period (Specification of fpr_engine, section Read path). The
+lead needs nothing from the chip, but it makes a macro clock pin the
+earliest sink of ``core_clk``. The last column above counts each macro clock
+pin later by the planned lead, which at the fast corner is scaled with the
+registers' mean arrival.
+
+The final clock report of the flow gives the lead of each macro over the
+mean register arrival. Its figures include the 5% late derate of the
+constraints, so they are about 5% above those of the clock tree check.
+
+.. list-table:: Macro clock pins, whole sign-off run of commit e8d0196 (final clock report of the flow, ``func`` mode, with the 5% late derate)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Macro clock pin
+     - Arrival, slow (ns)
+     - Lead, slow (ns)
+     - Arrival, fast (ns)
+     - Lead, fast (ns)
+   * - ``u_band_ram0.u_macro/A_CLK``
+     - 1.662
+     - 0.439
+     - 0.693
+     - 0.201
+   * - ``u_band_ram1.u_macro/A_CLK``
+     - 1.620
+     - 0.481
+     - 0.698
+     - 0.196
+   * - ``u_cal_ram0.u_macro/A_CLK``
+     - 1.637
+     - 0.464
+     - 0.685
+     - 0.209
+   * - ``u_cal_ram1.u_macro/A_CLK``
+     - 1.634
+     - 0.467
+     - 0.684
+     - 0.210
+   * - ``u_cal_ram2.u_macro/A_CLK``
+     - 1.669
+     - 0.432
+     - 0.700
+     - 0.194
+   * - ``u_table_ram.u_macro/A_CLK``
+     - 1.599
+     - 0.502
+     - 0.663
+     - 0.231
+   * - register mean, for reference
+     - 2.101
+     -
+     - 0.894
+     -
+
+Resets
+------
+
+Both resets are active low. Each must be held for at least 80 ns with both
+clocks running, which is four ``hclk`` cycles and eight ``core_clk`` cycles,
+so both clocks must run during power-on reset. The resets may be applied
+alone or together. What each one clears is given in the Specification of
+fpr_engine, section Resets, and the outcome for a transfer in flight in the
+Interface of fpr_engine, section Requests that meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Port
+     - Timing
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - Asynchronous. Taken through a two-flop synchronizer on ``core_clk``
+       in both edges, so no register or macro input changes between clock
+       edges when it asserts.
+     - Every core register is cleared and the active set becomes 0. The
+       macros are deselected and keep their contents. Row outputs and
+       ``pix_valid`` go low, and the ingress ignores beats until the first
+       frame mark. The host port keeps running and answers ERROR until it
+       has seen the core leave reset, and a transfer in flight ends with
+       ERROR.
+   * - ``hresetn``
+     - Asserted at any time, released on a rising edge of ``hclk`` within
+       the AHB-Lite input budget of 10 ns.
+     - The AHB-Lite side is reset at once, with ``ahb_hreadyout`` high and
+       ``ahb_hresp`` OKAY. The core side of the link is reset on
+       ``core_clk`` through its own synchronizer and cancels an access that
+       it has not performed yet. The rest of the core runs on. The first
+       transfer after the release is accepted and waits until the core side
+       of the link has left reset.
+
+With ``scan_mode`` at 1 the reset synchronizers are bypassed, and both reset
+ports drive their registers directly (see Scan).
 
 Port timing
 -----------
 
-The block was closed against the outside budgets below, counted from the mean
-clock arrival at the block's registers. The Liberty models carry the block's
-clock insertion delay, so the chip times each port against it. Minimum outside
-delays are 0. Inputs are assumed to be driven by sg13g2_buf_2 and outputs to
-load 15 fF.
+Every port was closed against the outside budgets of the Specification of
+fpr_engine, sections Port budgets and Modes and uncertainty. A budget is
+counted from the mean clock arrival at the registers of the block, and each
+minimum outside delay is 0. Inputs are driven by sg13g2_buf_2 and outputs
+load 15 fF. The setup uncertainty is 300 ps on ``core_clk`` and 600 ps on
+``hclk``, the hold uncertainty 50 ps on both, and 5% derates, early and
+late, apply to cells and nets at every corner.
 
-.. list-table::
+.. list-table:: Outside budgets
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 18 30 10 14 14 14
 
-   * - Ports
+   * - Interface
+     - Ports
+     - Direction
      - Clock
      - Func (ns)
      - Shift (ns)
-   * - ``afe_in_*``, ``afe_row_*``, ``afe_col_band``
+   * - AFE samples
+     - ``afe_in_*``
+     - in
      - ``core_clk``
      - 4.5
      - 10
-   * - ``pix_*``
+   * - AFE rows
+     - ``afe_row_*``, ``afe_col_band``
+     - out
+     - ``core_clk``
+     - 4.5
+     - 10
+   * - Pixel stream
+     - ``pix_*``
+     - out
      - ``core_clk``
      - 4.0
      - 10
-   * - ``ahb_*``, ``hresetn``
+   * - AHB-Lite
+     - ``ahb_*``
+     - in, out
      - ``hclk``
      - 10
      - 10
-   * - ``scan_in``, ``scan_out``
-     - chain's clock
-     - not used
+   * - Host reset
+     - ``hresetn``
+     - in
+     - ``hclk``
+     - 10
+     - 10
+   * - Scan, chains 0 to 3
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - ``core_clk``
+     - 2.0
+     - 10
+   * - Scan, chain 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - in, out
+     - ``hclk``
+     - 2.0
      - 10
 
-The only crossing between the clocks is inside the block, bounded by the
-block's own SDC. A chip analysis that reads the block's netlist instead of its
-Liberty model must keep those bounds.
+The scan ports carry no data in ``func`` mode, but their registers still
+switch, so they keep a small budget there. In ``func`` mode ``core_rst_n``
+has no port budget. Its path to the first stage of its synchronizer is
+bounded at 10 ns without clock latency and has no hold check. In ``shift``
+mode it has the 10 ns budget of the other ``core_clk`` inputs, and both
+resets are bounded at 20 ns to every register they reach.
 
-AFE
----
+The only crossing between the clocks is inside the block. The SDC of the
+block bounds every path between ``hclk`` and ``core_clk`` at 10 ns without
+clock latency and removes their hold checks (Specification of fpr_engine,
+section Crossing bound). A chip analysis that reads the netlist of the block
+instead of its Liberty views must keep those bounds.
 
-The row sequencer strobes one chip at a time. ``afe_row_strobe`` is high in the
-chip's first cycle, and the drive word, group and column band are held for the
-whole chip. ``afe_row_band_start`` comes with the strobe of chip 0 of every band
-and of the listen slot, and ``afe_row_frame_start`` with that of band 0. In the
-listen slot ``afe_row_park`` is high and the drive word is 0.
+A port register clocked later than the mean arrival needs that much delay in
+its input path, since an input may change at the mean arrival. The port
+registers are therefore kept close to the mean, and the table gives the
+largest distance of their clock arrival from it.
 
-The AFE must return the four beats of every chip in order, each with
-``afe_in_valid`` high, the last one at most 64 ``core_clk`` cycles after that
-chip's strobe. The first beat of a chip strobed with ``afe_row_band_start``
-carries ``afe_in_band_start``, and that of a chip strobed with
-``afe_row_frame_start`` also carries ``afe_in_frame_start``. The marks are
-returned, never generated by the AFE, so the block and the AFE stay aligned
-after either side is reset. The ingress takes no back-pressure. The Interface
-of fpr_engine, section AFE timing, has the full contract.
+.. list-table:: Port registers against the mean arrival, whole sign-off run of commit e8d0196 (sign-off ``clocks``, ``func`` mode)
+   :header-rows: 1
+   :widths: 14 16 16 18 18 18
 
-Pixel stream and host line FIFO
--------------------------------
+   * - Clock
+     - Port registers
+     - Limit (ns)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk``
+     - 149
+     - 0.5
+     - 0.326
+     - 0.162
+     - 0.096
+   * - ``hclk``
+     - 90
+     - 0.6
+     - 0.137
+     - 0.038
+     - 0.028
 
-Pixels leave one per cycle at most, with no back-pressure, in the order band,
-column, row. A band has 1,008 pixels. The decoder finishes P rows of a column
-every 63 cycles, so pixels come in bursts of at most P consecutive cycles (16
-at the planned P = 16), one burst per 63 cycles.
+Sign-off timed all ports in both modes at the slow, typical and fast corners
+and found no violation. It reports the worst path of each kind of check, and
+the final timing reports of the flow give the worst path of each clock,
+neither of them by interface. The port paths among them are below, all in
+``func`` mode. The Liberty views of that run were not read for this manual.
 
-The first pixel of a band leaves at most 80 ``core_clk`` cycles after the
-band's last beat at the AFE port, when the decoder is idle. The line FIFO of
-the host interface is sized to this bound. At full load the first pixels of
-consecutive bands of a frame are exactly 1,008 x ceil(63 / P) cycles apart.
+.. list-table:: Worst port paths, whole sign-off run of commit e8d0196
+   :header-rows: 1
+   :widths: 20 9 11 40 20
+
+   * - Check
+     - Corner
+     - Slack (ns)
+     - Path
+     - Source
+   * - Output setup
+     - slow
+     - 2.611
+     - ``pix_band_start_reg`` to ``pix_band_start``
+     - sign-off ``slack``
+   * - Output setup
+     - fast
+     - 4.383
+     - ``afe_row_park_reg`` to ``afe_row_park``
+     - sign-off ``slack``
+   * - Output hold
+     - slow
+     - 0.457
+     - ``ahb_hrdata[13]_reg`` to ``ahb_hrdata[13]``
+     - sign-off ``slack``
+   * - Output hold
+     - fast
+     - 0.157
+     - ``ahb_hrdata[13]_reg`` to ``ahb_hrdata[13]``
+     - sign-off ``slack``
+   * - Setup, worst of the corner
+     - fast
+     - 4.402
+     - ``afe_in_valid`` to ``u_ingress.u_beat_gate.u_cell/GATE``
+     - sign-off ``slack``
+   * - Input setup, ``hclk``
+     - slow
+     - 6.54
+     - ``ahb_haddr[15]`` to ``h_req_reg``
+     - final timing report of the flow
+   * - Input hold, ``hclk``
+     - fast
+     - 0.06
+     - ``ahb_hwdata[19]`` to ``h_wdata[19]_reg``
+     - final timing report of the flow
+   * - Removal, ``hresetn``
+     - slow
+     - 0.627
+     - ``hresetn`` to ``h_up_reg/RESET_B``
+     - sign-off ``slack``
+   * - Removal, ``hresetn``
+     - fast
+     - 0.302
+     - ``hresetn`` to ``h_up_reg/RESET_B``
+     - sign-off ``slack``
+   * - ``core_rst_n`` bound
+     - slow
+     - 7.42
+     - ``core_rst_n`` to ``u_core_reset.stage1_reg``
+     - final timing report of the flow
+
+Timing models
+~~~~~~~~~~~~~
+
+The figures of this table are those of the slow and fast Liberty views of
+the release run, and are entered with the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 27 27
+
+   * - Interface
+     - Direction
+     - Clock
+     - Slow setup / hold / clock-to-output (ns)
+     - Fast setup / hold / clock-to-output (ns)
+   * - AFE samples, ``afe_in_*``
+     - in
+     - ``core_clk``
+     -
+     -
+   * - AFE rows, ``afe_row_*``, ``afe_col_band``
+     - out
+     - ``core_clk``
+     -
+     -
+   * - Pixel stream, ``pix_*``
+     - out
+     - ``core_clk``
+     -
+     -
+   * - AHB-Lite inputs
+     - in
+     - ``hclk``
+     -
+     -
+   * - AHB-Lite outputs
+     - out
+     - ``hclk``
+     -
+     -
+   * - Host reset, ``hresetn``
+     - in
+     - ``hclk``
+     -
+     -
+
+Power
+-----
+
+The power at the three loads is given in the power note, Power of
+fpr_engine, which also defines the loads' runs and windows. The figures are
+at the typical corner (1.2 V, 25 C) on the final netlist with extracted
+typical parasitics.
+
+.. list-table:: Power, whole sign-off run of commit e8d0196 (``make check-power``)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Load
+     - Standard cells (mW)
+     - Macros (mW)
+     - Ratio to full load
+   * - Full load
+     - 30.64
+     - 1.002
+     -
+   * - Idle
+     - 3.42
+     - 0.003
+     - 11.2%
+   * - Partial load
+     - 8.00
+     - 0.021
+     - 26.1%
 
 Scan
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - Port
      - Use
    * - ``scan_mode``
      - 1 in test. Bypasses the reset synchronizers, so the reset ports drive
-       the flops directly.
+       the registers directly.
    * - ``scan_en``
      - 1 during shift. Opens every clock gate and selects the scan inputs.
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
@@ -194,19 +805,60 @@ Scan
    * - ``scan_in[4]``, ``scan_out[4]``
      - Chain 4, on ``hclk``
 
-No chain mixes clocks. Shift runs at 25 MHz on both clocks. In functional use
-``scan_mode`` and ``scan_en`` must be tied to 0. The macros are not in the
-chains and their BIST ports are tied off inside the block. The code table and
-the calibration memory can be written and read over AHB-Lite, while the band
-buffers are reached only through the sample path.
+In functional use ``scan_mode`` and ``scan_en`` must be tied to 0. Every
+flop of the block is on a chain, and no chain mixes clocks. The chains are
+stitched after global placement, each in a loop over its strip of the core
+that starts and ends by the scan pins, and no chain ends on the first stage
+of a synchronizer.
 
-Status of the views
--------------------
+.. list-table:: Scan chains, whole sign-off run of commit e8d0196 (chain listing of the stitch stage, ``make check-scan``)
+   :header-rows: 1
+   :widths: 14 20 16 25 25
 
-``make views`` builds every view above from the routed layout into
-``build/fpr_engine/views``. The layout is signed off: the whole sign-off run
-of commit e8d0196 gave SIGNOFF PASS and every own check passed (the README
-gives the figures). The four chains hold 1,427 flops each and the ``hclk``
-chain 90. The block's insertion delay at the slow corner is 2.33 ns at the
-latest ``core_clk`` register and 1.31 ns at the latest ``hclk`` register,
-and ``doc/power.rst`` gives the measured power.
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0
+     - ``core_clk``
+     - 1,427
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - ``core_clk``
+     - 1,427
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``core_clk``
+     - 1,427
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``core_clk``
+     - 1,427
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``hclk``
+     - 90
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+
+In that run ``make check-scan`` shifted a pattern through each chain of the
+final netlist and found each one intact.
+
+The ``shift`` mode (``fpr_engine_shift.sdc``) runs both clocks at 25 MHz
+with ``scan_mode`` and ``scan_en`` held at 1. Every port has 10 ns outside
+on its own clock, and the crossing bounds of 10 ns stay as in ``func`` mode,
+because the same wires carry them. Through the bypass both
+resets reach the registers of the other clock too. The tester must therefore
+hold both resets inactive while it shifts and change them only with the
+clocks stopped, which is why the reset paths of this mode carry only the
+bound given under Port timing.
+
+The SRAM macros are not on the chains, and their BIST ports are tied off
+inside the block. The code table and the calibration memory can be written
+and read over AHB-Lite, while the band buffers are reached only through the
+sample path.
