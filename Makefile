@@ -137,8 +137,10 @@ INPUTS_route_repair := $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/
 INPUTS_eco := $(BUILD_DIR)/5_3_repair.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/back_end.tcl
 INPUTS_final := $(BUILD_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
-INPUTS_views := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef $(SDC) \
-  $(SETTINGS) $(SCRIPTS)/views.tcl $(SCRIPTS)/timing_views.tcl
+SPEF_CORNERS := slow typ fast
+INPUTS_views := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds \
+  $(foreach corner,$(SPEF_CORNERS),$(BUILD_DIR)/6_final_$(corner).spef) $(MODE_SDCS) $(SETTINGS) \
+  $(SCRIPTS)/views.tcl $(SCRIPTS)/sdc_views.tcl $(SCRIPTS)/timing_views.tcl
 
 VIEWS := $(BUILD_DIR)/views
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -217,15 +219,21 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sum
 	  -rd def_file=$(BUILD_DIR)/6_final.def -rd lefs="$(LAYOUT_LEFS)" -rd image=$(REPORTS)/6_final.png
 	@cat $(REPORTS)/6_final_cells.rpt $(REPORTS)/6_final_func_timing.rpt $(REPORTS)/6_final_shift_timing.rpt
 
-# one corner in each session that writes a timing model
+# The hand-off views: abstract and netlist, the SDC of each mode and a
+# timing model at each corner, each in a session of its own (with both
+# corners loaded the fast model takes the slow delays).
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
-	@mkdir -p $(LOGS) $(VIEWS)
+	@rm -rf $(VIEWS); mkdir -p $(LOGS) $(VIEWS)
 	$(OPENROAD) $(SCRIPTS)/views.tcl > $(LOGS)/7_views.log 2>&1 || { tail -20 $(LOGS)/7_views.log; exit 1; }
+	@for sdc in $(MODE_SDCS); do \
+	  log=$(LOGS)/7_views_$$(basename $$sdc .sdc).log; \
+	  SDC=$$sdc $(OPENROAD) $(SCRIPTS)/sdc_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
 	@for corner in slow fast; do \
 	  log=$(LOGS)/7_views_$$corner.log; \
 	  VIEW_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/timing_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  cp $(BUILD_DIR)/6_final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; \
 	done
+	@for corner in $(SPEF_CORNERS); do cp $(BUILD_DIR)/6_final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
 	cp $(BUILD_DIR)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	@ls $(VIEWS)
 
