@@ -82,3 +82,16 @@ reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone; NONSEQ and SEQ are served alike"
+
+# the committed abstract and timing models are those of this layout
+[[rebuilt]]
+committed = "views/fpr_engine.lef"
+built = "build/fpr_engine/views/fpr_engine.lef"
+
+[[rebuilt]]
+committed = "views/fpr_engine_slow.lib"
+built = "build/fpr_engine/views/fpr_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/fpr_engine_fast.lib"
+built = "build/fpr_engine/views/fpr_engine_fast.lib"

@@ -86,6 +86,7 @@ report, a review or a failing test.
 | `make place` | placed design |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off |
 | `make route`, `make eco`, `make gds`, `make views` | routed layout, ECO, GDS, and the hand-off views in `build/fpr_engine/views` |
+| `make update-views` | the committed LEF and Liberty views in `views/` replaced by the built ones, after a run that changes the layout |
 | `make signoff-own` | the project's own checks of the final layout |
 | `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 
@@ -106,3 +107,4 @@ one thread count, so the figures below come from `make signoff THREADS=8`.
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | test inputs written by the project |
 | `scripts/` | the project's own checks |
+| `views/` | LEF and Liberty views of the signed-off layout, copies of the ones `make views` builds, which sign-off's `rebuilt` check compares |
