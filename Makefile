@@ -223,6 +223,8 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sum
 # timing model at each corner, each in a session of its own (with both
 # corners loaded the fast model takes the slow delays). The LEF and the
 # models are committed in views/ as copies, so each says where it comes from.
+# The models' port timing is tabled in the reports, and an interface without
+# arcs fails the views.
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
 	@rm -rf $(VIEWS); mkdir -p $(LOGS) $(VIEWS)
 	$(OPENROAD) $(SCRIPTS)/views.tcl > $(LOGS)/7_views.log 2>&1 || { tail -20 $(LOGS)/7_views.log; exit 1; }
@@ -238,6 +240,8 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
 	done
 	@for corner in $(SPEF_CORNERS); do cp $(BUILD_DIR)/6_final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
 	cp $(BUILD_DIR)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	@mkdir -p $(REPORTS)
+	python3 scripts/liberty_summary.py $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib > $(REPORTS)/7_views_liberty.rst
 	@ls $(VIEWS)
 
 # after a run that changes the layout: the committed views become copies of

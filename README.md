@@ -85,7 +85,7 @@ report, a review or a failing test.
 | `make floorplan` | floorplan with macros and pins |
 | `make place` | placed design |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off |
-| `make route`, `make eco`, `make gds`, `make views` | routed layout, ECO, GDS, and the hand-off views in `build/fpr_engine/views` |
+| `make route`, `make eco`, `make gds`, `make views` | routed layout, ECO, GDS, and the hand-off views in `build/fpr_engine/views`, with the port timing of their Liberty models in `build/fpr_engine/reports/7_views_liberty.rst` (`scripts/liberty_summary.py`) |
 | `make update-views` | the committed LEF and Liberty views in `views/` replaced by the built ones, after a run that changes the layout |
 | `make signoff-own` | the project's own checks of the final layout |
 | `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and `signoff run --early` on the placed database |
