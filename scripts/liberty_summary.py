@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Interface timing of fpr_engine from its Liberty views, as reStructuredText.
-
-    python3 scripts/liberty_summary.py views/fpr_engine_slow.lib views/fpr_engine_fast.lib
-
-For each interface and related clock it prints the ports, the largest pin
-capacitance, the worst setup and hold constraints and the clock to output of
-the fastest and the slowest port at the load the block was closed against,
-each at every corner given, then the clock insertion delays the models carry.
-Every pin of the cell must belong to an interface, every interface but the
-supplies must have arcs in every file, and the files must hold the same pins
-and arcs, or it exits with status 1.
-"""
-
 import argparse
 import fnmatch
 import re
@@ -373,7 +360,7 @@ def list_table(rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="interface timing of the Liberty views, as reStructuredText")
     parser.add_argument("libs", nargs="+", help="Liberty views, one a corner")
     parser.add_argument("--load-ff", type=float, default=15.0,
                         help="output load for clock to output, fF (default 15, the load of the block's budgets)")
