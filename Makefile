@@ -249,8 +249,13 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/views.sum
 # the built ones, which the sign-off's rebuilt check compares
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
 
+# Nothing is built here, since a build at another thread count
+# would rerun the whole flow.
 .PHONY: update-views
-update-views: $(VIEWS)/$(DESIGN).lef
+update-views:
+	@for view in $(COMMITTED_VIEWS); do \
+	  test -f $(VIEWS)/$$view || { echo "no $(VIEWS)/$$view: run make views first"; exit 1; }; \
+	done
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # signoff-own: the project's checks of the targets that signoff does not

@@ -12,13 +12,11 @@ foreach corner $corners {
 }
 file mkdir $report_dir
 
-# One round of buffers, then the touched nets are routed again. A macro
-# input, the clock pin too, gets a buffer beside it, and any other net one
-# beside its driver, which then sees a short wire.
-proc eco_round {macro_inputs driven} {
-  global block drive_buffer pad_sites fill_masters route_thread_count
-
-  set before [cell_states]
+# One round of buffers and hold repair, after any early branches were given
+# smaller buffers, then the touched nets are routed again. A macro input, the clock pin too, gets a buffer beside it, and any
+# other net one beside its driver, which then sees a short wire.
+proc eco_round {before macro_inputs driven} {
+  global block drive_buffer pad_sites fill_masters route_thread_count hold_margin setup_margin
 
   remove_fillers
   global_route -start_incremental
@@ -34,6 +32,7 @@ proc eco_round {macro_inputs driven} {
       }
     }
   }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
   set_placement_padding -global -left $pad_sites -right $pad_sites
   detailed_placement
   check_placement -verbose
@@ -49,18 +48,180 @@ proc eco_round {macro_inputs driven} {
   global_connect
 }
 
+# Early branches. A buffer of the clock tree that clocks a register more
+# than the skew target ahead of the latest register, and none in the later
+# half of that window, is replaced by the largest smaller buffer that
+# clocks them within the target, or else by the smallest one that keeps
+# them no later than the latest register and the slew at its loads within
+# the tree's target. Branches are taken from the
+# largest down, so a gate's whole subtree is delayed at its root before its
+# leaves are, and every branch is judged on the timing after the changes
+# before it, since a smaller buffer also unloads its driver and makes its
+# siblings earlier. The extracted parasitics of the buffer's nets stay
+# valid for the judgement, because the wires are unchanged until the round
+# reroutes them. Arrivals here carry the 5% late derate of the
+# constraints, so the target of 0.5 ns is about 0.48 ns without it.
+set eco_skew_target 0.5
+
+proc sta_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
+proc slow_arrivals {pin_names clock} {
+  sta::worst_slack_cmd max
+  return [lmap name $pin_names {dict get [clock_arrival [sta_pin $name]] $clock slow}]
+}
+
+proc load_slew {buffer} {
+  set worst 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Register clock pins below a tree buffer, through buffers and clock gates:
+# {pins macros}, where macros counts the macro clock pins below, whose lead
+# must not move.
+proc branch_registers {buffer} {
+  global cts_buffers
+  set pins {}
+  set macros 0
+  foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      incr macros
+    } elseif {[lsearch -exact $cts_buffers [$master getName]] >= 0 || [$inst findITerm GCLK] ne "NULL"} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lassign [branch_registers $inst] below below_macros
+        lappend pins {*}$below
+        incr macros $below_macros
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  return [list $pins $macros]
+}
+
+proc delay_early_branches {round apply} {
+  global block cts_buffers cts_slew_target eco_skew_target report_dir
+  set log [open $report_dir/5_eco_skew_round$round.rpt w]
+  puts $log [format "%-44s %9s %-14s %-14s %9s %9s %9s" buffer registers was now first_ns last_ns target_ns]
+  set changed 0
+  dict for {clock by_corner} [register_arrivals] {
+    set times {}
+    dict for {name time} [dict get $by_corner slow] {
+      dict set times [string map {\\ ""} $name] $time
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
+    set floor [expr {$latest - $eco_skew_target}]
+
+    set branches {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] <= 0
+          || [$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} {
+        continue
+      }
+      lassign [branch_registers $inst] below macros
+      set pins {}
+      foreach name $below {
+        set name [string map {\\ ""} $name]
+        if {[dict exists $times $name]} {
+          lappend pins $name
+        }
+      }
+      if {$macros == 0 && [llength $pins] > 0} {
+        lappend branches [list $inst [llength $pins] $pins]
+      }
+    }
+
+    foreach branch [lsort -integer -decreasing -index 1 $branches] {
+      lassign $branch buffer count pins
+      set arrivals [slow_arrivals $pins $clock]
+      set first [tcl::mathfunc::min {*}$arrivals]
+      set last [tcl::mathfunc::max {*}$arrivals]
+      if {$first >= $floor || $last > $latest - 0.5 * $eco_skew_target} {
+        continue
+      }
+      set original [[$buffer getMaster] getName]
+      set cell [get_cells -quiet [$buffer getName]]
+      if {$cell eq ""} {
+        set cell [get_cells [string map {[ \\[ ] \\]} [$buffer getName]]]
+      }
+      set kept $original
+      set kept_first $first
+      set kept_last $last
+      foreach size [lreverse [lrange $cts_buffers 0 [expr {[lsearch -exact $cts_buffers $original] - 1}]]] {
+        replace_cell $cell $size
+        set arrivals [slow_arrivals $pins $clock]
+        if {[tcl::mathfunc::max {*}$arrivals] > $latest || [load_slew $buffer] > $cts_slew_target} {
+          break
+        }
+        set kept $size
+        set kept_first [tcl::mathfunc::min {*}$arrivals]
+        set kept_last [tcl::mathfunc::max {*}$arrivals]
+        if {$kept_first >= $floor} {
+          break
+        }
+      }
+      if {$kept ne $original} {
+        incr changed
+        puts $log [format "%-44s %9d %-14s %-14s %9.3f %9.3f %9.3f" [$buffer getName] $count $original $kept \
+          $kept_first $kept_last $floor]
+      }
+      replace_cell $cell [expr {$apply ? $kept : $original}]
+    }
+  }
+  close $log
+  sta::worst_slack_cmd max
+  return $changed
+}
+
 # A rerouted net can move next to another and raise its load, so each
 # round is judged again on an extraction of its own, in a session of its
 # own, because extract_parasitics drops the router's patches from the
 # database that it reads.
+set before [cell_states]
 lassign [drv_misses 1] macro_inputs driven
-set misses [expr {[dict size $macro_inputs] + [dict size $driven]}]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_round$round.rpt
+set early_branches [delay_early_branches $round [expr {$round <= $eco_rounds}]]
+
+# Hold at the fast corner is signed off at 0.05 ns, and the rerouting of
+# the repair stage can take a few picoseconds from what that stage repaired
+# to 0.06 ns. An endpoint under 0.055 ns on the extracted parasitics starts
+# a round, which repairs every endpoint under 0.06 ns again.
+set eco_hold_target 0.055
+set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_hold_target]]
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $report_dir/5_eco_hold_round$round.rpt
+
+dict for {clock by_corner} [register_arrivals] {
+  set times [dict values [dict get $by_corner slow]]
+  puts [format "eco: %s registers from %.3f to %.3f ns at the slow corner, with the 5%% late derate" $clock \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set misses [expr {[dict size $macro_inputs] + [dict size $driven] + $hold_misses + $early_branches}]
 if {$misses == 0 || $round > $eco_rounds} {
-  puts "eco: done after [expr {$round - 1}] rounds, $misses pins or nets left over a limit"
+  puts "eco: done after [expr {$round - 1}] rounds, $misses pins, nets, hold endpoints or early branches left"
   write_route_summary 5_eco
 } else {
-  puts "eco: round $round, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit"
-  eco_round $macro_inputs $driven
+  puts "eco: round $round, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit,\
+ $hold_misses endpoints under $eco_hold_target ns of hold slack, $early_branches early branches given smaller buffers"
+  eco_round $before $macro_inputs $driven
 }
 write_db $build_dir/5_4_eco.odb
