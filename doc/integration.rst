@@ -9,11 +9,11 @@ edge. The datapath runs on ``core_clk`` and the host port on ``hclk``, which
 are asynchronous to each other. Function, ports and registers are given in
 the Specification of fpr_engine and the Interface of fpr_engine.
 
-The figures measured on a layout are those of the whole sign-off run of
-commit e8d0196, which gave SIGNOFF PASS (Whole sign-off runs, section End to
-end from a clean checkout of commit e8d0196). They stand in tables only, and
-each table names its source in that run. They will be replaced by the
-figures of the release run.
+The figures measured on a layout are those of the release run of commit
+3258dde, in which ``make signoff`` and ``signoff run --release`` both gave
+SIGNOFF PASS from a clean checkout (Whole sign-off runs, section Release
+1.0 from a clean checkout of commit 3258dde). They stand in tables, and each
+table names its source in that run.
 
 Views
 -----
@@ -72,8 +72,8 @@ the block, so they include its clock insertion delay.
 The LEF and both Liberty views are written by make and committed under
 ``views/``. The ``rebuilt`` check of sign-off compares them with the views
 that each whole run builds. The GDS, the netlist and the SPEF are not
-committed. The run of commit e8d0196 had no committed view, so its
-``rebuilt`` check was not applicable.
+committed. In the release run the ``rebuilt`` check found the committed
+views equal to the ones that the run built.
 
 Outline
 -------
@@ -85,7 +85,7 @@ The margins between core and die are three rows high on the north and south
 edges. The origin is the lower left corner of the die, and the long side
 runs east to west.
 
-.. list-table:: Outline, whole sign-off run of commit e8d0196
+.. list-table:: Outline, release run of commit 3258dde
    :header-rows: 1
    :widths: 34 40 26
 
@@ -123,7 +123,7 @@ runs east to west.
 .. figure:: images/layout.png
    :width: 100%
 
-   Final layout of the whole sign-off run of commit e8d0196. The band
+   Final layout of the release run of commit 3258dde. The band
    buffers are on the west edge, the code table at north centre and the
    calibration column on the east edge.
 
@@ -135,7 +135,7 @@ Metal2, apart from three scan outputs on Metal4. The south edge has no pin.
 Along the west and east edges a place is given as y, along the north edge as
 x, both at the centre of the pin.
 
-.. list-table:: Signal pins by group, whole sign-off run of commit e8d0196 (PINS of the final DEF)
+.. list-table:: Signal pins by group, release run of commit 3258dde (PINS of the final DEF)
    :header-rows: 1
    :widths: 30 8 10 20 32
 
@@ -202,7 +202,7 @@ channel. The ``ahb_`` pins are west of the code table, and the clock, reset
 and scan pins east of it. Each of the three scan outputs on Metal4 shares
 its x with a pin on Metal2.
 
-.. list-table:: Clock, reset and scan pins, whole sign-off run of commit e8d0196 (PINS of the final DEF)
+.. list-table:: Clock, reset and scan pins, release run of commit 3258dde (PINS of the final DEF)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -274,10 +274,10 @@ in turn across the whole core. The chip joins them from its own TopMetal2
 grid. Signals are routed on Metal2 to Metal5, and the grid uses Metal1,
 Metal5 and TopMetal1. Nothing of the block is drawn on TopVia2 or TopMetal2,
 so that layer is left to the chip, including its spacing rules. In the run
-of commit e8d0196 ``make check-top-metal`` found no TopVia2 or TopMetal2
+of commit 3258dde ``make check-top-metal`` found no TopVia2 or TopMetal2
 shape in the database, the GDS or the LEF.
 
-.. list-table:: Supply pins, whole sign-off run of commit e8d0196 (PINS of the final DEF)
+.. list-table:: Supply pins, release run of commit 3258dde (PINS of the final DEF)
    :header-rows: 1
    :widths: 10 14 10 12 24 10 20
 
@@ -348,7 +348,7 @@ fpr_engine, section Power grid). The analysis of sign-off holds each
 TopMetal1 pin shape at the ideal supply, so the figures below are the drop
 inside the block, and the drop of the chip down to the straps adds to them.
 
-.. list-table:: Static IR drop, whole sign-off run of commit e8d0196 (sign-off ``ir``)
+.. list-table:: Static IR drop, release run of commit 3258dde (sign-off ``ir``)
    :header-rows: 1
    :widths: 10 14 16 10 50
 
@@ -358,15 +358,15 @@ inside the block, and the drop of the chip down to the straps adds to them.
      - Limit
      - Worst at
    * - VDD
-     - 0.495
+     - 0.487
      - 0.04%
      - 2%
-     - delaybuf_3_hclk, (1,215.82, 1,338.61) um
+     - delaybuf_2_hclk, (1,219.92, 1,331.07) um
    * - VSS
-     - 0.348
-     - 0.03%
+     - 0.491
+     - 0.04%
      - 2%
-     - delaybuf_2_hclk, (1,215.06, 1,334.03) um
+     - delaybuf_2_hclk, (1,219.92, 1,333.95) um
 
 Clocks
 ------
@@ -397,7 +397,7 @@ the chip, the clock tree of the chip must reach each clock pin of the block
 earlier than those flops by the mean arrival at the corner in question. The
 figures below leave out the 5% derates of the constraints.
 
-.. list-table:: Clock arrival at the registers, whole sign-off run of commit e8d0196 (``make check-clock-tree``, mean from sign-off ``clocks``)
+.. list-table:: Clock arrival at the registers, release run of commit 3258dde (``make check-clock-tree``, mean from sign-off ``clocks``)
    :header-rows: 1
    :widths: 12 9 10 12 12 15 13 17
 
@@ -412,34 +412,34 @@ figures below leave out the 5% derates of the constraints.
    * - ``core_clk``
      - slow
      - 5,708
-     - 1.756
-     - 2.001
-     - 2.326
-     - 0.571
-     - 0.571
+     - 1.681
+     - 1.902
+     - 2.209
+     - 0.528
+     - 0.528
    * - ``core_clk``
      - fast
      - 5,708
-     - 0.746
-     - 0.851
-     - 0.945
-     - 0.199
-     - 0.199
+     - 0.729
+     - 0.830
+     - 0.926
+     - 0.198
+     - 0.198
    * - ``hclk``
      - slow
      - 90
-     - 1.155
-     - 1.175
-     - 1.312
-     - 0.157
+     - 0.973
+     - 0.998
+     - 1.031
+     - 0.058
      - no macro
    * - ``hclk``
      - fast
      - 90
-     - 0.496
-     - 0.524
-     - 0.531
-     - 0.035
+     - 0.420
+     - 0.427
+     - 0.470
+     - 0.050
      - no macro
 
 The insertion delay is limited to 2.7 ns and the skew to 0.6 ns at the
@@ -455,7 +455,7 @@ The final clock report of the flow gives the lead of each macro over the
 mean register arrival. Its figures include the 5% late derate of the
 constraints, so they are about 5% above those of the clock tree check.
 
-.. list-table:: Macro clock pins, whole sign-off run of commit e8d0196 (final clock report of the flow, ``func`` mode, with the 5% late derate)
+.. list-table:: Macro clock pins, release run of commit 3258dde (final clock report of the flow, ``func`` mode, with the 5% late derate)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -465,40 +465,44 @@ constraints, so they are about 5% above those of the clock tree check.
      - Arrival, fast (ns)
      - Lead, fast (ns)
    * - ``u_band_ram0.u_macro/A_CLK``
-     - 1.662
-     - 0.439
-     - 0.693
-     - 0.201
+     - 1.687
+     - 0.310
+     - 0.714
+     - 0.157
    * - ``u_band_ram1.u_macro/A_CLK``
-     - 1.620
-     - 0.481
-     - 0.698
-     - 0.196
+     - 1.575
+     - 0.422
+     - 0.691
+     - 0.180
    * - ``u_cal_ram0.u_macro/A_CLK``
-     - 1.637
-     - 0.464
-     - 0.685
-     - 0.209
+     - 1.497
+     - 0.500
+     - 0.653
+     - 0.219
    * - ``u_cal_ram1.u_macro/A_CLK``
-     - 1.634
-     - 0.467
-     - 0.684
-     - 0.210
+     - 1.500
+     - 0.497
+     - 0.653
+     - 0.218
    * - ``u_cal_ram2.u_macro/A_CLK``
-     - 1.669
-     - 0.432
-     - 0.700
-     - 0.194
+     - 1.504
+     - 0.493
+     - 0.655
+     - 0.216
    * - ``u_table_ram.u_macro/A_CLK``
-     - 1.599
-     - 0.502
-     - 0.663
-     - 0.231
+     - 1.441
+     - 0.555
+     - 0.629
+     - 0.243
    * - register mean, for reference
-     - 2.101
+     - 1.997
      -
-     - 0.894
+     - 0.871
      -
+
+The lead of ``u_band_ram0`` is 0.31 ns at the slow corner, short of the
+planned 0.5 ns (Register skew on the routed layout, in the run records).
+Its read and write paths meet setup and hold at every corner.
 
 Resets
 ------
@@ -622,7 +626,7 @@ its input path, since an input may change at the mean arrival. The port
 registers are therefore kept close to the mean, and the table gives the
 largest distance of their clock arrival from it.
 
-.. list-table:: Port registers against the mean arrival, whole sign-off run of commit e8d0196 (sign-off ``clocks``, ``func`` mode)
+.. list-table:: Port registers against the mean arrival, release run of commit 3258dde (sign-off ``clocks``, ``func`` mode)
    :header-rows: 1
    :widths: 14 16 16 18 18 18
 
@@ -635,23 +639,24 @@ largest distance of their clock arrival from it.
    * - ``core_clk``
      - 149
      - 0.5
-     - 0.326
-     - 0.162
-     - 0.096
+     - 0.291
+     - 0.143
+     - 0.087
    * - ``hclk``
      - 90
      - 0.6
-     - 0.137
-     - 0.038
-     - 0.028
+     - 0.033
+     - 0.032
+     - 0.043
 
 Sign-off timed all ports in both modes at the slow, typical and fast corners
 and found no violation. It reports the worst path of each kind of check, and
 the final timing reports of the flow give the worst path of each clock,
 neither of them by interface. The port paths among them are below, all in
-``func`` mode. The Liberty views of that run were not read for this manual.
+``func`` mode. The port timing of the Liberty views is given under Timing
+models.
 
-.. list-table:: Worst port paths, whole sign-off run of commit e8d0196
+.. list-table:: Worst port paths, release run of commit 3258dde
    :header-rows: 1
    :widths: 20 9 11 40 20
 
@@ -662,100 +667,237 @@ neither of them by interface. The port paths among them are below, all in
      - Source
    * - Output setup
      - slow
-     - 2.611
-     - ``pix_band_start_reg`` to ``pix_band_start``
+     - 2.824
+     - ``afe_row_park_reg`` to ``afe_row_park``
      - sign-off ``slack``
    * - Output setup
      - fast
-     - 4.383
+     - 4.390
      - ``afe_row_park_reg`` to ``afe_row_park``
      - sign-off ``slack``
    * - Output hold
      - slow
-     - 0.457
-     - ``ahb_hrdata[13]_reg`` to ``ahb_hrdata[13]``
+     - 0.461
+     - ``ahb_hrdata[10]_reg`` to ``ahb_hrdata[10]``
      - sign-off ``slack``
    * - Output hold
      - fast
-     - 0.157
-     - ``ahb_hrdata[13]_reg`` to ``ahb_hrdata[13]``
+     - 0.153
+     - ``ahb_hrdata[6]_reg`` to ``ahb_hrdata[6]``
      - sign-off ``slack``
    * - Setup, worst of the corner
      - fast
-     - 4.402
+     - 4.371
      - ``afe_in_valid`` to ``u_ingress.u_beat_gate.u_cell/GATE``
      - sign-off ``slack``
    * - Input setup, ``hclk``
      - slow
-     - 6.54
-     - ``ahb_haddr[15]`` to ``h_req_reg``
+     - 6.68
+     - ``ahb_haddr[9]`` to ``h_req_reg``
      - final timing report of the flow
    * - Input hold, ``hclk``
      - fast
      - 0.06
-     - ``ahb_hwdata[19]`` to ``h_wdata[19]_reg``
+     - ``ahb_haddr[11]`` to ``h_addr[11]_reg``
      - final timing report of the flow
    * - Removal, ``hresetn``
      - slow
-     - 0.627
+     - 0.799
      - ``hresetn`` to ``h_up_reg/RESET_B``
      - sign-off ``slack``
    * - Removal, ``hresetn``
      - fast
-     - 0.302
+     - 0.288
      - ``hresetn`` to ``h_up_reg/RESET_B``
      - sign-off ``slack``
    * - ``core_rst_n`` bound
      - slow
-     - 7.42
+     - 7.53
      - ``core_rst_n`` to ``u_core_reset.stage1_reg``
      - final timing report of the flow
 
 Timing models
 ~~~~~~~~~~~~~
 
-The figures of this table are those of the slow and fast Liberty views of
-the release run, and are entered with the release.
+The Liberty views model the ports of the block as one cell. The table is
+printed by ``scripts/liberty_summary.py`` from the two committed views and is
+also written to ``build/fpr_engine/reports/7_views_liberty.rst`` by every
+``make views``.
 
-.. list-table::
+Models of ``fpr_engine``: slow, ``fpr_engine_slow.lib``, 1.08 V, 125.0 C; fast, ``fpr_engine_fast.lib``, 1.32 V, -40.0 C.
+Each cell gives slow / fast. Setup and hold are the largest constraint of any port of the row.
+Each output's clock to output arc is its latest path; the columns give the fastest and the
+slowest port of the row at a 15 fF load.
+
+.. list-table:: Port timing
    :header-rows: 1
-   :widths: 24 10 12 27 27
 
    * - Interface
-     - Direction
+     - Ports
      - Clock
-     - Slow setup / hold / clock-to-output (ns)
-     - Fast setup / hold / clock-to-output (ns)
-   * - AFE samples, ``afe_in_*``
-     - in
+     - Pin capacitance, largest (fF)
+     - Setup (ns)
+     - Hold (ns)
+     - Clock to output, fastest port (ns)
+     - Clock to output, slowest port (ns)
+   * - AFE inputs
+     - ``afe_in_band_start``, ``afe_in_data[47:0]``, ``afe_in_frame_start``, ``afe_in_valid``
      - ``core_clk``
-     -
-     -
-   * - AFE rows, ``afe_row_*``, ``afe_col_band``
-     - out
+     - 17.1 / 14.2
+     - 0.229 / -0.081
+     - 1.126 / 0.558
+     - n/a
+     - n/a
+   * - AFE outputs
+     - ``afe_col_band[2:0]``, ``afe_row_band_start``, ``afe_row_drive[62:0]``, ``afe_row_frame_start``, ``afe_row_group``, ``afe_row_park``, ``afe_row_strobe``
      - ``core_clk``
-     -
-     -
-   * - Pixel stream, ``pix_*``
-     - out
+     - 11.2 / 8.8
+     - n/a
+     - n/a
+     - 2.444 / 1.066
+     - 4.130 / 1.592
+   * - Pixel outputs
+     - ``pix_band[3:0]``, ``pix_band_start``, ``pix_data[11:0]``, ``pix_frame_start``, ``pix_valid``
      - ``core_clk``
-     -
-     -
+     - 8.2 / 6.4
+     - n/a
+     - n/a
+     - 2.934 / 1.223
+     - 4.280 / 1.638
    * - AHB-Lite inputs
-     - in
+     - ``ahb_haddr[15:0]``, ``ahb_hready``, ``ahb_hsel``, ``ahb_hsize[2:0]``, ``ahb_htrans[1]``, ``ahb_hwdata[31:0]``, ``ahb_hwrite``
      - ``hclk``
-     -
-     -
+     - 25.9 / 21.2
+     - 1.520 / 0.507
+     - 0.589 / 0.251
+     - n/a
+     - n/a
+   * - AHB-Lite inputs
+     - ``ahb_htrans[0]``
+     - none (no arcs)
+     - 0.0 / 0.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - AHB-Lite outputs
-     - out
+     - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
      - ``hclk``
-     -
-     -
-   * - Host reset, ``hresetn``
-     - in
+     - 19.5 / 15.3
+     - n/a
+     - n/a
+     - 1.458 / 0.619
+     - 1.971 / 0.810
+   * - Core reset
+     - ``core_rst_n``
+     - ``core_clk``
+     - 5.5 / 5.1
+     - -1.586 / -0.675
+     - n/a
+     - n/a
+     - n/a
+   * - Host reset
+     - ``hresetn``
      - ``hclk``
-     -
-     -
+     - 4.7 / 4.2
+     - 1.944 / 0.697
+     - -0.050 / 0.006
+     - n/a
+     - n/a
+   * - Scan inputs
+     - ``scan_in[3:0]``
+     - ``core_clk``
+     - 5.4 / 5.0
+     - -0.111 / -0.202
+     - 1.159 / 0.535
+     - n/a
+     - n/a
+   * - Scan inputs
+     - ``scan_in[4]``
+     - ``hclk``
+     - 3.8 / 3.8
+     - 0.312 / 0.026
+     - -0.112 / 0.050
+     - n/a
+     - n/a
+   * - Scan inputs
+     - ``scan_en``, ``scan_mode``
+     - none (no arcs)
+     - 19.2 / 19.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Scan outputs
+     - ``scan_out[3:0]``
+     - ``core_clk``
+     - 4.1 / 3.2
+     - n/a
+     - n/a
+     - 2.652 / 1.102
+     - 3.426 / 1.373
+   * - Scan outputs
+     - ``scan_out[4]``
+     - ``hclk``
+     - 2.3 / 1.8
+     - n/a
+     - n/a
+     - 2.106 / 0.824
+     - 2.220 / 0.864
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - none (no arcs)
+     - 0.0 / 0.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+.. list-table:: Clock insertion delay in the models
+   :header-rows: 1
+
+   * - Clock
+     - Pin capacitance (fF)
+     - Shortest (ns)
+     - Longest (ns)
+   * - ``core_clk``
+     - 19.7 / 21.3
+     - 1.283 / 0.565
+     - 2.119 / 0.894
+   * - ``hclk``
+     - 19.4 / 21.1
+     - 0.861 / 0.371
+     - 1.001 / 0.460
+
+The models are written with the ``func`` constraints and the extracted
+parasitics of the final layout. The chip's timing should not rely on them
+for the following:
+
+- Shift mode. ``scan_en`` and ``scan_mode`` are held at 0 and have no arcs.
+  Shift timing needs the netlist, the SPEF and ``fpr_engine_shift.sdc``.
+- Paths inside the block. Register to register paths, the SRAM paths and the
+  crossing between ``hclk`` and ``core_clk`` are not modelled.
+- Early clock to output. Each output arc is its latest path, so a hold check
+  at a receiving flop of the chip reads optimistic (``pix_data[0]`` at the
+  slow corner: 3.86 ns in the model, 3.69 ns on its earliest path).
+- Derates and uncertainty. The arcs carry none, and the chip applies its
+  own. The block's clock tree is inside every arc, and the clock pins carry
+  minimum and maximum clock tree path arcs that must not be added again.
+- Input slew. Setup and hold are single values at an ideal input and clock
+  slew.
+- Design rules. The models have no max_transition, max_capacitance or
+  max_fanout. The output tables span 1 to 300 fF. An output's pin
+  capacitance is the block's own port net, up to 36 fF.
+- Supplies. VDD and VSS are listed as plain untimed input pins without
+  pg_pin groups. The LEF gives them as power and ground pins, and the
+  netlist has no supply ports.
+- Resets. ``core_rst_n`` has only the setup arc of its 10 ns bound, and its
+  assertion is asynchronous. ``hresetn`` is checked on its release only.
+- ``ahb_htrans[0]`` is not read and has no arc.
+- The fast model mixes cells at -40 C with SRAM views at -55 C, the kit's
+  nearest fast views, and its header gives -40 C. There is no typical model.
+- The area attribute is the sum of the instance areas, not the outline, and
+  the writer leaves the semicolon off that line.
 
 Power
 -----
@@ -765,7 +907,7 @@ fpr_engine, which also defines the loads' runs and windows. The figures are
 at the typical corner (1.2 V, 25 C) on the final netlist with extracted
 typical parasitics.
 
-.. list-table:: Power, whole sign-off run of commit e8d0196 (``make check-power``)
+.. list-table:: Power, release run of commit 3258dde (``make check-power``)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -774,17 +916,17 @@ typical parasitics.
      - Macros (mW)
      - Ratio to full load
    * - Full load
-     - 30.64
+     - 30.84
      - 1.002
      -
    * - Idle
-     - 3.42
+     - 3.71
      - 0.003
-     - 11.2%
+     - 12.0%
    * - Partial load
-     - 8.00
+     - 8.27
      - 0.021
-     - 26.1%
+     - 26.8%
 
 Scan
 ----
@@ -811,7 +953,7 @@ stitched after global placement, each in a loop over its strip of the core
 that starts and ends by the scan pins, and no chain ends on the first stage
 of a synchronizer.
 
-.. list-table:: Scan chains, whole sign-off run of commit e8d0196 (chain listing of the stitch stage, ``make check-scan``)
+.. list-table:: Scan chains, release run of commit 3258dde (chain listing of the stitch stage, ``make check-scan``)
    :header-rows: 1
    :widths: 14 20 16 25 25
 

@@ -8,11 +8,10 @@ on the final routed layout, with the parasitics extracted at that corner
 final netlist, with ``core_clk`` at 100 MHz and ``hclk`` at about 50 MHz.
 Each run marks its power window with the lines ``FIGURE power_start_ns`` and
 ``FIGURE power_end_ns``, and only that window is counted.
-``make check-power`` repeats the measurement. The figures below come from
-the whole sign-off run of commit e8d0196 (Whole sign-off runs, section End
-to end from a clean checkout of commit e8d0196). The macros' figures were
-printed by ``make check-power`` on the final layout and typical SPEF of that
-run, which gave the same standard-cell figures to the last digit.
+``make check-power`` repeats the measurement. The figures below were
+printed by ``make check-power`` in the release run of commit 3258dde (Whole
+sign-off runs, section Release 1.0 from a clean checkout of commit
+3258dde).
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +25,17 @@ run, which gave the same standard-cell figures to the last digit.
    * - Full load
      - ``+test=workload``
      - 1,240,371 to 1,886,175
-     - 30.64
+     - 30.84
      - 1.002
    * - Idle
      - ``+test=idle``
      - 1,591 to 21,591
-     - 3.42
+     - 3.71
      - 0.003
    * - Partial load
      - ``+test=partial``
      - 113,691 to 623,561
-     - 8.00
+     - 8.27
      - 0.021
 
 .. list-table::
@@ -49,11 +48,11 @@ run, which gave the same standard-cell figures to the last digit.
      - Result
    * - Idle to full load
      - 15%
-     - 11.2%
+     - 12.0%
      - met
    * - Partial to full load
      - 35%
-     - 26.1%
+     - 26.8%
      - met
 
 At idle every clock gate is closed, so what remains is the tree above the
@@ -62,13 +61,16 @@ tree builder made every buffer an sg13g2_buf_16, and on the layout of commit
 d946b3f, measured with placement parasitics, the tree above the gates took
 4.1 of 5.4 mW at idle (Clock tree power above the gates, section Cause). The
 flow now replaces each buffer above the gates by the smallest one that keeps
-skew, insertion delay, the macros' lead and clock slew within their targets.
-From that layout to the one of the run above, the idle power fell from 5.36
-to 3.42 mW and the full-load power from 32.83 to 30.64 mW.
+skew, the macros' lead and clock slew within their targets and leaves the
+latest register no later than before. From that layout to the one of the
+run above, the idle power fell from 5.36 to 3.71 mW and the full-load power
+from 32.83 to 30.84 mW. A trim that let the latest register move out to
+2.5 ns had reached 3.42 mW at idle, but at 0.571 ns of register skew
+(Register skew on the routed layout).
 
 The macros are left out of the standard-cell figures and the ratios. Their
-clocks run only in cycles with an access, so at full load they take 3.2% of
-the block's 31.64 mW and at idle almost nothing. The power check of
-sign-off reports 13.5 mW (``power_mw``) for the workload run, 0.23 mW of it
+clocks run only in cycles with an access, so at full load they take 3.1% of
+the block's 31.84 mW and at idle almost nothing. The power check of
+sign-off reports 13.8 mW (``power_mw``) for the workload run, 0.23 mW of it
 in the macros, because it averages the whole run of 1.89 ms and not only
 the window.

@@ -546,8 +546,18 @@ is closed and every macro is deselected with its clock stopped. Only the tree
 above the gates, the ungated flops and leakage remain. The tree builder uses
 one buffer size, sg13g2_buf_16, for every buffer and for the delay buffers
 that balance the gates' subtrees. Above the gates each buffer is then
-replaced by the smallest one that keeps register skew within 0.5 ns,
-insertion delay within 2.5 ns, each macro's lead and the clock slew.
+replaced by the smallest one that keeps register skew within 0.5 ns, each
+macro's lead and the clock slew, and that leaves the latest register no
+later than before. The placement parasitics that the tree stage works with
+overstate the long wires behind strong buffers by up to 0.3 ns, and the
+delay of a branch of small buffers by less than 0.1 ns, so a trim that made
+the latest register later grew the skew once routed.
+
+On the routed layout the ECO gives a smaller buffer to each branch of the
+tree that clocks a register more than 0.48 ns ahead of the latest register
+and none in the later half of that window, judged on the extracted
+parasitics, and repairs hold again where
+the rerouting has left an endpoint under 0.055 ns.
 
 Power grid
 ----------

@@ -28,6 +28,9 @@ signoff_whole, with the ECO     sign-off             0.187       0           0.0
 clock_tree_power                clock tree           0.179       0           0.056       n/a       n/a    n/a
 signoff_whole, commit 58b5971   sign-off             0.440       0           0.056       0         34183  61.8%
 signoff_whole, commit e8d0196   sign-off             0.440       0           0.056       0         0      61.8%
+clock_tree_skew, trim           views                0.432       0           0.043       0         0      61.8%
+clock_tree_skew, ECO            views                0.432       0           0.061       0         0      61.8%
+signoff_whole, release 1.0      sign-off             0.432       0           0.061       0         0      61.8%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.

@@ -43,17 +43,17 @@ the buffers reached from the clock ports before any gate, flop or macro, at
 the typical corner with every clock net switching. Spread and insertion are
 those of the ``core_clk`` registers at the slow corner.
 
-=====================================================  ==========  ==========  ===========
-Tree builder setting                                   Above (mW)  Spread (ns) Latest (ns)
-=====================================================  ==========  ==========  ===========
-buf_2 to buf_16, root buf_16 (the flow until then)      4.136       0.466       2.371
-buf_4 and buf_8, root buf_16                            3.740       0.510       2.476
-buf_2 to buf_16, ``-sink_buffer_max_cap_derate 1.0``    3.837       0.584       2.608
-buf_8 only, root buf_16                                 3.716       0.509       2.475
-buf_8 only, root buf_8                                  2.700       0.602       2.537
-buf_4 only, root buf_4                                  1.906       0.938       3.457
-buf_4 and buf_8, root buf_8, sinks buf_4                2.596       0.689       2.717
-=====================================================  ==========  ==========  ===========
+=====================================================  ==========  ===========  ===========
+Tree builder setting                                   Above (mW)  Spread (ns)  Latest (ns)
+=====================================================  ==========  ===========  ===========
+buf_2 to buf_16, root buf_16 (the flow until then)     4.136       0.466        2.371
+buf_4 and buf_8, root buf_16                           3.740       0.510        2.476
+buf_2 to buf_16, ``-sink_buffer_max_cap_derate 1.0``   3.837       0.584        2.608
+buf_8 only, root buf_16                                3.716       0.509        2.475
+buf_8 only, root buf_8                                 2.700       0.602        2.537
+buf_4 only, root buf_4                                 1.906       0.938        3.457
+buf_4 and buf_8, root buf_8, sinks buf_4               2.596       0.689        2.717
+=====================================================  ==========  ===========  ===========
 
 The delay buffers follow the root buffer, so with a buf_16 root the list
 changed little, and every smaller root spread the registers further, since
@@ -78,13 +78,13 @@ target is 0.16 ns at the slow corner. A trial with 0.25 ns replaced 166 of
 the 191 buffers. At the flow's target, in the build of the whole sign-off
 run, the trim replaced 164 (76 by buf_2, 46 by buf_4, 42 by buf_8):
 
-===========================  ==========  ==========  ===========
-Tree above the gates         Above (mW)  Spread (ns) Latest (ns)
-===========================  ==========  ==========  ===========
-as built                     4.136       0.466       2.371
-trimmed, 0.25 ns slew        2.095       0.473       2.491
-trimmed, 0.16 ns slew        2.159       0.477       2.495
-===========================  ==========  ==========  ===========
+===========================  ==========  ===========  ===========
+Tree above the gates         Above (mW)  Spread (ns)  Latest (ns)
+===========================  ==========  ===========  ===========
+as built                     4.136       0.466        2.371
+trimmed, 0.25 ns slew        2.095       0.473        2.491
+trimmed, 0.16 ns slew        2.159       0.477        2.495
+===========================  ==========  ===========  ===========
 
 Each macro's clock gate is also placed beside its macro's clock pin. The
 gate of u_band_ram0 sat across the macro from the pin, its routed wire

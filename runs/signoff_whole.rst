@@ -2,8 +2,8 @@ Whole sign-off runs
 ===================
 
 ``make signoff`` ends in ``signoff run signoff/fpr_engine.toml`` in full and
-``make signoff-own``. Three whole runs decided the last changes before the
-hand-off.
+``make signoff-own``. Each whole run that decided a change, and the run of
+release 1.0, has a section below.
 
 Run on the third routed layout
 ------------------------------
@@ -166,3 +166,62 @@ compared.
 
 Not run in any of these: density rules (not configured), and a transistor
 level check inside the kit's SRAM macros, which sign-off treats as black boxes.
+
+Release 1.0 from a clean checkout of commit 3258dde
+---------------------------------------------------
+
+Commit 3258dde holds the frozen outline in the flow settings, the trim
+rule and the ECO steps of ``clock_tree_skew``, the views of each mode and
+corner, and the committed LEF and Liberty views. From a clean checkout of
+it, with an empty ``build/``, ``make signoff THREADS=8 SIGNOFF_CORES=14
+SIGNOFF_FLAGS=--record`` ran in 5,354 s, and ``signoff run
+signoff/fpr_engine.toml --release -j 14`` followed on the same build.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 60 s
+   PASS  clocks       16 of 16 items passed, 102 s
+   PASS  drc          3 of 3 items passed, 1408 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fpr_engine: 29 passed; not applicable: lock, frozen, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine/6_final.odb
+   make signoff exit 0 after 5354 s
+
+The release run on the same build passed with nothing open:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  lvs          12 of 12 items passed, 626 s
+   PASS  drc          3 of 3 items passed, 640 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fpr_engine: 30 passed; not applicable: lock, frozen, levels, faults
+   signoff release exit 0 after 652 s
+
+The final DEF and the LEF and Liberty views of this run are the same, to
+the byte, as those of the build from which the views were committed, so the
+``rebuilt`` check compared identical files. The ``lock`` check was not
+applicable in the clean checkout, and in the working checkout it passed,
+with the limits file equal to the locked one.
+
+================================  ===============  ===============
+Figure                            Commit e8d0196   Commit 3258dde
+================================  ===============  ===============
+Setup slack (ns)                  0.440            0.432
+Hold slack, fast (ns)             0.056            0.061
+Register skew, slow (ns)          0.571            0.528
+Insertion, core_clk slow (ns)     2.326            2.209
+Clock pin slew, typical (ps)      139              136
+Idle power ratio                  11.16%           12.02%
+Partial-load power ratio          26.11%           26.83%
+Placed cells                      39,363           39,291
+Cell area (um2)                   740,110          739,339
+================================  ===============  ===============
+
+Not run: density rules (not configured), the kit's extra DRC rules, which
+the release run leaves out at this size, and a transistor level check
+inside the kit's SRAM macros, which sign-off treats as black boxes.
+

@@ -10,48 +10,55 @@ at 50 MHz, with six kit SRAMs and about 32,000 cells.
 
 ![Routed layout of fpr_engine: band buffers on the west edge, code table at north centre, calibration column on the east edge, lanes in the centre](doc/images/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit 3258dde. From a clean checkout of it, with `build/`
+empty, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built every stage from
+synthesis to the GDS and the views in 5,354 s and gave SIGNOFF PASS with
+every own check passed, and `signoff run signoff/fpr_engine.toml --release`
+on the same build gave SIGNOFF PASS with nothing open
+(`runs/signoff_whole.rst`, figures in `runs/signoff.csv`). The outline is
+frozen at the die of 2,150.88 by 1,353.24 um, `signoff/pending` is empty, and
+the LEF and both Liberty views in `views/` are those of this layout.
+The integration notes and the power note give this run's figures.
+
+Nothing is open. The closest margins are the register skew at the slow
+corner (0.528 ns against 0.6 ns) and the clock pin slew at typical (136 ps
+against 150 ps). The clock pin of `u_band_ram0` runs 0.31 ns ahead of the
+mean register at the slow corner, short of the 0.5 ns planned, with its
+paths met (`runs/clock_tree_skew.rst`).
+
 ## Targets and results
 
-Figures are from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` run
-from a clean checkout of commit e8d0196, which built every stage from
-synthesis to the GDS and the views in 4,906 s, gave SIGNOFF PASS and passed
-every own check (`runs/signoff_whole.rst`, figures in `runs/signoff.csv`).
-The SRAM figures rest on the kit's Liberty views at each corner.
+Figures are from the release run above. The SRAM figures rest on the kit's
+Liberty views at each corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.44 ns worst setup slack over both modes and corners | sign-off `slack` |
-| Hold, slow, typical and fast, both modes | slack at least 0 | +0.056 ns worst hold slack (fast corner) | sign-off `slack` |
+| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.432 ns worst setup slack over both modes and corners | sign-off `slack` |
+| Hold, slow, typical and fast, both modes | slack at least 0 | +0.061 ns worst hold slack (fast corner) | sign-off `slack` |
 | `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | sign-off `slack` |
 | Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | sign-off `slack`, `sdc` |
 | Latency, last beat to first pixel | at most 80 cycles | 76 cycles | bench `workload` |
 | Band cycles at full load | at most 4,032 | 4,032 | bench `workload` |
-| Clock insertion delay, slow | at most 2.7 ns | 2.33 ns (`core_clk`), 1.31 ns (`hclk`) | `make check-clock-tree` |
-| Clock skew, slow | within 0.6 ns | 0.571 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | `make check-clock-tree` |
-| Clock pin slew, typical | at most 150 ps | 139 ps | sign-off `clocks` |
+| Clock insertion delay, slow | at most 2.7 ns | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | `make check-clock-tree` |
+| Clock skew, slow | within 0.6 ns | 0.528 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | `make check-clock-tree` |
+| Clock pin slew, typical | at most 150 ps | 136 ps | sign-off `clocks` |
 | Flops behind clock gates | at least 90% | 97.4% | `make check-clock-gating` |
-| Idle power against full load | at most 15% | 11.2% (3.42 of 30.64 mW) | `make check-power` |
-| Partial-load power against full load | at most 35% | 26.1% (8.00 of 30.64 mW) | `make check-power` |
-| Static IR drop per rail | within 2% | 0.04% on VDD and 0.03% on VSS, fed at every TopMetal1 pin shape | sign-off `ir` |
-| Outline | about 1.6:1, 54% starting utilization | 2,130.7 x 1,330.6 um core, 1.601:1, 54.0% at the floorplan, 61.8% routed | `make check-outline` |
+| Idle power against full load | at most 15% | 12.0% (3.71 of 30.84 mW) | `make check-power` |
+| Partial-load power against full load | at most 35% | 26.8% (8.27 of 30.84 mW) | `make check-power` |
+| Static IR drop per rail | within 2% | 0.04% on VDD and on VSS, fed at every TopMetal1 pin shape | sign-off `ir` |
+| Outline | about 1.6:1, 54% starting utilization | die 2,150.88 x 1,353.24 um, core 2,130.72 x 1,330.56 um, 1.601:1, 54.1% at the floorplan, 61.8% routed | `make check-outline`, sign-off `goals` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | sign-off `routing`, `make check-top-metal` |
 | DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
-| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,363 placed with buffers, ties, 487 delay cells and 67 diodes | sign-off `size`, flow report |
+| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,291 placed with buffers, ties, 404 delay cells and 63 diodes | sign-off `size`, flow report |
 | Macros placed | 6 | 6, 1,013,212 um2 | sign-off `macros` |
 | Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | `make check-scan` |
 | Control outputs after reset | never unknown | known from the end of reset | `make check-reset-x` |
 
-Standard-cell power is 30.64 mW at full load, 3.42 mW at idle and 8.00 mW at
+Standard-cell power is 30.84 mW at full load, 3.71 mW at idle and 8.27 mW at
 partial load (typical corner, extracted typical parasitics,
 `doc/power.rst`).
-
-## Status
-
-The block is signed off: the run above gave SIGNOFF PASS with 28 checks
-passed and every own check passed. One row stays in `signoff/pending` as a
-note on the locked limits, whose cell count is twice the specification's
-planned size; it changes no check. The register skew at the slow corner,
-0.571 ns against 0.6 ns, is the closest margin.
 
 The RTL is frozen at commit aa3ff5c. A later RTL change needs a reason from a
 report, a review or a failing test.
@@ -63,7 +70,8 @@ report, a review or a failing test.
 | [doc/specification.rst](doc/specification.rst) | function, memories, floorplan, clocking, power grid and timing budgets |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, address map and the outcome of requests that meet |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
-| [doc/integration.rst](doc/integration.rst) | views, pins, supplies, clocks, resets and port timing for the chip |
+| [doc/integration.rst](doc/integration.rst) | views, pins, supplies, clocks, resets, port timing and the timing models for the chip |
+| [doc/power.rst](doc/power.rst) | power note: standard-cell power at full load, idle and partial load, and the macros' share |
 
 ## Tools
 
@@ -91,8 +99,8 @@ report, a review or a failing test.
 | `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 
 Built files go to `build/`, which is not committed. `make signoff` takes about
-two hours and runs outside CI. The flow repeats its results exactly only at
-one thread count, so the figures below come from `make signoff THREADS=8`.
+an hour and a half at `THREADS=8` and runs outside CI. The flow repeats its results exactly only at
+one thread count, so the figures above come from `make signoff THREADS=8`.
 
 ## Repository
 
