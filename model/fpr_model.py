@@ -132,6 +132,29 @@ def hop_decision(scores, active, hysteresis, valid_mask, freeze):
     return active
 
 
+def hop_boundary(active, since, scores, hysteresis, set_valid, fetched=0xFF, freeze=False, force=None,
+                 holdoff=0):
+    # since counts the boundaries since the last change of the active set and is
+    # None while nothing is held (after core reset), scores is None after an
+    # incomplete listen slot, fetched is SET_VALID as the monitor last took it
+    if since is not None:
+        since += 1
+
+    if force is not None and set_valid >> force & 1:
+        if force != active:
+            return force, 0, False
+        return active, since, False
+
+    if scores is None:
+        return active, since, False
+    quietest = hop_decision(scores, active, hysteresis, set_valid & fetched, freeze)
+    if quietest == active:
+        return active, since, False
+    if since is not None and since <= holdoff:
+        return active, since, True
+    return quietest, 0, False
+
+
 # code table
 
 def set_words(kernel, seq_bits):

@@ -202,6 +202,98 @@ def test_hop_tie_and_hysteresis():
     assert fm.hop_decision(scores, 6, 0, 0, False) == 6
 
 
+def release_1_0_boundary(active, scores, hysteresis, set_valid, fetched, freeze, force):
+    if force is not None and set_valid >> force & 1:
+        return force
+    if scores is None:
+        return active
+    return fm.hop_decision(scores, active, hysteresis, set_valid & fetched, freeze)
+
+
+def hop_run(boundaries, holdoff, active=0, since=None, hysteresis=0):
+    trace = []
+    for scores, force in boundaries:
+        active, since, held = fm.hop_boundary(active, since, scores, hysteresis, 0xFF, force=force,
+                                              holdoff=holdoff)
+        trace.append((active, held))
+    return trace
+
+
+def quiet(set_index):
+    scores = [500] * fm.SETS
+    scores[set_index] = 100
+    return scores
+
+
+def test_holdoff_zero_is_release_1_0():
+    rng = random.Random(17)
+    active = 0
+    since = None
+    for _ in range(5000):
+        scores = [rng.randint(0, 1008) for _ in range(fm.SETS)] if rng.random() < 0.8 else None
+        hysteresis = rng.choice((0, 0, rng.randint(0, 1023)))
+        set_valid = rng.choice((0xFF, rng.getrandbits(8)))
+        fetched = rng.choice((0xFF, set_valid, rng.getrandbits(8)))
+        freeze = rng.random() < 0.1
+        force = rng.randrange(fm.SETS) if rng.random() < 0.2 else None
+        expected = release_1_0_boundary(active, scores, hysteresis, set_valid, fetched, freeze, force)
+        active, since, held = fm.hop_boundary(active, since, scores, hysteresis, set_valid, fetched, freeze,
+                                              force)
+        assert active == expected
+        assert not held
+
+
+def test_holdoff_holds_frames_boundaries():
+    for holdoff in range(16):
+        boundaries = [(quiet(1), None)] + [(quiet(2), None)] * (holdoff + 1)
+        trace = hop_run(boundaries, holdoff)
+        assert trace[0] == (1, False)
+        assert trace[1:-1] == [(1, True)] * holdoff
+        assert trace[-1] == (2, False)
+
+
+def test_holdoff_counts_every_boundary():
+    boundaries = [(quiet(1), None), (None, None), (quiet(0), None), (None, None), (quiet(2), None)]
+    assert hop_run(boundaries, 3) == [(1, False), (1, False), (1, True), (1, False), (2, False)]
+    active, since, held = fm.hop_boundary(1, 0, quiet(2), 0, 0xFF, freeze=True, holdoff=1)
+    assert (active, since, held) == (1, 1, False)
+    active, since, held = fm.hop_boundary(1, 1, quiet(2), 0, 0xFF, holdoff=1)
+    assert (active, since, held) == (2, 0, False)
+
+
+def test_holdoff_after_reset_and_no_hop():
+    assert hop_run([(quiet(4), None)], 15) == [(4, False)]
+    trace = hop_run([(quiet(1), None), (quiet(1), None), (quiet(2), None)], 2)
+    assert trace == [(1, False), (1, False), (1, True)]
+    scores = [100, 90, 500, 500, 500, 500, 500, 500]
+    active, since, held = fm.hop_boundary(0, 0, scores, 10, 0xFF, holdoff=5)
+    assert (active, since, held) == (0, 1, False)
+
+
+def test_holdoff_read_at_each_boundary():
+    active, since, held = fm.hop_boundary(1, 2, quiet(2), 0, 0xFF, holdoff=3)
+    assert (active, held) == (1, True)
+    active, since, held = fm.hop_boundary(active, since, quiet(2), 0, 0xFF, holdoff=1)
+    assert (active, since, held) == (2, 0, False)
+
+
+def test_force_not_held():
+    trace = hop_run([(quiet(1), None), (quiet(2), 5), (quiet(2), None), (quiet(2), None)], 2)
+    assert trace == [(1, False), (5, False), (5, True), (5, True)]
+    active, since, held = fm.hop_boundary(1, 0, quiet(2), 0, 0b1111_0111, force=3, holdoff=2)
+    assert (active, since, held) == (1, 1, True)
+    active, since, held = fm.hop_boundary(1, 1, quiet(2), 0, 0b1111_0111, force=3, holdoff=2)
+    assert (active, since, held) == (1, 2, True)
+    active, since, held = fm.hop_boundary(1, 2, quiet(2), 0, 0b1111_0111, force=3, holdoff=2)
+    assert (active, since, held) == (2, 0, False)
+
+
+def test_force_of_active_starts_no_hold():
+    assert hop_run([(quiet(1), 0), (quiet(1), None)], 4) == [(0, False), (1, False)]
+    trace = hop_run([(quiet(1), None), (quiet(2), 1), (quiet(2), None), (quiet(2), None)], 2)
+    assert trace == [(1, False), (1, False), (1, True), (2, False)]
+
+
 def test_table_layout():
     rng = random.Random(5)
     kernel = random_kernel(rng)
