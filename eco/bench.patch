@@ -8,7 +8,7 @@ The hold model in frame_boundary never holds while FRAMES is 0, which every othe
 The run is listed in design.json by adding +test=holdoff to the bench plusargs.
 
 diff --git a/tb/fpr_engine_tb.sv b/tb/fpr_engine_tb.sv
-index 377e2b6..6a0f16b 100644
+index 377e2b6..03e33cd 100644
 --- a/tb/fpr_engine_tb.sv
 +++ b/tb/fpr_engine_tb.sv
 @@ -21,6 +21,7 @@ module fpr_engine_tb;
@@ -27,7 +27,15 @@ index 377e2b6..6a0f16b 100644
  
    localparam int OKAY = 0;
    localparam int ERROR = 1;
-@@ -171,6 +173,7 @@ module fpr_engine_tb;
+@@ -58,6 +60,7 @@ module fpr_engine_tb;
+   localparam int CAL_MARGIN = 160;
+   localparam int OVERRUN_MARGIN = 24;
+   localparam int WATCHDOG_US = 3000;
++  localparam int HOLDOFF_WATCHDOG_US = 4000;
+ 
+   // loop bounds held in variables, so the compiler keeps the loops rolled
+   int chip_total = CHIPS;
+@@ -171,6 +174,7 @@ module fpr_engine_tb;
    int cfg_valid = 0;
    int cfg_force_set = 0;
    int cfg_force_pending = 0;
@@ -35,7 +43,7 @@ index 377e2b6..6a0f16b 100644
    longint run_clear_cycle = -100000;
  
    // counters and flags, with a short history for reads that overlap events
-@@ -196,6 +199,8 @@ module fpr_engine_tb;
+@@ -196,6 +200,8 @@ module fpr_engine_tb;
    bit fetch_known[8] = '{default: 1'b0};
    int fetch_valid = 0;
    int slot_sums[8][16];
@@ -44,7 +52,7 @@ index 377e2b6..6a0f16b 100644
  
    // row monitor
    int reset_cycles = 0;
-@@ -364,7 +369,7 @@ module fpr_engine_tb;
+@@ -364,7 +370,7 @@ module fpr_engine_tb;
      int held;
      bit seen;
      int mask;
@@ -53,7 +61,7 @@ index 377e2b6..6a0f16b 100644
      first = flag_entries > HISTORY ? flag_entries - HISTORY : 0;
      held = -1;
      seen = 1'b0;
-@@ -483,6 +488,7 @@ module fpr_engine_tb;
+@@ -483,6 +489,7 @@ module fpr_engine_tb;
      cfg_valid = 0;
      cfg_force_set = 0;
      cfg_force_pending = 0;
@@ -61,7 +69,7 @@ index 377e2b6..6a0f16b 100644
      history_reset();
      active_set = 0;
      code_loaded = 1'b0;
-@@ -494,6 +500,7 @@ module fpr_engine_tb;
+@@ -494,6 +501,7 @@ module fpr_engine_tb;
        fetch_known[set_index] = 1'b0;
      end
      slot_done = 1'b0;
@@ -69,7 +77,7 @@ index 377e2b6..6a0f16b 100644
      fetch_valid = 0;
      frame_open = 1'b0;
      chip_open = 1'b0;
-@@ -515,7 +522,7 @@ module fpr_engine_tb;
+@@ -515,7 +523,7 @@ module fpr_engine_tb;
  
    // hop decision and loads at a frame boundary
  
@@ -78,7 +86,7 @@ index 377e2b6..6a0f16b 100644
      int candidates;
      int best;
      candidates = cfg_valid & fetch_valid;
-@@ -531,15 +538,19 @@ module fpr_engine_tb;
+@@ -531,15 +539,19 @@ module fpr_engine_tb;
        if (!score_known[active_set])
          fail("bench: hop decision needs the unknown score of the active set");
        if (score_model[best] + cfg_hysteresis < score_model[active_set])
@@ -99,7 +107,7 @@ index 377e2b6..6a0f16b 100644
      if (ingress_kind == K_SLOT && ingress_count < BAND_WORDS) begin
        count_event(C_LISTEN_SHORT);
        ingress_kind = K_NONE;
-@@ -553,10 +564,16 @@ module fpr_engine_tb;
+@@ -553,10 +565,16 @@ module fpr_engine_tb;
          set_flag(FLAG_FORCE_REJECT);
        end
      end
@@ -118,7 +126,7 @@ index 377e2b6..6a0f16b 100644
        code_loaded = 1'b0;
        kernel_loaded = 1'b0;
        if (forced)
-@@ -1127,7 +1144,7 @@ module fpr_engine_tb;
+@@ -1127,7 +1145,7 @@ module fpr_engine_tb;
    endtask
  
    function automatic bit register_address(logic [15:0] address);
@@ -127,7 +135,7 @@ index 377e2b6..6a0f16b 100644
    endfunction
  
    function automatic bit mapped(logic [15:0] address);
-@@ -1184,10 +1201,11 @@ module fpr_engine_tb;
+@@ -1184,10 +1202,11 @@ module fpr_engine_tb;
              cfg_force_pending = 1;
          end
          FLAGS: begin
@@ -141,7 +149,7 @@ index 377e2b6..6a0f16b 100644
          default: begin
            index = (int'(address) - int'(COUNTER_BASE)) / 4;
            counter[index] = 0;
-@@ -1299,13 +1317,14 @@ module fpr_engine_tb;
+@@ -1299,13 +1318,14 @@ module fpr_engine_tb;
          HYSTERESIS: expected = 32'(cfg_hysteresis);
          SET_VALID: expected = 32'(cfg_valid);
          FORCE: expected = {23'h0, 1'(cfg_force_pending), 5'h0, 3'(cfg_force_set)};
@@ -157,7 +165,7 @@ index 377e2b6..6a0f16b 100644
              fail($sformatf("FLAGS reads %h, expected %h (bits %h not judged)", value, flags_model, flags_unknown));
            return;
          end
-@@ -1808,6 +1827,135 @@ module fpr_engine_tb;
+@@ -1808,6 +1828,147 @@ module fpr_engine_tb;
               boundary_delay_max);
    endtask
  
@@ -254,6 +262,18 @@ index 377e2b6..6a0f16b 100644
 +    holdoff_boundary(1'b0, 1'b1);
 +    holdoff_boundary(1'b1, 1'b0);
 +
++    // hop 40 boundaries after the last change
++    // the listen slot is off for 38 of them, because frames without it are half as long. a hold count that
++    // wraps instead of stopping would hold this hop.
++    write(HOP_HOLDOFF, 15);
++    set_ctrl(1, 0, 0, 1);
++    holdoff_boundary(1'b0, 1'b1);
++    for (int boundary = 2; boundary <= 38; boundary++)
++      holdoff_boundary(1'b0, 1'b0);
++    set_ctrl(1, 1, 0, 1);
++    holdoff_boundary(1'b0, 1'b0);
++    holdoff_boundary(1'b1, 1'b0);
++
 +    // core reset inside a hold
 +    write(HOP_HOLDOFF, 15);
 +    holdoff_boundary(1'b0, 1'b1);
@@ -293,7 +313,7 @@ index 377e2b6..6a0f16b 100644
    task automatic test_malformed();
      int versions[2];
      int start;
-@@ -1991,8 +2139,7 @@ module fpr_engine_tb;
+@@ -1991,8 +2152,7 @@ module fpr_engine_tb;
    task automatic register_rules();
      logic [31:0] value;
      int resp;
@@ -303,7 +323,7 @@ index 377e2b6..6a0f16b 100644
      check_reset_values();
      write(CHIP_PERIOD, 32'hFFFF_F030);
      write(FRAME_GAP, 32'hABCD_E0FF);
-@@ -2070,7 +2217,7 @@ module fpr_engine_tb;
+@@ -2070,7 +2230,7 @@ module fpr_engine_tb;
  
      // counter and flag reads while beats with no frame mark arrive
      write(CTRL, 32'hC0);
@@ -312,7 +332,7 @@ index 377e2b6..6a0f16b 100644
      write(COUNTER_BASE + 16'(4 * C_UNMARKED), 0);
      from = core_cycle + 20;
      for (int beat = 0; beat < 700; beat++) begin
-@@ -2119,7 +2266,7 @@ module fpr_engine_tb;
+@@ -2119,7 +2279,7 @@ module fpr_engine_tb;
      write(SHIFT, 9);
      write(HYSTERESIS, 1023);
      write(SET_VALID, 7);
@@ -321,7 +341,23 @@ index 377e2b6..6a0f16b 100644
      for (int index = 0; index < 7; index++)
        write(COUNTER_BASE + 16'(4 * index), 0);
      set_ctrl(1, 1, 0, 2);
-@@ -2553,6 +2700,7 @@ module fpr_engine_tb;
+@@ -2526,8 +2686,14 @@ module fpr_engine_tb;
+   endtask
+ 
+   initial begin
++    int limit_us;
++    limit_us = WATCHDOG_US;
+     #(WATCHDOG_US * 1000.0);
+-    fail($sformatf("watchdog: the run took more than %0d us", WATCHDOG_US));
++    if (test_name == "holdoff") begin
++      limit_us = HOLDOFF_WATCHDOG_US;
++      #((HOLDOFF_WATCHDOG_US - WATCHDOG_US) * 1000.0);
++    end
++    fail($sformatf("watchdog: the run took more than %0d us", limit_us));
+   end
+ 
+   initial begin
+@@ -2553,6 +2719,7 @@ module fpr_engine_tb;
        "partial": test_partial();
        "golden": test_golden();
        "hop": test_hop();
