@@ -310,3 +310,55 @@ below.
      - Accepted in its address phase. It takes wait states until the core side of the link has left its reset, then completes normally.
    * - First transfer after both resets end together
      - Accepted and held in wait states until the core side of the link has left its reset. It is then performed if the core has left reset too, and answered ERROR otherwise.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register and one flag bit to release 1.0 and maps
+0x060, so the register range becomes 0x0000 to 0x0060. Everything else at
+the ports and registers is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x060
+     - HOP_HOLDOFF
+     - RW
+     - 0
+     - [3:0] FRAMES, frame boundaries after a change of the active set at which the hop rule may not change it again
+   * - 0x020
+     - FLAGS
+     - RW1C
+     - 0
+     - [7] HOP_HELD added: set at a boundary where the hold kept a change that the hop rule would have made
+
+Every FRAMES value is legal, as for SHIFT. Bits 31 to 4 are ignored on writes
+and read 0. FRAMES is read at each frame boundary, like HYSTERESIS, so a write
+during a hold takes effect at the next boundary: a lower value can end the
+hold there, and a higher one extends it. The hold rule itself is given in the
+specification (Release 1.1: hop hold-off).
+
+.. list-table:: Requests that meet, added in release 1.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - FORCE of another set during a hold
+     - Accepted at the boundary if its SET_VALID bit is 1, and a new hold starts there.
+   * - FORCE of the active set during a hold
+     - Changes nothing. The hold that is running ends as before.
+   * - Rejected FORCE during a hold
+     - FORCE_REJECT is set and the hop rule applies, held as usual (HOP_HELD is set if the rule would have changed the set).
+   * - HOP_FREEZE or an incomplete listen slot during a hold
+     - The boundary counts towards the hold and sets no HOP_HELD.
+   * - Core reset during a hold
+     - Nothing is held after the reset, and HOP_HOLDOFF reads 0.
+   * - Write to FLAGS while HOP_HELD is set by an event
+     - The event wins, as for the other flags.

@@ -689,3 +689,55 @@ the same wires carry them.
      - 0.05
 
 Derates of 5%, early and late, apply to cells and nets at every corner.
+
+Release 1.1: hop hold-off
+-------------------------
+
+Release 1.1 adds a minimum number of frames between automatic hops, because
+HYSTERESIS bounds the score difference that triggers a hop but not how often
+one can happen. A noise source near the threshold could otherwise change the
+code set, and with it the kernel, at nearly every frame boundary. Everything
+else is as in release 1.0.
+
+Rule
+~~~~
+
+HOP_HOLDOFF.FRAMES (0 to 15) is read at each frame boundary, like HYSTERESIS.
+When the active set changes at boundary N, the hop rule may not change it at
+boundaries N + 1 to N + FRAMES, and may again from N + FRAMES + 1. Every
+boundary counts, whether or not its listen slot was complete and whatever
+HOP_FREEZE is.
+
+A change is one made by the hop rule or by an accepted FORCE that names
+another set. A FORCE that names the active set changes nothing and starts no
+hold. FORCE itself is never held off. A rejected FORCE falls back to the hop
+rule, which is held as above. After a core reset nothing is held. With
+FRAMES = 0 nothing is ever held, and the engine behaves as release 1.0 apart
+from the new register and flag bit.
+
+FLAGS bit 7 (HOP_HELD) is set at a boundary where the hold kept a change that
+the hop rule would have made. A boundary with HOP_FREEZE at 1 or an incomplete
+slot makes no hop decision, so it never sets HOP_HELD.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The hop controller counts boundaries since the last change in a 5-bit
+register that saturates at 16, which is also its reset value, so that 16 means
+nothing is held. The count is cleared by a change and steps at each decision.
+A change by the hop rule is suppressed when the count is at most FRAMES. The
+register file holds FRAMES behind a clock gate of its own, as SHIFT and
+HYSTERESIS are held, and FLAGS takes the eighth event. The host port maps
+0x060.
+
+Release 1.1 reaches the chip as an ECO on the release 1.0 layout. The outline,
+pins, macros, power grid, clock tree and every cell outside the changed logic
+stay where they are. The patched RTL is synthesized with the release 1.0
+script. The registers whose next state changed, and the new ones, get their
+fan-in cones copied from that netlist into the final database of release 1.0.
+The copy stops at every net whose function release 1.0 already computes, and
+logic that then drives nothing is removed. The new flip-flops are scan
+flip-flops, stitched into the nearest chain, and they join leaves of the clock
+tree that drive fewer than 8 loads. Repair rounds on the extracted parasitics
+add buffers for slew, capacitance and hold, and never move or resize a cell of
+release 1.0.

@@ -5,7 +5,8 @@ The runs of release 1.0 change in three places only:
   The FLAGS model gains bit 7 HOP_HELD, so the write-one-to-clear masks and the FLAGS read check use 8 bits,
   and the host run clears FLAGS with 0xFF instead of 0x7F.
 The hold model in frame_boundary never holds while FRAMES is 0, which every other run leaves at its reset value.
-The run is listed in design.json by adding +test=holdoff to the bench plusargs.
+The watchdog allows the holdoff run 4 ms, and every other run keeps its 3 ms.
+The run is added to the bench plusargs of the ECO's design file, which make writes.
 
 diff --git a/tb/fpr_engine_tb.sv b/tb/fpr_engine_tb.sv
 index 377e2b6..03e33cd 100644

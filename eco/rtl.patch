@@ -1,3 +1,8 @@
+RTL of the hop hold-off, release 1.1, on the release 1.0 RTL.
+fpr_hop counts frame boundaries since the last change of the active set and holds a change by
+the hop rule while that count is at most HOP_HOLDOFF.FRAMES. fpr_csr holds FRAMES at 0x060 and
+sets FLAGS bit 7 HOP_HELD, and fpr_ahb_port maps 0x060.
+
 diff --git a/rtl/fpr_ahb_port.sv b/rtl/fpr_ahb_port.sv
 index e1dcdca..0f30460 100644
 --- a/rtl/fpr_ahb_port.sv

@@ -4,6 +4,7 @@ set -uo pipefail
 build_dir=${BUILD_DIR:-build/fpr_engine}
 odb=${ODB:-$build_dir/6_final.odb}
 work=${WORK_DIR:-$build_dir/own/power}
+design=${DESIGN_JSON:-design.json}
 threads=${THREADS:-4}
 runs="workload idle partial"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -30,10 +31,10 @@ python3 scripts/power_activity.py probe "$work/netlist.v" fpr_engine "$work/acti
 
 # The bench and the netlist are built once for the three runs, and again
 # only when one of the sources changes.
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "cannot read design.json"
+bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["bench"]["files"]))') \
+  || fail "cannot read $design"
 sources=("$work/cells.v" scripts/clock_gate_cells.v "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-for macro in $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'); do
+for macro in $(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["macros"]))'); do
   sources+=("$kit/sg13g2_sram/verilog/$macro.v")
 done
 sources+=("$work/netlist.v" $bench_files scripts/power_top.sv)
@@ -49,7 +50,7 @@ if [ ! -x "$simulator" ] || ! cmp -s "$work/build.sum.new" "$work/build.sum"; th
 fi
 
 # each run once to find its window, then again to count the window
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json; print(json.load(open("'"$design"'"))["clocks"][0]["period_ns"])')
 for run in $runs; do
   log=$work/$run.log
   timeout 600 "$simulator" +verilator+seed+1 +test=$run +period_ns=$period > "$log" 2>&1 \
