@@ -411,13 +411,15 @@ INPUTS_eco_sources := design.json $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*
 INPUTS_eco_synth := $(ECO_DIR)/design.json eco/rtl.patch $(sort $(wildcard rtl/*.sv)) $(SYNTH_SCRIPT)
 INPUTS_eco_base := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/1_synth.v \
   eco/release_1_0.sha256 $(ECO_SCRIPTS)/check_base.sh
-INPUTS_eco_cones := $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_SCRIPTS)/cones.py
+INPUTS_eco_rtl := $(ECO_DIR)/design.json eco/rtl.patch $(sort $(wildcard rtl/*.sv)) $(ECO_SCRIPTS)/registers.tcl
+INPUTS_eco_cones := $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/rtl_old.json $(ECO_DIR)/rtl_new.json \
+  $(ECO_SCRIPTS)/cones.py
 INPUTS_eco_patch := $(ECO_DIR)/8_0_base.odb $(ECO_DIR)/8_0_patch.tcl $(BUILD_DIR)/reports/scan_chains.txt $(SDC) \
   $(SETTINGS) $(SCRIPTS)/back_end.tcl $(ECO_SCRIPTS)/patch.tcl
 INPUTS_eco_repair := $(ECO_DIR)/8_1_patch.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/drv_misses.tcl $(ECO_SCRIPTS)/repair.tcl
 INPUTS_eco_final := $(ECO_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
-  $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
+  $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py $(ECO_SCRIPTS)/eco_image.py
 INPUTS_eco_views := $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds \
   $(foreach corner,$(SPEF_CORNERS),$(ECO_DIR)/6_final_$(corner).spef) $(MODE_SDCS) $(SETTINGS) \
   $(SCRIPTS)/views.tcl $(SCRIPTS)/sdc_views.tcl $(SCRIPTS)/timing_views.tcl
@@ -438,7 +440,8 @@ $(ECO_STAMPS)/%.sum: FORCE
 
 $(ECO_STAMPS)/synth.sum: $(ECO_DIR)/design.json
 $(ECO_STAMPS)/base.sum: $(BUILD_DIR)/6_final.gds
-$(ECO_STAMPS)/cones.sum: $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v
+$(ECO_STAMPS)/rtl.sum: $(ECO_DIR)/design.json
+$(ECO_STAMPS)/cones.sum: $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/rtl_new.json
 $(ECO_STAMPS)/patch.sum: $(ECO_DIR)/8_0_base.odb $(ECO_DIR)/8_0_patch.tcl
 $(ECO_STAMPS)/repair.sum: $(ECO_DIR)/8_1_patch.odb
 $(ECO_STAMPS)/final.sum: $(ECO_DIR)/5_4_eco.odb
@@ -473,11 +476,19 @@ check-base-bad: $(BUILD_DIR)/6_final.gds
 	@BASE_DIR=$(ECO_DIR)/bad_base $(ECO_SCRIPTS)/check_base.sh > $(ECO_LOGS)/check_base_bad.log 2>&1 || true
 	$(call expect_failure,$(ECO_LOGS)/check_base_bad.log,"^FAIL base: 6_final.def",check_base)
 
+# Both RTL versions elaborated as synthesis elaborates them, to find the
+# registers whose next state changed; the solver settles each input that
+# changed only in structure.
+$(ECO_DIR)/rtl_new.json: $(ECO_STAMPS)/rtl.sum
+	@mkdir -p $(ECO_LOGS)
+	RTL_DIR=rtl JSON=$(ECO_DIR)/rtl_old.json yosys -q -l $(ECO_LOGS)/8_0_rtl_old.log -c $(ECO_SCRIPTS)/registers.tcl
+	RTL_DIR=$(ECO_DIR)/src/rtl JSON=$@ yosys -q -l $(ECO_LOGS)/8_0_rtl_new.log -c $(ECO_SCRIPTS)/registers.tcl
+
 $(ECO_DIR)/8_0_patch.tcl: $(ECO_STAMPS)/cones.sum
 	@mkdir -p $(ECO_DIR)/reports
-	python3 $(ECO_SCRIPTS)/cones.py $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $@ \
-	  --liberty $(CELL_LIB_TYP) --report $(ECO_DIR)/reports/8_0_cones.rpt
-	@head -5 $(ECO_DIR)/reports/8_0_cones.rpt
+	python3 $(ECO_SCRIPTS)/cones.py $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $@ --liberty $(CELL_LIB_TYP) \
+	  --rtl-old $(ECO_DIR)/rtl_old.json --rtl-new $(ECO_DIR)/rtl_new.json --report $(ECO_DIR)/reports/8_0_cones.rpt
+	@head -7 $(ECO_DIR)/reports/8_0_cones.rpt
 
 $(ECO_DIR)/8_1_patch.odb: $(ECO_STAMPS)/patch.sum
 	@mkdir -p $(ECO_LOGS)
@@ -517,6 +528,8 @@ $(ECO_DIR)/5_4_eco.odb: $(ECO_STAMPS)/repair.sum
 
 $(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/final.sum
 	$(call final_layout,$(ECO_DIR))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(ECO_SCRIPTS)/eco_image.py -rd def_file=$(ECO_DIR)/6_final.def \
+	  -rd base_def=$(BUILD_DIR)/6_final.def -rd lefs="$(LAYOUT_LEFS)" -rd image=$(ECO_DIR)/reports/6_final_eco.png
 
 $(ECO_DIR)/views/$(DESIGN).lef: $(ECO_STAMPS)/views.sum
 	$(call hand_off_views,$(ECO_DIR))

@@ -221,3 +221,76 @@ each of them.
        table state.
      - hop run, active set rewritten across a frame start
      - passes
+
+Release 1.1
+-----------
+
+The hop hold-off and its ECO were read the same way, against the
+requirements, the change as asked for and the release 1.0 layout. The cases
+below were found while the change was specified and the ECO's scripts were
+written, and the specification and the scripts carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - g
+     - high
+     - A 4-bit count of boundaries since the last change cannot tell 15
+       boundaries from nothing held. With FRAMES = 15 either the first hop
+       after a core reset is held, or a hold ends one boundary early.
+     - A 5-bit count that stops at 16, which is also its reset value and
+       means nothing is held.
+     - holdoff run: FRAMES = 15 held for exactly 15 boundaries, reset during a
+       hold, and a hop wanted 40 boundaries after the last change
+     - STATUS_G
+   * - h
+     - medium
+     - If a FORCE of the active set counted as a change, a host that writes
+       FORCE with the active set at every frame would block every hop.
+     - Only an accepted FORCE that names another set starts a hold.
+     - holdoff run, FORCE of the active set during a hold
+     - STATUS_H
+   * - i
+     - medium
+     - Counting only the boundaries that make a hop decision would stretch a
+       hold across every frozen or listen-off frame, so a hold of one frame
+       could last as long as the listen slot stays off.
+     - Every boundary counts, whatever HOP_FREEZE and the listen slot do.
+     - holdoff run, HOP_FREEZE, an incomplete slot and 37 boundaries with the
+       slot off inside holds
+     - STATUS_I
+   * - j
+     - medium
+     - Release 1.0 has 72 ps between its register skew (0.528 ns) and the
+       limit. A new clock gate hung on a leaf that drives registers puts its
+       registers one gate delay after their neighbours.
+     - A new gate joins a net that clocks an existing gate with only
+       registers behind it, and a new register joins a leaf with fewer than
+       8 loads.
+     - ``make check-clock-tree`` on the ECO layout, sign-off ``clocks``
+     - STATUS_J
+   * - k
+     - high
+     - The unchanged synthesis script maps the whole netlist again, so the
+       patched netlist differs in structure far beyond the change. A
+       structural comparison of a four-register change marked 2,439
+       register inputs as changed. Equal values over random patterns do not
+       settle it either: the decode of 0x060 in the host port is active in
+       about one pattern in 2 million, and a copy judged by 65,536 patterns
+       left 18 registers of the host port as they were.
+     - The registers whose next state changed are found on both RTL versions
+       elaborated as synthesis elaborates them, before technology mapping,
+       where unchanged logic keeps its structure. An input that changed only
+       in structure counts when the SMT solver (z3) finds a difference. Every
+       net that the copy takes from release 1.0 is proved equal by the
+       solver, and equal patterns only propose it.
+     - sign-off ``equiv``, ``rtl`` and ``goals`` (cells_added) of the ECO
+       configuration
+     - STATUS_K

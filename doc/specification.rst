@@ -733,11 +733,14 @@ HYSTERESIS are held, and FLAGS takes the eighth event. The host port maps
 Release 1.1 reaches the chip as an ECO on the release 1.0 layout. The outline,
 pins, macros, power grid, clock tree and every cell outside the changed logic
 stay where they are. The patched RTL is synthesized with the release 1.0
-script. The registers whose next state changed, and the new ones, get their
-fan-in cones copied from that netlist into the final database of release 1.0.
-The copy stops at every net whose function release 1.0 already computes, and
-logic that then drives nothing is removed. The new flip-flops are scan
-flip-flops, stitched into the nearest chain, and they join leaves of the clock
-tree that drive fewer than 8 loads. Repair rounds on the extracted parasitics
-add buffers for slew, capacitance and hold, and never move or resize a cell of
-release 1.0.
+script. The registers whose next state changed are found on the two RTL
+versions as synthesis elaborates them, before technology mapping, with an
+SMT solver (z3) settling every input that changed only in structure. Those
+registers, and the new ones, get their fan-in cones copied from the new
+netlist into the final database of release 1.0. The copy stops at every net
+that the solver proves equal to a net of release 1.0, and logic that then
+drives nothing is removed. The new flip-flops are scan flip-flops, stitched
+into the nearest chain, and they join leaves of the clock tree that drive
+fewer than 8 loads. A new load of a net that already drives 8 gets a buffer
+of its own. Repair rounds on the extracted parasitics add buffers for slew,
+capacitance and hold, and never move or resize a cell of release 1.0.

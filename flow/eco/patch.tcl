@@ -164,11 +164,17 @@ foreach gate $patch_gates {
     link_reference $name $reference
   }
 }
+# A new gate drives its registers alone, so they are drawn to it four
+# times as hard as to their data, to keep its clock net short.
 foreach flop $patch_flops {
   lassign $flop name master pins
   foreach {pin reference} $pins {
     if {$pin ne "CLK"} {
       link_reference $name $reference
+    } elseif {[lindex $reference 0] eq "gate" && [string match new:* [lindex $reference 1]]} {
+      foreach copy {1 2 3 4} {
+        link_reference $name $reference
+      }
     }
   }
 }
@@ -243,10 +249,46 @@ proc output_net {name pin} {
   return [$iterm getNet]
 }
 
+# A new load joins the nearest copy of an old net that drives fewer than
+# the fanout limit. With every copy full, the load of the nearest copy that
+# lies nearest the new one moves to a new buffer on that copy, which the new
+# load then shares.
+set fanout_buffer sg13g2_buf_2
+set fanout_count 0
+proc net_with_room {copies place} {
+  global max_fanout fanout_count block
+  set open {}
+  foreach net $copies {
+    if {[llength [loads_of $net]] < $max_fanout} {
+      lappend open $net
+    }
+  }
+  if {[llength $open] > 0} {
+    return [nearest_net $open $place]
+  }
+  set net [nearest_net $copies $place]
+  set moved ""
+  foreach load [loads_of $net] {
+    if {$moved eq "" || [distance [center $load] $place] < [distance [center $moved] $place]} {
+      set moved $load
+    }
+  }
+  incr fanout_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::fanout_buffer] eco_fanout_$fanout_count]
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  $moved disconnect
+  [$buffer findITerm A] connect $net
+  set split [odb::dbNet_create $block eco_fanout_$fanout_count]
+  [$buffer findITerm X] connect $split
+  $moved connect $split
+  return $split
+}
+
 proc reference_net {reference place} {
   switch [lindex $reference 0] {
     old {
-      return [nearest_net [copies_of [old_net [lindex $reference 1]]] $place]
+      return [net_with_room [copies_of [old_net [lindex $reference 1]]] $place]
     }
     new {
       return [output_net [lindex $reference 1] [lindex $reference 2]]
@@ -361,7 +403,7 @@ proc clock_net {reference place kind} {
 
 proc scan_enable_net {place} {
   global block scan_enable_port
-  return [nearest_net [copies_of [[$block findBTerm $scan_enable_port] getNet]] $place]
+  return [net_with_room [copies_of [[$block findBTerm $scan_enable_port] getNet]] $place]
 }
 
 foreach gate $patch_gates {
@@ -532,7 +574,7 @@ dict for {name value} $shortened {
   }
 }
 global_route -end_incremental
-puts "eco: [llength $new_cells] cells copied or new, $tie_count ties, [llength $added_leaves] clock leaves added,\
+puts "eco: [llength $new_cells] cells copied or new, $tie_count ties, $fanout_count fanout buffers, [llength $added_leaves] clock leaves added,\
  [llength $removed] cells removed, $rerouted nets rerouted"
 
 set summary [open $report_dir/8_patch_cells.rpt w]
@@ -541,6 +583,9 @@ foreach name $new_cells {
 }
 foreach name $added_leaves {
   puts $summary "added $name [[[$block findInst $name] getMaster] getName]"
+}
+for {set buffer 1} {$buffer <= $fanout_count} {incr buffer} {
+  puts $summary "added eco_fanout_$buffer $fanout_buffer"
 }
 for {set tie 1} {$tie <= $tie_count} {incr tie} {
   puts $summary "added eco_tie_$tie [[[$block findInst eco_tie_$tie] getMaster] getName]"

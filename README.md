@@ -82,7 +82,9 @@ report, a review or a failing test.
 | Yosys with its built-in `read_slang` | synthesis |
 | Verilator and Icarus Verilog | testbench and four-state simulation |
 | KLayout | layout views and GDS |
-| Python 3 | reference model |
+| Python 3 | reference model, and the ECO's cone comparison |
+| z3 | proofs of the ECO's changed registers and copied cones |
+| GNU patch | the ECO's patches on copies of the RTL and testbench |
 | IHP SG13G2 PDK in `$PDK_ROOT` | cells, SRAM macros and rules |
 
 ## Build and test
@@ -96,7 +98,11 @@ report, a review or a failing test.
 | `make route`, `make eco`, `make gds`, `make views` | routed layout, ECO, GDS, and the hand-off views in `build/fpr_engine/views`, with the port timing of their Liberty models in `build/fpr_engine/reports/7_views_liberty.rst` (`scripts/liberty_summary.py`) |
 | `make update-views` | the committed LEF and Liberty views in `views/` replaced by the built ones, after a run that changes the layout |
 | `make signoff-own` | the project's own checks of the final layout |
-| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and `signoff run --early` on the placed database |
+| `make eco-sources`, `make eco-patch`, `make eco-route`, `make eco-gds`, `make eco-views` | release 1.1: patched copies and their design file, the functional patch on release 1.0's final database, the repair rounds, the GDS and the views, all in `build/fpr_engine_holdoff` |
+| `make eco-signoff` | `signoff run signoff/fpr_engine_holdoff.toml` and the project's own checks on the ECO layout |
+| `make check-base`, `make check-base-bad` | the ECO's start compared with the release 1.0 run, and the same check on a DEF with one cell moved, which must fail |
+| `make update-frozen` | the committed `[frozen]` table of the ECO replaced by the one that the patch stage writes |
+| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, and the ECO configuration's lock, design, bench, coverage and mutants on the patched copies |
 
 Built files go to `build/`, which is not committed. `make signoff` takes about
 an hour and a half at `THREADS=8` and runs outside CI. The flow repeats its results exactly only at
@@ -109,10 +115,11 @@ one thread count, so the figures above come from `make signoff THREADS=8`.
 | `rtl/` | SystemVerilog of the engine, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and golden-data generator |
-| `flow/` | constraints by mode and flow scripts by stage |
-| `signoff/` | sign-off configuration and limits |
+| `flow/` | constraints by mode and flow scripts by stage, with the ECO's scripts in `flow/eco` |
+| `signoff/` | sign-off configurations (release 1.0 and the ECO) and limits |
+| `eco/` | release 1.1 as patches to the RTL and testbench of release 1.0, and the checksums of the release 1.0 netlist and layout |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | test inputs written by the project |
 | `scripts/` | the project's own checks |
-| `views/` | LEF and Liberty views of the signed-off layout, copies of the ones `make views` builds, which sign-off's `rebuilt` check compares |
+| `views/` | LEF and Liberty views of the release 1.0 layout, and in `views/holdoff` the Liberty views of the release 1.1 layout, copies of the ones that `make views` and `make eco-views` build, which sign-off's `rebuilt` check compares |
