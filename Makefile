@@ -531,8 +531,12 @@ $(ECO_DIR)/6_final.gds: $(ECO_STAMPS)/final.sum
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(ECO_SCRIPTS)/eco_image.py -rd def_file=$(ECO_DIR)/6_final.def \
 	  -rd base_def=$(BUILD_DIR)/6_final.def -rd lefs="$(LAYOUT_LEFS)" -rd image=$(ECO_DIR)/reports/6_final_eco.png
 
+# the own checks run with the ECO's folder as BUILD_DIR, where this rule is
+# the one above
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(ECO_DIR)/views/$(DESIGN).lef: $(ECO_STAMPS)/views.sum
 	$(call hand_off_views,$(ECO_DIR))
+endif
 
 # the ECO's sign-off and the project's own checks on its layout
 ECO_OWN := BUILD_DIR=$(ECO_DIR) RTL_DIR=$(ECO_DIR)/src/rtl DESIGN_JSON=$(ECO_DIR)/design.json

@@ -6,6 +6,64 @@ set block [ord::get_db_block]
 file mkdir $report_dir
 source $build_dir/8_0_patch.tcl
 
+# Slow-corner arrivals of the frozen tree, from the release layout's own
+# parasitics: the mean arrival of the registers behind each gate that clocks
+# registers alone, by the net that clocks that gate, and the middle of the
+# spread of each clock's registers.
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(BASE_DIR)/6_final_slow.spef
+set arrival_of [dict create]
+set middle [dict create]
+dict for {clock by_corner} [register_arrivals] {
+  set times [dict get $by_corner slow]
+  dict for {name time} $times {
+    dict set arrival_of [string map {\\ ""} $name] $time
+  }
+  dict set middle $clock [expr {([tcl::mathfunc::min {*}[dict values $times]] + [tcl::mathfunc::max {*}[dict values $times]]) / 2}]
+}
+
+# arrival at the output of every driver of a clock net, and the median
+# delay of a clock gate
+proc sta_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
+proc slow_arrival {name} {
+  set pin [sta_pin $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  dict for {clock by_corner} [clock_arrival $pin] {
+    return [dict get $by_corner slow]
+  }
+  return ""
+}
+
+set net_arrival [dict create]
+set gate_delays {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set time [slow_arrival [$inst getName]/[[$output getMTerm] getName]]
+  if {$time ne ""} {
+    dict set net_arrival [[$output getNet] getName] $time
+  }
+  if {[[$inst getMaster] getName] eq $clock_gate_master && $time ne ""} {
+    set input [slow_arrival [$inst getName]/CLK]
+    if {$input ne ""} {
+      lappend gate_delays [expr {$time - $input}]
+    }
+  }
+}
+set gate_delay [lindex [lsort -real $gate_delays] [expr {[llength $gate_delays] / 2}]]
+puts [format "eco: %d clock nets timed, median gate delay %.3f ns" [dict size $net_arrival] $gate_delay]
+
 set before [cell_states]
 remove_fillers
 global_route -start_incremental
@@ -212,6 +270,14 @@ for {set pass 0} {$pass < 30} {incr pass} {
   set place $next
 }
 
+foreach flop $patch_flops {
+  lassign $flop name master pins
+  set clock [dict get $pins CLK]
+  if {[lindex $clock 0] eq "gate" && [string match new:* [lindex $clock 1]]} {
+    dict set place $name [dict get $place [regsub {^new:} [lindex $clock 1] ""]]
+  }
+}
+
 foreach name $new_cells {
   set master [[ord::get_db] findMaster [dict get $new_masters $name]]
   set inst [odb::dbInst_create $block $master $name]
@@ -279,7 +345,7 @@ proc net_with_room {copies place} {
   $buffer setPlacementStatus PLACED
   $moved disconnect
   [$buffer findITerm A] connect $net
-  set split [odb::dbNet_create $block eco_fanout_$fanout_count]
+  set split [odb::dbNet_create $block eco_fanout_net_$fanout_count]
   [$buffer findITerm X] connect $split
   $moved connect $split
   return $split
@@ -288,7 +354,11 @@ proc net_with_room {copies place} {
 proc reference_net {reference place} {
   switch [lindex $reference 0] {
     old {
-      return [net_with_room [copies_of [old_net [lindex $reference 1]]] $place]
+      set copies [copies_of [old_net [lindex $reference 1]]]
+      if {[llength [[lindex $copies 0] getBTerms]] > 0 && [llength $copies] > 1} {
+        set copies [lrange $copies 1 end]
+      }
+      return [net_with_room $copies $place]
     }
     new {
       return [output_net [lindex $reference 1] [lindex $reference 2]]
@@ -325,9 +395,7 @@ foreach cell $patch_cells {
 
 # Clock pins. A new register joins the nearest leaf of its clock's tree
 # that drives registers and fewer loads than the fanout limit, or a new
-# leaf buffer beside that leaf's driver when none has room. A new clock
-# gate joins the nearest net that clocks a gate with only registers
-# behind it, so that its registers see the arrival of their neighbours.
+# leaf buffer beside that leaf's driver when none has room.
 proc tree_nets {net} {
   global cts_buffers
   set nets [list $net]
@@ -341,24 +409,10 @@ proc tree_nets {net} {
   return $nets
 }
 
-proc clocks_kind {net kind} {
-  global cts_buffers clock_gate_master
+proc clocks_registers {net} {
   foreach load [loads_of $net] {
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    if {$kind eq "register" && [$inst findITerm Q] ne "NULL"} {
+    if {[[$load getInst] findITerm Q] ne "NULL"} {
       return 1
-    }
-    if {$kind eq "gate" && $master eq $clock_gate_master && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-      set below 0
-      foreach gated [loads_of [[$inst findITerm GCLK] getNet]] {
-        if {[lsearch -exact $cts_buffers [[[$gated getInst] getMaster] getName]] >= 0} {
-          incr below
-        }
-      }
-      if {$below == 0} {
-        return 1
-      }
     }
   }
   return 0
@@ -372,10 +426,13 @@ proc clock_net {reference place kind} {
     set gate [find_inst [regsub {^new:} [lindex $reference 1] ""]]
     return [[$gate findITerm GCLK] getNet]
   }
+  if {$kind eq "gate"} {
+    return [gate_clock_net [old_net [lindex $reference 1]] $place [lindex $reference 1]]
+  }
   set leaves {}
   set open {}
   foreach net [tree_nets [old_net [lindex $reference 1]]] {
-    if {[clocks_kind $net $kind]} {
+    if {[clocks_registers $net]} {
       lappend leaves $net
       if {[llength [loads_of $net]] < $max_fanout} {
         lappend open $net
@@ -394,11 +451,52 @@ proc clock_net {reference place kind} {
   $inst setLocation {*}[[$sibling getInst] getLocation]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect [[[$sibling getInst] findITerm A] getNet]
-  set net [odb::dbNet_create $block eco_clock_leaf_$leaf_count]
+  set net [odb::dbNet_create $block eco_clock_leaf_net_$leaf_count]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   lappend added_leaves [$inst getName]
   return $net
+}
+
+# A new gate joins the net of its clock's tree, within 400 um where there
+# is one, from which its registers would arrive nearest the middle of the
+# spread of their clock, so that they widen the skew least.
+proc gate_clock_net {root place candidates} {
+  global net_arrival middle gate_delay max_fanout
+  set clock core_clk
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] eq "port"} {
+      set clock [lindex $candidate 1]
+    }
+  }
+  set target [expr {[dict get $middle $clock] - $gate_delay}]
+  set known {}
+  set near {}
+  foreach net [tree_nets $root] {
+    if {[llength [loads_of $net]] < $max_fanout && [dict exists $net_arrival [$net getName]]} {
+      lappend known $net
+      if {[distance [center [driver_of $net]] $place] < [dbu 400.0]} {
+        lappend near $net
+      }
+    }
+  }
+  if {[llength $near] == 0} {
+    set near $known
+  }
+  if {[llength $near] == 0} {
+    utl::error FLW 87 "no timed net of the tree has room for a clock gate"
+  }
+  set best ""
+  foreach net $near {
+    set time [dict get $net_arrival [$net getName]]
+    if {$best eq "" || abs($time - $target) < abs($best_time - $target)} {
+      set best $net
+      set best_time $time
+    }
+  }
+  puts [format "eco: gate clock from %s at %.3f ns, for registers near the middle of %.3f ns" \
+    [$best getName] $best_time [dict get $middle $clock]]
+  return $best
 }
 
 proc scan_enable_net {place} {
@@ -564,6 +662,55 @@ foreach line $chains {
 }
 close $listing
 
+# A net of the patch that drives more than the fanout limit, as the new
+# netlist may, is split among buffers beside groups of its loads, ordered
+# by x, and the buffers are legalized with every other cell locked.
+set split_count 0
+set split_buffers {}
+foreach net [$block getNets] {
+  set loads [loads_of $net]
+  set driver [driver_of $net]
+  if {[llength $loads] <= $max_fanout || $driver eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [dict exists $before [[$driver getInst] getName]]} {
+    continue
+  }
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $loads]
+  set groups [expr {([llength $sorted] + $max_fanout - 1) / $max_fanout}]
+  set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set group [lrange $sorted $first [expr {$first + $size - 1}]]
+    incr split_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $fanout_buffer] eco_split_$split_count]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex [center $load] 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex [center $load] 1}]] / [llength $group]}]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block eco_split_net_$split_count]
+    foreach load $group {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend split_buffers [$buffer getName]
+  }
+}
+if {$split_count > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $split_buffers [$inst getName]] < 0 && [$inst getPlacementStatus] ne "LOCKED"} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
 # route the touched nets again
 set rerouted [unroute_changed_cells $before]
 dict for {name value} $shortened {
@@ -574,7 +721,8 @@ dict for {name value} $shortened {
   }
 }
 global_route -end_incremental
-puts "eco: [llength $new_cells] cells copied or new, $tie_count ties, $fanout_count fanout buffers, [llength $added_leaves] clock leaves added,\
+puts "eco: [llength $new_cells] cells copied or new, $tie_count ties, $fanout_count fanout buffers, $split_count split buffers,\
+ [llength $added_leaves] clock leaves added,\
  [llength $removed] cells removed, $rerouted nets rerouted"
 
 set summary [open $report_dir/8_patch_cells.rpt w]
@@ -586,6 +734,9 @@ foreach name $added_leaves {
 }
 for {set buffer 1} {$buffer <= $fanout_count} {incr buffer} {
   puts $summary "added eco_fanout_$buffer $fanout_buffer"
+}
+foreach name $split_buffers {
+  puts $summary "added $name $fanout_buffer"
 }
 for {set tie 1} {$tie <= $tie_count} {incr tie} {
   puts $summary "added eco_tie_$tie [[[$block findInst eco_tie_$tie] getMaster] getName]"
