@@ -62,7 +62,20 @@ foreach inst [$block getInsts] {
   }
 }
 set gate_delay [lindex [lsort -real $gate_delays] [expr {[llength $gate_delays] / 2}]]
-puts [format "eco: %d clock nets timed, median gate delay %.3f ns" [dict size $net_arrival] $gate_delay]
+set feed_buffer sg13g2_buf_4
+set feed_delays {}
+foreach inst [insts_of_master $feed_buffer] {
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [dict exists $net_arrival [$net getName]]} {
+    set input [slow_arrival [$inst getName]/A]
+    if {$input ne ""} {
+      lappend feed_delays [expr {[dict get $net_arrival [$net getName]] - $input}]
+    }
+  }
+}
+set feed_delay [lindex [lsort -real $feed_delays] [expr {[llength $feed_delays] / 2}]]
+puts [format "eco: %d clock nets timed, median delay %.3f ns of a gate and %.3f ns of a %s" \
+  [dict size $net_arrival] $gate_delay $feed_delay $feed_buffer]
 
 set before [cell_states]
 remove_fillers
@@ -423,8 +436,7 @@ set added_leaves {}
 proc clock_net {reference place kind} {
   global max_fanout leaf_count added_leaves block
   if {[lindex $reference 0] eq "gate" && [string match new:* [lindex $reference 1]]} {
-    set gate [find_inst [regsub {^new:} [lindex $reference 1] ""]]
-    return [[$gate findITerm GCLK] getNet]
+    return [dict get $::gated_net [regsub {^new:} [lindex $reference 1] ""]]
   }
   if {$kind eq "gate"} {
     return [gate_clock_net [old_net [lindex $reference 1]] $place [lindex $reference 1]]
@@ -458,45 +470,68 @@ proc clock_net {reference place kind} {
   return $net
 }
 
-# A new gate joins the net of its clock's tree, within 400 um where there
-# is one, from which its registers would arrive nearest the middle of the
-# spread of their clock, so that they widen the skew least.
+# A new gate joins the net of its clock's tree from which its registers,
+# behind the gate and its buffer, would arrive nearest the middle of the
+# spread of their clock, so that they widen the skew least. A net whose driver lies within 150 um serves
+# where one puts them within 0.1 ns of it. Otherwise a buffer beside the
+# gate takes the clock from the best net within 600 um, because a long wire
+# to the gate's own clock pin slows the edge at its registers.
+set feed_count 0
+set added_feeds {}
 proc gate_clock_net {root place candidates} {
-  global net_arrival middle gate_delay max_fanout
+  global net_arrival middle gate_delay feed_delay feed_buffer feed_count added_feeds max_fanout block
   set clock core_clk
   foreach candidate $candidates {
     if {[lindex $candidate 0] eq "port"} {
       set clock [lindex $candidate 1]
     }
   }
-  set target [expr {[dict get $middle $clock] - $gate_delay}]
   set known {}
-  set near {}
   foreach net [tree_nets $root] {
     if {[llength [loads_of $net]] < $max_fanout && [dict exists $net_arrival [$net getName]]} {
       lappend known $net
-      if {[distance [center [driver_of $net]] $place] < [dbu 400.0]} {
-        lappend near $net
-      }
     }
   }
-  if {[llength $near] == 0} {
-    set near $known
+  lassign [best_clock_net $known $place 150.0 [expr {[dict get $middle $clock] - $gate_delay - $feed_delay}]] net gap
+  if {$net ne "" && $gap <= 0.1} {
+    puts [format "eco: gate clock from %s at %.3f ns, for registers near %.3f ns" [$net getName] \
+      [dict get $net_arrival [$net getName]] [dict get $middle $clock]]
+    return $net
   }
-  if {[llength $near] == 0} {
-    utl::error FLW 87 "no timed net of the tree has room for a clock gate"
+  lassign [best_clock_net $known $place 600.0 [expr {[dict get $middle $clock] - $gate_delay - 2 * $feed_delay}]] net gap
+  if {$net eq ""} {
+    utl::error FLW 87 "no timed net of the tree within 600 um has room for a clock gate"
   }
+  incr feed_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $feed_buffer] eco_clock_feed_$feed_count]
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set fed [odb::dbNet_create $block eco_clock_feed_net_$feed_count]
+  $fed setSigType CLOCK
+  [$buffer findITerm X] connect $fed
+  lappend added_feeds [$buffer getName]
+  puts [format "eco: gate clock through %s from %s at %.3f ns, for registers near %.3f ns" [$buffer getName] \
+    [$net getName] [dict get $net_arrival [$net getName]] [dict get $middle $clock]]
+  return $fed
+}
+
+# the net within a radius whose arrival is nearest a target: {net gap}
+proc best_clock_net {nets place radius target} {
+  global net_arrival
   set best ""
-  foreach net $near {
-    set time [dict get $net_arrival [$net getName]]
-    if {$best eq "" || abs($time - $target) < abs($best_time - $target)} {
+  set best_gap 0
+  foreach net $nets {
+    if {[distance [center [driver_of $net]] $place] >= [dbu $radius]} {
+      continue
+    }
+    set gap [expr {abs([dict get $net_arrival [$net getName]] - $target)}]
+    if {$best eq "" || $gap < $best_gap} {
       set best $net
-      set best_time $time
+      set best_gap $gap
     }
   }
-  puts [format "eco: gate clock from %s at %.3f ns, for registers near the middle of %.3f ns" \
-    [$best getName] $best_time [dict get $middle $clock]]
-  return $best
+  return [list $best $best_gap]
 }
 
 proc scan_enable_net {place} {
@@ -504,12 +539,27 @@ proc scan_enable_net {place} {
   return [net_with_room [copies_of [[$block findBTerm $scan_enable_port] getNet]] $place]
 }
 
+# The clock gate cell is too weak for five registers within the clock
+# pin slew limit, so a new gate drives its registers through a buffer.
+set drive_count 0
+set added_drives {}
+set gated_net [dict create]
 foreach gate $patch_gates {
   set name [regsub {^new:} [lindex $gate 0] ""]
   set inst [find_inst $name]
   set pins [lrange $gate 1 end]
   output_net $name GCLK
   [[$inst findITerm GCLK] getNet] setSigType CLOCK
+  incr drive_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $feed_buffer] eco_clock_drive_$drive_count]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$inst findITerm GCLK] getNet]
+  set driven [odb::dbNet_create $block eco_clock_drive_net_$drive_count]
+  $driven setSigType CLOCK
+  [$buffer findITerm X] connect $driven
+  dict set gated_net $name $driven
+  lappend added_drives [$buffer getName]
   connect_pin $inst GATE [dict get $pins GATE]
   [$inst findITerm CLK] connect [clock_net [dict get $pins CLK] [center [$inst findITerm CLK]] gate]
   [$inst findITerm SCE] connect [scan_enable_net [center [$inst findITerm SCE]]]
@@ -728,6 +778,9 @@ puts "eco: [llength $new_cells] cells copied or new, $tie_count ties, $fanout_co
 set summary [open $report_dir/8_patch_cells.rpt w]
 foreach name $new_cells {
   puts $summary "added $name [dict get $new_masters $name]"
+}
+foreach name [concat $added_feeds $added_drives] {
+  puts $summary "added $name $feed_buffer"
 }
 foreach name $added_leaves {
   puts $summary "added $name [[[$block findInst $name] getMaster] getName]"
