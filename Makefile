@@ -415,9 +415,9 @@ INPUTS_eco_rtl := $(ECO_DIR)/design.json eco/rtl.patch $(sort $(wildcard rtl/*.s
 INPUTS_eco_cones := $(BUILD_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/rtl_old.json $(ECO_DIR)/rtl_new.json \
   $(ECO_SCRIPTS)/cones.py
 INPUTS_eco_patch := $(ECO_DIR)/8_0_base.odb $(ECO_DIR)/8_0_patch.tcl $(BUILD_DIR)/reports/scan_chains.txt $(SDC) \
-  $(SETTINGS) $(SCRIPTS)/back_end.tcl $(ECO_SCRIPTS)/patch.tcl
+  $(SETTINGS) $(SCRIPTS)/back_end.tcl $(ECO_SCRIPTS)/legalize.tcl $(ECO_SCRIPTS)/patch.tcl
 INPUTS_eco_repair := $(ECO_DIR)/8_1_patch.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
-  $(SCRIPTS)/drv_misses.tcl $(ECO_SCRIPTS)/repair.tcl
+  $(SCRIPTS)/drv_misses.tcl $(ECO_SCRIPTS)/legalize.tcl $(ECO_SCRIPTS)/repair.tcl
 INPUTS_eco_final := $(ECO_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py $(ECO_SCRIPTS)/eco_image.py
 INPUTS_eco_views := $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds \

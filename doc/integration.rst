@@ -1004,3 +1004,48 @@ The SRAM macros are not on the chains, and their BIST ports are tied off
 inside the block. The code table and the calibration memory can be written
 and read over AHB-Lite, while the band buffers are reached only through the
 sample path.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the hop hold-off (Interface of fpr_engine, section Release
+1.1) as an ECO on the release 1.0 layout. Outline, pins, macros, power grid,
+clock tree and every cell outside the changed logic are those of release
+1.0, so the abstract is unchanged: the LEF that ``make eco-views`` writes is
+the committed ``views/fpr_engine.lef`` byte for byte, and sign-off's
+``rebuilt`` check compares them. The SDC of both modes is unchanged too. The
+GDS, the netlist, the SPEF of all three corners and both Liberty models are
+new (``build/fpr_engine_holdoff/views``), and the models are committed in
+``views/holdoff``.
+
+The models differ from release 1.0's at the host port, where the decode of
+0x060 lengthens the paths from the address, and by a few picoseconds
+elsewhere, where rerouted nets changed their neighbours' loads. The figures
+below are those of ``scripts/liberty_summary.py`` on both sets of models,
+slow / fast, in ns.
+
+.. list-table:: Port timing that moved by more than 10 ps
+   :header-rows: 1
+
+   * - Interface
+     - Figure
+     - Release 1.0
+     - Release 1.1
+   * - AHB-Lite inputs
+     - setup
+     - 1.520 / 0.507
+     - 1.604 / 0.534
+   * - AHB-Lite inputs
+     - hold
+     - 0.589 / 0.251
+     - 0.565 / 0.247
+   * - AHB-Lite outputs
+     - clock to output, slowest port
+     - 1.971 / 0.810
+     - 2.011 / 0.820
+
+Every other figure of the port timing tables moved by 6 ps or less, the
+clock insertion delays by 3 ps or less, and no pin capacitance by more than
+0.1 fF. The host's 10 ns budget on each side of the AHB-Lite port is met as
+before. Software of release 1.0 runs unchanged, because HOP_HOLDOFF resets
+to 0, and with FRAMES at 0 the engine behaves as release 1.0.

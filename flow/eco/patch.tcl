@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
+source flow/eco/legalize.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/8_0_base.odb
 set block [ord::get_db_block]
@@ -637,20 +638,7 @@ while {[llength $dropped] > 0} {
 }
 
 # legalize the new cells with every frozen cell locked
-set frozen {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
-    lappend frozen [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-set_placement_padding -global -left $pad_sites -right $pad_sites
-detailed_placement
-foreach entry $frozen {
-  lassign $entry inst status
-  [lindex $entry 0] setPlacementStatus $status
-}
-check_placement -verbose
+legalize_new $before
 
 # new registers join the scan chain that passes nearest
 set listing [open $::env(BASE_DIR)/reports/scan_chains.txt r]
@@ -717,6 +705,7 @@ close $listing
 # by x, and the buffers are legalized with every other cell locked.
 set split_count 0
 set split_buffers {}
+set before_split [cell_states]
 foreach net [$block getNets] {
   set loads [loads_of $net]
   set driver [driver_of $net]
@@ -746,19 +735,7 @@ foreach net [$block getNets] {
   }
 }
 if {$split_count > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $split_buffers [$inst getName]] < 0 && [$inst getPlacementStatus] ne "LOCKED"} {
-      lappend locked [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-  check_placement -verbose
+  legalize_new $before_split
 }
 
 # route the touched nets again

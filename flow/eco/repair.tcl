@@ -1,6 +1,7 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
 source flow/scripts/drv_misses.tcl
+source flow/eco/legalize.tcl
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
@@ -68,20 +69,7 @@ if {[llength $changed] > 0} {
   utl::error FLW 86 "the repair resized cells of the layout before it: [lrange $changed 0 9]"
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
-    lappend locked [list $inst [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-set_placement_padding -global -left $pad_sites -right $pad_sites
-detailed_placement
-foreach entry $locked {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
+legalize_new $before
 
 set rerouted [unroute_changed_cells $before]
 global_route -end_incremental
