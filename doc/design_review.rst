@@ -249,14 +249,14 @@ written, and the specification and the scripts carry each fix.
        means nothing is held.
      - holdoff run: FRAMES = 15 held for exactly 15 boundaries, reset during a
        hold, and a hop wanted 40 boundaries after the last change
-     - STATUS_G
+     - passes: holdoff run on the RTL, files.synth and the ECO netlist
    * - h
      - medium
      - If a FORCE of the active set counted as a change, a host that writes
        FORCE with the active set at every frame would block every hop.
      - Only an accepted FORCE that names another set starts a hold.
      - holdoff run, FORCE of the active set during a hold
-     - STATUS_H
+     - passes: holdoff run
    * - i
      - medium
      - Counting only the boundaries that make a hop decision would stretch a
@@ -265,7 +265,7 @@ written, and the specification and the scripts carry each fix.
      - Every boundary counts, whatever HOP_FREEZE and the listen slot do.
      - holdoff run, HOP_FREEZE, an incomplete slot and 37 boundaries with the
        slot off inside holds
-     - STATUS_I
+     - passes: holdoff run
    * - j
      - medium
      - Release 1.0 has 72 ps between its register skew (0.528 ns) and the
@@ -275,7 +275,7 @@ written, and the specification and the scripts carry each fix.
        registers behind it, and a new register joins a leaf with fewer than
        8 loads.
      - ``make check-clock-tree`` on the ECO layout, sign-off ``clocks``
-     - STATUS_J
+     - passes: skew 0.528 ns slow, clock pin slew 141 ps typical on the ECO layout
    * - k
      - high
      - The unchanged synthesis script maps the whole netlist again, so the
@@ -293,4 +293,4 @@ written, and the specification and the scripts carry each fix.
        solver, and equal patterns only propose it.
      - sign-off ``equiv``, ``rtl`` and ``goals`` (cells_added) of the ECO
        configuration
-     - STATUS_K
+     - passes: ``equiv`` and ``rtl``, 334 cells added

@@ -74,3 +74,39 @@ the block's 31.84 mW and at idle almost nothing. The power check of
 sign-off reports 13.8 mW (``power_mw``) for the workload run, 0.23 mW of it
 in the macros, because it averages the whole run of 1.89 ms and not only
 the window.
+
+Release 1.1
+-----------
+
+On the layout of release 1.1 (the ECO of the hop hold-off) ``make
+check-power`` counted the same windows of the same runs, with the ECO's
+patched bench and the netlist of that layout, in RELEASE11_POWER_RUN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 21 21
+
+   * - Load
+     - Run
+     - Standard cells (mW)
+     - Ratio to full load
+     - Limit
+   * - Full load
+     - ``+test=workload``
+     - 30.85
+     - 100%
+     - n/a
+   * - Idle
+     - ``+test=idle``
+     - 3.72
+     - 12.1%
+     - 15%
+   * - Partial load
+     - ``+test=partial``
+     - 8.29
+     - 26.9%
+     - 35%
+
+The 334 cells that the ECO added sit in the register file, the host port
+and the hop controller, which switch only at host accesses and frame
+boundaries, so every figure moved by 0.02 mW or less.

@@ -31,6 +31,12 @@ signoff_whole, commit e8d0196   sign-off             0.440       0           0.0
 clock_tree_skew, trim           views                0.432       0           0.043       0         0      61.8%
 clock_tree_skew, ECO            views                0.432       0           0.061       0         0      61.8%
 signoff_whole, release 1.0      sign-off             0.432       0           0.061       0         0      61.8%
+eco_holdoff, first              sign-off             0.434       0           0.062       0         0      61.9%
+eco_holdoff, second             sign-off             0.442       0           0.062       0         n/a    61.9%
+eco_holdoff, third              sign-off             0.441       0           0.060       0         0      61.9%
+eco_holdoff, fourth             sign-off             0.426       0           0.061       0         n/a    61.9%
+eco_holdoff, fifth              views                0.419       0           0.057       0         n/a    61.9%
+eco_holdoff, final              sign-off             0.476       0           0.059       0         0      61.9%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -39,3 +45,6 @@ In the first placement run the setup miss was on the scan ports, whose functiona
 The global-route overflow of 77 in its record was cleared by the layer adjustment given there.
 The first try of the fourth routing run stopped when ``insert_buffer`` crashed in the repair after routing.
 The DRC count of the run of commit 58b5971 is almost all minimum-area markers, from router patches that the ECO's in-session extraction dropped.
+The ECO layouts start from the final database of release 1.0 and route only the nets that they touch, so their overflow is that of release 1.0.
+Their setup and hold are those of the flow's final reports, and their DRC counts are sign-off's where its run reached ``drc``.
+The sign-off runs of the second and fourth ECO layouts were stopped once their failures were known.

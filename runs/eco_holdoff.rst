@@ -114,4 +114,56 @@ fifth         clock pin slew 151.26 ps at ``u_hop.hold_count[3]_reg/CLK``,   the
 Final layout
 ------------
 
-FINAL_RESULTS
+The final layout copies 285 cells, adds the 11 registers and 2 clock gates
+of the change and 36 buffers (30 for full nets, 4 to split patch nets and 2
+behind the new gates), and removes 216 cells of release 1.0 that drove
+nothing afterwards. Both new gates take their clock from nets within 150 um
+(``delaynet_44_core_clk`` at 1.552 ns and ``delaynet_16_core_clk`` at
+1.510 ns, for registers near the middle of 2.042 ns). No repair round was
+needed: the first found no slew, capacitance or hold miss.
+
+.. code-block:: text
+
+   rtl registers   36 changed, 190 inputs compared by the solver
+   changed inputs  21
+   copied cells    285
+   proved nets     315 of 324 taken from release 1.0
+   eco: done after 0 rounds, 0 pins, nets or hold endpoints left, 0 setup misses
+
+``signoff run signoff/fpr_engine_holdoff.toml`` on that layout gave SIGNOFF
+PASS with 31 checks passed, ``frozen`` and the goals among them, and every
+own check passed (``make eco-signoff``). FINAL_CLEAN_RUN
+
+==================================  ===========  ===========
+Figure                              Release 1.0  Release 1.1
+==================================  ===========  ===========
+Setup slack, worst (ns)             +0.432       +0.476
+Hold slack, worst, fast (ns)        +0.061       +0.061
+Register skew, slow (ns)            0.528        0.528
+Insertion delay, slow (ns)          2.21         2.21
+Clock pin slew, typical (ps)        136          141
+Power, full load (mW)               30.84        30.85
+Power, idle (mW)                    3.71         3.72
+Power, partial load (mW)            8.27         8.29
+Cells placed                        39,291       39,412
+Cell area (um2)                     739,339      741,055
+Cells added, removed, moved         n/a          334, 216, 0
+Nets rerouted                       n/a          1,164
+==================================  ===========  ===========
+
+The worst setup path is the same as in release 1.0, from
+``u_monitor.score_set[0]_reg`` to ``scores[47]_reg``. Its required time rose
+by 52 ps, which is its capture clock arriving later on the changed tree, and
+its slack by 44 ps.
+
+Weak points and what was not checked:
+
+- z3 runs without a time limit. A changed cone as hard as a multiplier
+  could stall the cone stage, where a limit would have to count as a
+  change.
+- Registers are matched by name between the two elaborated RTL versions
+  and the two netlists. A register that the change renames counts as
+  removed and new, and its old cell would stand in the except list.
+- The hold count's stop at 16 is caught only by the long stretch of the
+  ``holdoff`` run, at 3.64 ms of simulated time against a watchdog of 4 ms
+  for that run.

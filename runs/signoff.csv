@@ -16,3 +16,20 @@ fpr_engine,setup_slack_ns,0.431776
 fpr_engine,synth_cells,29417
 fpr_engine,timed_endpoints,31688
 fpr_engine,wire_length_um,2.31439e+06
+fpr_engine_holdoff,bench_band_cycles,4032
+fpr_engine_holdoff,bench_latency_cycles,76
+fpr_engine_holdoff,bench_power_end_ns,1.88618e+06
+fpr_engine_holdoff,bench_power_start_ns,1.24037e+06
+fpr_engine_holdoff,cell_area_um2,741055
+fpr_engine_holdoff,core_area_um2,2.83505e+06
+fpr_engine_holdoff,die_area_um2,2.91066e+06
+fpr_engine_holdoff,excepted_endpoints,7598
+fpr_engine_holdoff,exceptions,16
+fpr_engine_holdoff,hold_slack_ns,0.06077
+fpr_engine_holdoff,max_delays_ns,30
+fpr_engine_holdoff,period_ns,10
+fpr_engine_holdoff,power_mw,13.8027
+fpr_engine_holdoff,setup_slack_ns,0.476113
+fpr_engine_holdoff,synth_cells,29481
+fpr_engine_holdoff,timed_endpoints,31758
+fpr_engine_holdoff,wire_length_um,2.33489e+06

@@ -28,40 +28,70 @@ against 150 ps). The clock pin of `u_band_ram0` runs 0.31 ns ahead of the
 mean register at the slow corner, short of the 0.5 ns planned, with its
 paths met (`runs/clock_tree_skew.rst`).
 
+## Release 1.1
+
+Release 1.1 adds the hop hold-off: HOP_HOLDOFF at 0x060 sets a number of
+frame boundaries (0 to 15) after a change of the active code set at which
+the hop rule may not change it again, and FLAGS bit 7 (HOP_HELD) shows where
+the hold kept a hop. With HOP_HOLDOFF at 0, its reset value, the engine
+behaves as release 1.0. Release 1.1 is commit RELEASE11_COMMIT.
+
+It reaches the layout as an ECO on the final database of release 1.0, which
+`make` still builds unchanged: the RTL and bench changes are patches in
+`eco/`, applied to copies under `build/`, and `flow/eco` holds the ECO's
+stages. The registers whose next state changed are found on the elaborated
+RTL with z3, their cones are copied from the patched netlist into the
+release 1.0 database with every reused net proved equal, and repair rounds
+add buffers without moving or resizing a cell of release 1.0
+(`runs/eco_holdoff.rst`).
+
+![Release 1.1 layout, with the cells that the ECO added marked in yellow, near the register file and hop controller at the north](doc/images/layout_holdoff.png)
+
+CLEAN_RUN_TEXT
+
+| ECO figure | Goal | Release 1.1 |
+|---|---|---|
+| Cells added | at most 400 | 334 (285 copied, 11 registers, 2 clock gates, 36 buffers) |
+| Cells of release 1.0 moved | 0 | 0 |
+| Cells of release 1.0 removed | none set | 216, logic that drove nothing once its cones were replaced |
+| Nets rerouted | none set | 1,164 |
+| LEF | equal to release 1.0's | equal |
+
 ## Targets and results
 
-Figures are from the release run above. The SRAM figures rest on the kit's
-Liberty views at each corner.
+Release 1.0 figures are from the release run above, release 1.1 figures
+from RELEASE11_RUN. The SRAM figures rest on the kit's Liberty views at
+each corner.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.432 ns worst setup slack over both modes and corners | sign-off `slack` |
-| Hold, slow, typical and fast, both modes | slack at least 0 | +0.061 ns worst hold slack (fast corner) | sign-off `slack` |
-| `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | sign-off `slack` |
-| Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | sign-off `slack`, `sdc` |
-| Latency, last beat to first pixel | at most 80 cycles | 76 cycles | bench `workload` |
-| Band cycles at full load | at most 4,032 | 4,032 | bench `workload` |
-| Clock insertion delay, slow | at most 2.7 ns | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | `make check-clock-tree` |
-| Clock skew, slow | within 0.6 ns | 0.528 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | `make check-clock-tree` |
-| Clock pin slew, typical | at most 150 ps | 136 ps | sign-off `clocks` |
-| Flops behind clock gates | at least 90% | 97.4% | `make check-clock-gating` |
-| Idle power against full load | at most 15% | 12.0% (3.71 of 30.84 mW) | `make check-power` |
-| Partial-load power against full load | at most 35% | 26.8% (8.27 of 30.84 mW) | `make check-power` |
-| Static IR drop per rail | within 2% | 0.04% on VDD and on VSS, fed at every TopMetal1 pin shape | sign-off `ir` |
-| Outline | about 1.6:1, 54% starting utilization | die 2,150.88 x 1,353.24 um, core 2,130.72 x 1,330.56 um, 1.601:1, 54.1% at the floorplan, 61.8% routed | `make check-outline`, sign-off `goals` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | sign-off `routing`, `make check-top-metal` |
-| DRC and LVS | clean, no waiver | clean | sign-off `drc`, `lvs` |
-| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,291 placed with buffers, ties, 404 delay cells and 63 diodes | sign-off `size`, flow report |
-| Macros placed | 6 | 6, 1,013,212 um2 | sign-off `macros` |
-| Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | `make check-scan` |
-| Control outputs after reset | never unknown | known from the end of reset | `make check-reset-x` |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Run |
+|---|---|---|---|---|
+| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.432 ns worst setup slack over both modes and corners | +0.476 ns | sign-off `slack` |
+| Hold, slow, typical and fast, both modes | slack at least 0 | +0.061 ns worst hold slack (fast corner) | +0.061 ns (fast corner) | sign-off `slack` |
+| `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | met | sign-off `slack` |
+| Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | met | sign-off `slack`, `sdc` |
+| Latency, last beat to first pixel | at most 80 cycles | 76 cycles | 76 cycles | bench `workload` |
+| Band cycles at full load | at most 4,032 | 4,032 | 4,032 | bench `workload` |
+| Clock insertion delay, slow | at most 2.7 ns | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | `make check-clock-tree` |
+| Clock skew, slow | within 0.6 ns | 0.528 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | 0.528 ns, the same with the macro pins | `make check-clock-tree` |
+| Clock pin slew, typical | at most 150 ps | 136 ps | 141 ps | sign-off `clocks` |
+| Flops behind clock gates | at least 90% | 97.4% | 97.3% | `make check-clock-gating` |
+| Idle power against full load | at most 15% | 12.0% (3.71 of 30.84 mW) | 12.1% (3.72 of 30.85 mW) | `make check-power` |
+| Partial-load power against full load | at most 35% | 26.8% (8.27 of 30.84 mW) | 26.9% (8.29 of 30.85 mW) | `make check-power` |
+| Static IR drop per rail | within 2% | 0.04% on VDD and on VSS, fed at every TopMetal1 pin shape | 0.04% | sign-off `ir` |
+| Outline | about 1.6:1, 54% starting utilization | die 2,150.88 x 1,353.24 um, core 2,130.72 x 1,330.56 um, 1.601:1, 54.1% at the floorplan, 61.8% routed | the same outline, 61.9% routed | `make check-outline`, sign-off `goals` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | sign-off `routing`, `make check-top-metal` |
+| DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
+| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,291 placed with buffers, ties, 404 delay cells and 63 diodes | 29,474 synthesized logic cells; 39,412 placed, with 404 delay cells and 66 diodes | sign-off `size`, flow report |
+| Macros placed | 6 | 6, 1,013,212 um2 | the same | sign-off `macros` |
+| Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | 3 x 1,427, 1,438 and 90 flops, shifted intact | `make check-scan` |
+| Control outputs after reset | never unknown | known from the end of reset | known from the end of reset | `make check-reset-x` |
 
-Standard-cell power is 30.84 mW at full load, 3.71 mW at idle and 8.27 mW at
-partial load (typical corner, extracted typical parasitics,
-`doc/power.rst`).
+Standard-cell power at full load, idle and partial load is 30.84, 3.71 and
+8.27 mW for release 1.0 and 30.85, 3.72 and 8.29 mW for release 1.1
+(typical corner, extracted typical parasitics, `doc/power.rst`).
 
-The RTL is frozen at commit aa3ff5c. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL of release 1.0 is frozen at commit aa3ff5c. Release 1.1 changes it
+only through `eco/rtl.patch`.
 
 ## Documents
 
@@ -105,7 +135,7 @@ report, a review or a failing test.
 | `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, and the ECO configuration's lock, design, bench, coverage and mutants on the patched copies |
 
 Built files go to `build/`, which is not committed. `make signoff` takes about
-an hour and a half at `THREADS=8` and runs outside CI. The flow repeats its results exactly only at
+MAKE_SIGNOFF_TIME at `THREADS=8`, both releases included, and runs outside CI. The flow repeats its results exactly only at
 one thread count, so the figures above come from `make signoff THREADS=8`.
 
 ## Repository
