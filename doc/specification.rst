@@ -741,6 +741,8 @@ netlist into the final database of release 1.0. The copy stops at every net
 that the solver proves equal to a net of release 1.0, and logic that then
 drives nothing is removed. The new flip-flops are scan flip-flops, stitched
 into the nearest chain, and they join leaves of the clock tree that drive
-fewer than 8 loads. A new load of a net that already drives 8 gets a buffer
-of its own. Repair rounds on the extracted parasitics add buffers for slew,
+fewer than 8 loads. Each new clock gate drives its registers through a
+buffer, and takes its clock from the net of the tree that brings them
+nearest the middle of the spread of the other registers. A new load of a
+net that already drives 8 gets a buffer of its own. Repair rounds on the extracted parasitics add buffers for slew,
 capacitance and hold, and never move or resize a cell of release 1.0.
