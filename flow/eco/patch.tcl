@@ -175,7 +175,6 @@ proc old_net {candidates} {
 
 # placement
 
-set dbu_per_um [$block getDbUnitsPerMicron]
 set new_cells {}
 set new_masters [dict create]
 set edges [dict create]
