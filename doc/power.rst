@@ -80,7 +80,8 @@ Release 1.1
 
 On the layout of release 1.1 (the ECO of the hop hold-off) ``make
 check-power`` counted the same windows of the same runs, with the ECO's
-patched bench and the netlist of that layout, in RELEASE11_POWER_RUN.
+patched bench and the netlist of that layout, in the clean-checkout run of release 1.1 (Whole sign-off runs, section
+Release 1.1 from a clean checkout).
 
 .. list-table::
    :header-rows: 1

@@ -37,6 +37,7 @@ eco_holdoff, third              sign-off             0.441       0           0.0
 eco_holdoff, fourth             sign-off             0.426       0           0.061       0         n/a    61.9%
 eco_holdoff, fifth              views                0.419       0           0.057       0         n/a    61.9%
 eco_holdoff, final              sign-off             0.476       0           0.059       0         0      61.9%
+signoff_whole, release 1.1      sign-off             0.476       0           0.061       0         0      61.9%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.

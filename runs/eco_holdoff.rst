@@ -132,7 +132,9 @@ needed: the first found no slew, capacitance or hold miss.
 
 ``signoff run signoff/fpr_engine_holdoff.toml`` on that layout gave SIGNOFF
 PASS with 31 checks passed, ``frozen`` and the goals among them, and every
-own check passed (``make eco-signoff``). FINAL_CLEAN_RUN
+own check passed (``make eco-signoff``). The clean-checkout run of the
+whole sign-off built the same layout, to the byte, and passed the same way
+(Whole sign-off runs, section Release 1.1 from a clean checkout).
 
 ==================================  ===========  ===========
 Figure                              Release 1.0  Release 1.1

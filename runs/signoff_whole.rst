@@ -225,3 +225,68 @@ Not run: density rules (not configured), the kit's extra DRC rules, which
 the release run leaves out at this size, and a transistor level check
 inside the kit's SRAM macros, which sign-off treats as black boxes.
 
+
+Release 1.1 from a clean checkout
+---------------------------------
+
+A clean checkout of commit 41e588e, with an empty ``build/``, ran ``make
+signoff THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record``. While it built
+release 1.0, the checkout was updated in place to commit fd668b8, which
+changed only the ECO's scripts under ``flow/eco``, documents, and the input
+lists of the ECO's stages in the Makefile, so the stages of release 1.0 ran
+as committed in both. The ECO's stages started after the update and ran
+the scripts of fd668b8. The run took 8,167 s (136 minutes, with other runs
+of the ECO sharing the machine).
+
+.. code-block:: text
+
+   SIGNOFF PASS fpr_engine: 29 passed; not applicable: lock, frozen, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine/6_final.odb
+   PASS base 6_final.def equals release 1.0's
+   PASS base 1_synth.v equals release 1.0's
+   PASS  frozen       6 of 6 items passed, 154 s
+           note: placement: frozen.except allows 216 changes
+           note: clock_tree: frozen.except allows 15 changes
+   PASS  goals        7 of 7 items passed, 0 s
+           note: cells_removed = 216, with no bound
+           note: nets_rerouted = 1164, with no bound
+   SIGNOFF PASS fpr_engine_holdoff: 30 passed; not applicable: lock, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine_holdoff/6_final.odb
+
+The release 1.0 layout of this run is the release run's to the byte, and
+its ECO layout equals, to the byte, the one from which the ECO's ``[frozen]``
+table and Liberty views were committed. Commit d07b417 later removed an
+unused variable from ``flow/eco/patch.tcl``, and the ECO's stages rebuilt
+from it gave the same DEF.
+
+The release run of the ECO's configuration on the same build passed with
+nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 139 s
+   PASS  drc          3 of 3 items passed, 651 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fpr_engine_holdoff: 31 passed; not applicable: lock, levels, faults
+
+================================  ===============  ===============
+Figure                            Release 1.0      Release 1.1
+================================  ===============  ===============
+Setup slack (ns)                  0.432            0.476
+Hold slack, fast (ns)             0.061            0.061
+Register skew, slow (ns)          0.528            0.528
+Insertion, core_clk slow (ns)     2.209            2.211
+Clock pin slew, typical (ps)      136              141
+Idle power ratio                  12.02%           12.06%
+Partial-load power ratio          26.83%           26.86%
+Placed cells                      39,291           39,412
+Cell area (um2)                   739,339          741,055
+================================  ===============  ===============
+
+Not run, as for release 1.0: density rules, the kit's extra DRC rules in the
+release run, and a transistor level check inside the SRAM macros.
+
+The ``lock`` check was not applicable in the clean checkout. In the working
+checkout it passed for both configurations.

@@ -34,7 +34,7 @@ Release 1.1 adds the hop hold-off: HOP_HOLDOFF at 0x060 sets a number of
 frame boundaries (0 to 15) after a change of the active code set at which
 the hop rule may not change it again, and FLAGS bit 7 (HOP_HELD) shows where
 the hold kept a hop. With HOP_HOLDOFF at 0, its reset value, the engine
-behaves as release 1.0. Release 1.1 is commit RELEASE11_COMMIT.
+behaves as release 1.0. Release 1.1 is commit fd668b8, and every later commit changes only documents, run records and an unused variable of the ECO script.
 
 It reaches the layout as an ECO on the final database of release 1.0, which
 `make` still builds unchanged: the RTL and bench changes are patches in
@@ -47,7 +47,16 @@ add buffers without moving or resizing a cell of release 1.0
 
 ![Release 1.1 layout, with the cells that the ECO added marked in yellow, near the register file and hop controller at the north](doc/images/layout_holdoff.png)
 
-CLEAN_RUN_TEXT
+From a clean checkout with `build/` empty, `make signoff THREADS=8
+SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` rebuilt release 1.0 byte for byte
+(`make check-base`), gave SIGNOFF PASS for it with every own check passed,
+then built the ECO and gave SIGNOFF PASS for
+`signoff/fpr_engine_holdoff.toml`, `frozen` and the ECO's goals among its
+checks, again with every own check passed on the ECO layout
+(`runs/signoff_whole.rst`, section Release 1.1 from a clean checkout, which
+also says how that checkout was updated during the run).
+`signoff run signoff/fpr_engine_holdoff.toml --release` on the same build
+gave SIGNOFF PASS with nothing open, in 657 s. `signoff/pending` is empty.
 
 | ECO figure | Goal | Release 1.1 |
 |---|---|---|
@@ -60,7 +69,7 @@ CLEAN_RUN_TEXT
 ## Targets and results
 
 Release 1.0 figures are from the release run above, release 1.1 figures
-from RELEASE11_RUN. The SRAM figures rest on the kit's Liberty views at
+from that run. The SRAM figures rest on the kit's Liberty views at
 each corner.
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO) | Run |
@@ -135,7 +144,7 @@ only through `eco/rtl.patch`.
 | `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, and the ECO configuration's lock, design, bench, coverage and mutants on the patched copies |
 
 Built files go to `build/`, which is not committed. `make signoff` takes about
-MAKE_SIGNOFF_TIME at `THREADS=8`, both releases included, and runs outside CI. The flow repeats its results exactly only at
+two and a quarter hours at `THREADS=8`, both releases included, and runs outside CI. The flow repeats its results exactly only at
 one thread count, so the figures above come from `make signoff THREADS=8`.
 
 ## Repository
