@@ -548,15 +548,173 @@ eco-signoff: eco-gds eco-views
 	$(MAKE) --no-print-directory signoff-own $(ECO_OWN) || status=1; \
 	exit $$status
 
+# Release 1.2: spare cells in the base of the release 1.1 layout, which the
+# ECO stages above build unchanged. The function is release 1.1's, so its
+# design file, RTL copies and chain listing serve here too.
+SPARES_DIR := build/$(DESIGN)_spares
+SPARES_STAMPS := $(SPARES_DIR)/stamps
+SPARES_LOGS := $(SPARES_DIR)/logs
+SPARES_SCRIPTS := flow/spares
+SPEC := doc/specification.rst
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_BOUND = $(shell sed -n 's/^Coverage bound  *\([0-9.]*\) um *$$/\1/p' $(SPEC))
+
+INPUTS_spares_base := $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/1_synth.v \
+  eco/release_1_1.sha256 $(SPARES_SCRIPTS)/check_base.sh
+INPUTS_spares_plan := $(SPARES_DIR)/9_0_base.odb $(ECO_DIR)/6_final.def $(SPEC) $(SPARES_SCRIPTS)/plan.py \
+  $(SPARES_SCRIPTS)/keep_off.txt
+INPUTS_spares_route := $(SPARES_DIR)/9_0_base.odb $(SPARES_DIR)/9_0_spares.tcl $(SDC) $(SETTINGS) \
+  $(SCRIPTS)/back_end.tcl $(SPARES_SCRIPTS)/spares.tcl
+INPUTS_spares_check := $(SPARES_DIR)/9_1_spares.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
+  $(SCRIPTS)/drv_misses.tcl $(SPARES_SCRIPTS)/check.tcl
+INPUTS_spares_final := $(SPARES_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
+  $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py $(ECO_SCRIPTS)/eco_image.py
+INPUTS_spares_views := $(SPARES_DIR)/6_final.odb $(SPARES_DIR)/6_final.gds \
+  $(foreach corner,$(SPEF_CORNERS),$(SPARES_DIR)/6_final_$(corner).spef) $(MODE_SDCS) $(SETTINGS) \
+  $(SCRIPTS)/views.tcl $(SCRIPTS)/sdc_views.tcl $(SCRIPTS)/timing_views.tcl
+INPUTS_spares_tables := $(SPARES_DIR)/6_final.odb $(SPARES_DIR)/6_final_slow.spef $(SDC) $(SETTINGS) \
+  $(SCRIPTS)/back_end.tcl $(SPARES_SCRIPTS)/tables.tcl
+
+.PHONY: spares-base spares-plan spares-route spares-check spares-gds spares-views spares-tables spares-signoff \
+  update-spares check-spares check-spares-bad check-spares-base check-spares-base-bad
+
+spares-base: $(SPARES_DIR)/9_0_base.odb
+spares-plan: $(SPARES_DIR)/9_0_spares.tcl
+spares-route: $(SPARES_DIR)/9_1_spares.odb
+spares-check: $(SPARES_DIR)/5_4_eco.odb
+spares-gds: $(SPARES_DIR)/6_final.gds
+spares-views: $(SPARES_DIR)/views/$(DESIGN).lef
+spares-tables: $(SPARES_DIR)/reports/spare_clocks.txt
+
+$(SPARES_STAMPS)/%.sum: FORCE
+	@mkdir -p $(SPARES_STAMPS)
+	@{ sha256sum $(INPUTS_spares_$*); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPARES_STAMPS)/base.sum: $(ECO_DIR)/6_final.gds
+$(SPARES_STAMPS)/plan.sum: $(SPARES_DIR)/9_0_base.odb
+$(SPARES_STAMPS)/route.sum: $(SPARES_DIR)/9_0_spares.tcl
+$(SPARES_STAMPS)/check.sum: $(SPARES_DIR)/9_1_spares.odb
+$(SPARES_STAMPS)/final.sum: $(SPARES_DIR)/5_4_eco.odb
+$(SPARES_STAMPS)/views.sum: $(SPARES_DIR)/6_final.gds
+$(SPARES_STAMPS)/tables.sum: $(SPARES_DIR)/6_final.gds
+
+# the start is release 1.1's final layout, compared with its release run
+$(SPARES_DIR)/9_0_base.odb: $(SPARES_STAMPS)/base.sum
+	@mkdir -p $(SPARES_LOGS)
+	@BASE_DIR=$(ECO_DIR) $(SPARES_SCRIPTS)/check_base.sh > $(SPARES_LOGS)/9_0_base.log 2>&1; status=$$?; \
+	  cat $(SPARES_LOGS)/9_0_base.log; exit $$status
+	cp $(ECO_DIR)/6_final.odb $@
+
+check-spares-base:
+	@BASE_DIR=$(ECO_DIR) $(SPARES_SCRIPTS)/check_base.sh
+
+# the check must fail on a DEF with one cell moved by 10 nm
+check-spares-base-bad: $(ECO_DIR)/6_final.gds
+	@rm -rf $(SPARES_DIR)/bad_base; mkdir -p $(SPARES_DIR)/bad_base/reports $(SPARES_LOGS)
+	cp $(ECO_DIR)/1_synth.v $(SPARES_DIR)/bad_base/
+	cp $(ECO_DIR)/reports/6_final_cells.rpt $(ECO_DIR)/reports/6_final_func_timing.rpt $(SPARES_DIR)/bad_base/reports/
+	sed -f tests/cases/bad_base.sed $(ECO_DIR)/6_final.def > $(SPARES_DIR)/bad_base/6_final.def
+	@! cmp -s $(ECO_DIR)/6_final.def $(SPARES_DIR)/bad_base/6_final.def || { echo "the sed changed nothing"; exit 1; }
+	@BASE_DIR=$(SPARES_DIR)/bad_base $(SPARES_SCRIPTS)/check_base.sh > $(SPARES_LOGS)/check_base_bad.log 2>&1 || true
+	$(call expect_failure,$(SPARES_LOGS)/check_base_bad.log,"^FAIL base: 6_final.def",check_base)
+
+# clusters on the grid and along the channels, at free sites off clock wiring
+$(SPARES_DIR)/9_0_spares.tcl: $(SPARES_STAMPS)/plan.sum
+	@mkdir -p $(SPARES_DIR)/reports
+	python3 $(SPARES_SCRIPTS)/plan.py $(ECO_DIR)/6_final.def $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) \
+	  --bound $(SPARE_BOUND) --keep-off $(SPARES_SCRIPTS)/keep_off.txt --report $(SPARES_DIR)/reports/9_0_plan.rpt
+	@head -7 $(SPARES_DIR)/reports/9_0_plan.rpt
+
+$(SPARES_DIR)/9_1_spares.odb: $(SPARES_STAMPS)/route.sum
+	@mkdir -p $(SPARES_LOGS)
+	BUILD_DIR=$(SPARES_DIR) $(OPENROAD) $(SPARES_SCRIPTS)/spares.tcl > $(SPARES_LOGS)/9_1_spares.log 2>&1 \
+	  || { tail -20 $(SPARES_LOGS)/9_1_spares.log; exit 1; }
+	@grep "^spares:" $(SPARES_LOGS)/9_1_spares.log
+	@cat $(SPARES_DIR)/reports/9_spares_summary.rpt
+
+# A check round on the extracted parasitics, each corner set in a session
+# of its own. It adds nothing: a miss stops the build.
+$(SPARES_DIR)/5_4_eco.odb: $(SPARES_STAMPS)/check.sum
+	@mkdir -p $(SPARES_LOGS)
+	BUILD_DIR=$(SPARES_DIR) EXTRACT_STAGE=9_1_spares $(OPENROAD) $(SCRIPTS)/extract.tcl > $(SPARES_LOGS)/9_1_extract.log 2>&1 \
+	  || { tail -20 $(SPARES_LOGS)/9_1_extract.log; exit 1; }
+	@status=0; for corner in timing typ; do \
+	  log=$(SPARES_LOGS)/9_2_check_$$corner.log; \
+	  BUILD_DIR=$(SPARES_DIR) CHECK_STAGE=9_1_spares CHECK_CORNER=$$corner $(OPENROAD) $(SPARES_SCRIPTS)/check.tcl > $$log 2>&1 \
+	    || status=1; \
+	  grep "^PASS\|^FAIL\|^check:" $$log || { tail -20 $$log; status=1; }; \
+	done; exit $$status
+	cp $(SPARES_DIR)/9_1_spares.odb $@
+
+$(SPARES_DIR)/6_final.gds: $(SPARES_STAMPS)/final.sum
+	$(call final_layout,$(SPARES_DIR))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(ECO_SCRIPTS)/eco_image.py -rd def_file=$(SPARES_DIR)/6_final.def \
+	  -rd base_def=$(ECO_DIR)/6_final.def -rd lefs="$(LAYOUT_LEFS)" -rd image=$(SPARES_DIR)/reports/6_final_spares.png
+
+ifneq ($(BUILD_DIR),$(SPARES_DIR))
+$(SPARES_DIR)/views/$(DESIGN).lef: $(SPARES_STAMPS)/views.sum
+	$(call hand_off_views,$(SPARES_DIR))
+endif
+
+# the spare listing and each cluster's candidate clock nets, from the
+# layout's own slow-corner parasitics
+$(SPARES_DIR)/reports/spare_clocks.txt: $(SPARES_STAMPS)/tables.sum
+	@mkdir -p $(SPARES_LOGS)
+	BUILD_DIR=$(SPARES_DIR) $(OPENROAD) $(SPARES_SCRIPTS)/tables.tcl > $(SPARES_LOGS)/9_3_tables.log 2>&1 \
+	  || { tail -20 $(SPARES_LOGS)/9_3_tables.log; exit 1; }
+	@grep "^tables:" $(SPARES_LOGS)/9_3_tables.log
+
+# after a run that changes the spares: the committed views and tables
+# become copies of the built ones, which the rebuilt check compares
+SPARES_VIEWS := $(SPARES_DIR)/views/$(DESIGN)_slow.lib $(SPARES_DIR)/views/$(DESIGN)_fast.lib \
+  $(SPARES_DIR)/reports/spare_cells.txt $(SPARES_DIR)/reports/spare_clocks.txt
+
+update-spares:
+	@for view in $(SPARES_VIEWS); do \
+	  test -f $$view || { echo "no $$view: run make spares-views spares-tables first"; exit 1; }; \
+	done
+	@mkdir -p views/spares
+	cp $(SPARES_VIEWS) views/spares/
+
+# Every point of the standard-cell rows within the specification's bound of
+# a spare of each kind. The check must fail on a DEF without one cluster.
+check-spares:
+	@python3 scripts/check_spares.py $(SPARES_DIR)/6_final.def --spec $(SPEC) --lef $(CELL_LEF)
+
+check-spares-bad: $(SPARES_DIR)/6_final.gds
+	@mkdir -p $(SPARES_DIR)/own/bad $(SPARES_LOGS)
+	sed -f tests/cases/bad_spares.sed $(SPARES_DIR)/6_final.def > $(SPARES_DIR)/own/bad/6_final.def
+	@! cmp -s $(SPARES_DIR)/6_final.def $(SPARES_DIR)/own/bad/6_final.def || { echo "the sed changed nothing"; exit 1; }
+	@python3 scripts/check_spares.py $(SPARES_DIR)/own/bad/6_final.def --spec $(SPEC) --lef $(CELL_LEF) \
+	  > $(SPARES_LOGS)/check_spares_bad.log 2>&1 || true
+	$(call expect_failure,$(SPARES_LOGS)/check_spares_bad.log,"^FAIL spare_coverage",check_spares)
+	@grep "^FAIL" $(SPARES_LOGS)/check_spares_bad.log
+
+# release 1.2's sign-off and the project's own checks on its layout
+SPARES_OWN := BUILD_DIR=$(SPARES_DIR) RTL_DIR=$(ECO_DIR)/src/rtl DESIGN_JSON=$(ECO_DIR)/design.json \
+  CHAINS=$(ECO_DIR)/reports/scan_chains.txt
+
+spares-signoff: spares-gds spares-views spares-tables
+	@status=0; \
+	signoff run signoff/fpr_engine_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fpr_engine_spares \
+	  || status=1; \
+	$(MAKE) --no-print-directory signoff-own $(SPARES_OWN) || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory check-spares-bad || status=1; \
+	$(MAKE) --no-print-directory check-spares-base-bad || status=1; \
+	exit $$status
+
 # the whole sign-off: every stage from a clean checkout to the GDS and the
 # views, the signoff command in full, then the project's own checks, and
-# the same for the ECO
+# the same for the ECO of release 1.1 and the spares of release 1.2
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
 	signoff run signoff/fpr_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fpr_engine || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	exit $$status
 
 SIGNOFF_CORES ?= 8

@@ -746,3 +746,111 @@ buffer, and takes its clock from the net of the tree that brings them
 nearest the middle of the spread of the other registers. A new load of a
 net that already drives 8 gets a buffer of its own. Repair rounds on the extracted parasitics add buffers for slew,
 capacitance and hold, and never move or resize a cell of release 1.0.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 adds spare cells to the release 1.1 layout, so that a later logic
+fix can be made in Metal1 to Metal5 and their vias alone, with the base layers
+and the TopMetal1 grid unchanged. The function, outline, pins, macros, power
+grid, clock tree and every release 1.1 cell stay as they are.
+
+Clusters
+~~~~~~~~
+
+The spares come in clusters of one mix, chosen for the changes that this
+block is likely to need: a register bit behind its own gate, a decode term, a
+mux leg, or a flag set or clear.
+
+=================  ====================  =====  ==========================================
+Kind               Cell                  Count  Serves
+=================  ====================  =====  ==========================================
+``flop``           ``sg13g2_sdfrbp_1``   1      a register bit, with scan and reset
+``gate``           ``sg13g2_slgcp_1``    1      a clock gate for a new register group
+``driver``         ``sg13g2_buf_4``      1      the clock of a new gate, or a long net
+``buffer``         ``sg13g2_buf_2``      1      a new load on a full net
+``mux``            ``sg13g2_mux2_1``     1      a mux leg or a hold path
+``xor``            ``sg13g2_xor2_1``     1      a compare or a parity term
+``aoi``            ``sg13g2_a21oi_1``    1      a set or clear term
+``oai``            ``sg13g2_o21ai_1``    1      a set or clear term
+``and``, ``or``    ``sg13g2_and2_1``,    1 each a decode term
+                   ``sg13g2_or2_1``
+``nand``, ``nor``  ``sg13g2_nand2_1``,   2 each a decode term or an inversion
+                   ``sg13g2_nor2_1``
+``inverter``       ``sg13g2_inv_2``      2      a polarity change
+``tielo``          ``sg13g2_tielo``      5      the 34 inputs held low, 8 to a tie
+``tiehi``          ``sg13g2_tiehi``      1      the register's active-low reset
+=================  ====================  =====  ==========================================
+
+A cluster is 22 cells and 279.4 um2. The 35 inputs are tied at the fanout
+limit of 8. ``RESET_B`` is tied high, and every other input low, the clock
+pins of the register and the gate included, so the spares take no clock and
+the tree, its skew and its power stay those of release 1.1. The register's
+``SCE`` is low and it is on no chain. Outputs are left open.
+
+Every spare and tie cell is named ``spare_<cluster>_<kind><n>`` (for example
+``spare_c034_nand2``) and every tie net ``spare_<cluster>_low<n>`` or
+``spare_<cluster>_high1``, so the pattern ``spare_*`` names them and nothing
+else.
+
+Placement
+~~~~~~~~~
+
+The clusters lie on a grid over the core with the pitch nearest 150 um that
+divides it evenly (15 by 9 points, 142.0 by 147.8 um). A point inside a macro
+or its halo moves to the nearest point of a standard-cell row when that lies
+within half a pitch, and is dropped otherwise. The three channels are
+standard-cell rows too, and they hold the port registers that a fix is most
+likely to touch (the pixel outputs at the east end of the lower calibration
+channel, the ``afe_in_`` capture at the west end of the ingress channel). A
+grid point inside a channel is dropped, and each channel gets its own line of
+clusters along its middle, at most 200 um apart. Where dense logic still
+leaves a row point beyond the coverage bound less 5 um from a spare of some
+kind, a further cluster goes to that point.
+
+Each cell of a cluster goes to the free sites nearest its target, the largest
+cell first, with one free site on either side. Sites under a clock net's
+Metal1 or Metal2 wiring, widened by 0.5 um, are not used, so that the router
+need not move the tree to reach a spare's pins.
+
+==========================  ==============
+Figure                      Value
+==========================  ==============
+Grid pitch                  about 150 um
+Channel pitch               at most 200 um
+Coverage bound              200 um
+==========================  ==============
+
+The coverage bound is a Manhattan distance: every point of the standard-cell
+rows, the channels included, lies within it of a spare of each kind. On an
+open grid the farthest point lies half a pitch in x and in y from a cluster,
+about 145 um, and a cluster pushed by dense logic up to about 50 um further
+still meets 200 um.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix cuts the wires that it replaces and connects the spares that it needs
+on Metal1 to Metal5 and their vias. A spare input that it uses is cut from its
+tie, and any input that it leaves unused stays tied. The rules for clocks,
+resets and scan are those of release 1.1:
+
+* A spare gate takes its clock from the net of the tree that puts its
+  registers nearest the middle of the register spread of their clock. A net
+  whose driver lies within 150 um serves directly. Otherwise the cluster's
+  ``buf_4`` takes the clock from the best net within 600 um. The gate drives
+  its registers through a ``buf_4`` of its own cluster or the next.
+* A plain spare register goes only to a leaf of the tree that is not behind a
+  clock gate, or to a leaf of the gate whose enable it needs, with fewer than
+  8 loads and a driver within 150 um. In release 1.1 a gate clocked from a net
+  whose driver lay 364 um away gave 155.7 ps of clock pin slew against the
+  limit of 150 ps, and with every driver within 150 um the worst was 141 ps.
+* A register's reset goes to the nearest copy of its domain's reset, and its
+  ``SCE`` and a gate's ``SCE`` to the nearest copy of ``scan_en``. A register
+  put into use is stitched into the nearest chain of its clock.
+
+The hand-off views list every spare with its place (``spare_cells.txt``) and,
+for each cluster, the candidate clock nets within 150 and 600 um of its gate
+and the ungated leaves within 150 um of its register, with their slow-corner
+arrivals, loads and distance from the target arrival (``spare_clocks.txt``).
+Both are generated from the release 1.2 layout and its own parasitics.

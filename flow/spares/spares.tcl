@@ -1,0 +1,75 @@
+source flow/scripts/settings.tcl
+source flow/scripts/back_end.tcl
+set ::clock_tree_built 1
+load_stage $build_dir/9_0_base.odb
+set block [ord::get_db_block]
+file mkdir $report_dir
+source $build_dir/9_0_spares.tcl
+
+# Every cell of release 1.1 is locked while the spares go in, and gets its
+# placement status back afterwards.
+set before [cell_states]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  lappend locked [list $inst [$inst getPlacementStatus]]
+  $inst setPlacementStatus LOCKED
+}
+global_route -start_incremental
+
+# spares at the sites that the plan found free and off clock wiring
+foreach cell $spare_cells {
+  lassign $cell name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 90 "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# inputs tied, outputs left open
+foreach entry $spare_nets {
+  lassign $entry net_name tie pin loads
+  set net [odb::dbNet_create $block $net_name]
+  [[$block findInst $tie] findITerm $pin] connect $net
+  foreach {inst_name pin_name} $loads {
+    [[$block findInst $inst_name] findITerm $pin_name] connect $net
+  }
+}
+
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# no cell of release 1.1 may have moved or changed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    utl::error FLW 91 "$name of release 1.1 moved or changed"
+  }
+}
+
+set rerouted [unroute_changed_cells $before]
+global_route -end_incremental
+puts "spares: [llength $spare_cells] cells and [llength $spare_nets] tie nets added, $rerouted nets routed"
+
+# A diode would join a net of release 1.1, so antennas are mended by
+# jumpers alone.
+set_thread_count $route_thread_count
+set drc_file $report_dir/9_spares_drc.rpt
+detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+for {set round 1} {$round < $antenna_iterations && [antenna_count 9_spares] > 0} {incr round} {
+  repair_antennas -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+}
+filler_placement $fill_masters
+check_placement
+global_connect
+write_route_summary 9_spares
+write_db $build_dir/9_1_spares.odb
