@@ -1049,3 +1049,57 @@ clock insertion delays by 3 ps or less, and no pin capacitance by more than
 0.1 fF. The host's 10 ns budget on each side of the AHB-Lite port is met as
 before. Software of release 1.0 runs unchanged, because HOP_HOLDOFF resets
 to 0, and with FRAMES at 0 the engine behaves as release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 100 clusters of spare cells to the release 1.1 layout
+(Specification of fpr_engine, section Release 1.2: spare cells). The
+function, the SDC of both modes and the abstract are those of release 1.1:
+the LEF that ``make spares-views`` writes equals ``views/fpr_engine.lef``
+byte for byte, and sign-off's ``rebuilt`` check compares them. The GDS, the
+netlist, the SPEF of all three corners and both Liberty models are new
+(``build/fpr_engine_spares/views``). The models, the spare listing and the
+candidate clock table are committed in ``views/spares``.
+
+The models differ from release 1.1's only where the router moved nets beside
+the spares. The figures below are those of ``scripts/liberty_summary.py`` on
+both sets of models, slow / fast, in ns.
+
+.. list-table:: Port timing that moved by more than 5 ps
+   :header-rows: 1
+
+   * - Interface
+     - Figure
+     - Release 1.1
+     - Release 1.2
+   * - AFE outputs
+     - clock to output, slowest port
+     - 4.127 / 1.589
+     - 4.145 / 1.595
+   * - AFE inputs
+     - hold
+     - 1.122 / 0.560
+     - 1.131 / 0.560
+
+Every other figure of the port timing tables moved by 3 ps or less.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later logic fix on this layout uses the spares and changes only Metal1 to
+Metal5 and Via1 to Via4. The base layers (wells, active, poly, implants and
+contacts), TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as they are, and so
+do the power grid's stripes and vias on Metal1 and Metal5, the pins and the
+outline. The abstract and the chip's grid connection are therefore unchanged
+by such a fix.
+
+The fix cuts the wires that it replaces, cuts the tie of each spare input that
+it uses, and connects the spares within Metal1 to Metal5. The rules for
+clocks, resets and scan are those of the specification's section on spare
+cells: a spare gate or register takes its clock from the nets that
+``views/spares/spare_clocks.txt`` lists for its cluster, with that table
+regenerated on the changed layout, and a register put into use joins the
+nearest chain. Each fix is signed off as release 1.2 is, with a ``[frozen]``
+table whose ``start`` is the release 1.2 layout and whose ``keep`` adds
+``base_layers``.

@@ -811,7 +811,11 @@ kind, a further cluster goes to that point.
 Each cell of a cluster goes to the free sites nearest its target, the largest
 cell first, with one free site on either side. Sites under a clock net's
 Metal1 or Metal2 wiring, widened by 0.5 um, are not used, so that the router
-need not move the tree to reach a spare's pins.
+need not move the tree to reach a spare's pins. The same holds for the
+release 1.1 nets in ``flow/spares/keep_off.txt``, each of which the router
+once moved into an antenna violation when spares sat under its wiring. Such
+a violation cannot be mended by a diode, which would join a net of release
+1.1, and jumpers inserted after detailed routing left it in place.
 
 ==========================  ==============
 Figure                      Value

@@ -113,17 +113,15 @@ foreach net [$block getNets] {
 set gate_delay [lindex [lsort -real $gate_delays] [expr {[llength $gate_delays] / 2}]]
 set buffer_delay [lindex [lsort -real $buffer_delays] [expr {[llength $buffer_delays] / 2}]]
 
-# the listed nets of one use, nearest the target arrival or, with no
-# target, nearest the spare
+# the listed nets of one use that no clock gate drives, nearest the
+# target arrival or, with no target, nearest the spare
 proc candidates {place radius target registers_only} {
   global clock_nets max_fanout listed
   set found {}
   foreach entry $clock_nets {
     lassign $entry name clock time loads driver gated registers
-    if {$loads >= $max_fanout} {
-      continue
-    }
-    if {$registers_only && ($gated || !$registers)} {
+    # a net behind a clock gate would gate the spare's clock twice
+    if {$loads >= $max_fanout || $gated || ($registers_only && !$registers)} {
       continue
     }
     set distance [gap $driver $place]
