@@ -294,3 +294,84 @@ written, and the specification and the scripts carry each fix.
      - sign-off ``equiv``, ``rtl`` and ``goals`` (cells_added) of the ECO
        configuration
      - passes: ``equiv`` and ``rtl``, 334 cells added
+
+Release 1.2
+-----------
+
+The plan for the spare cells was read against the requirements, the release
+1.1 documents, flow scripts and sign-off configurations. The cases below were
+found in it before the spares stage was written, and the specification and
+the scripts carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - l
+     - high
+     - A coverage of 150 um from a grid of 150 um holds only with every
+       cluster on its grid point. With the channels left out, the pixel
+       output registers at the east end of the lower channel lie about
+       780 um and the ``afe_in_`` capture registers about 190 um from a
+       spare, so the layout fails its own check.
+     - Each channel gets a line of clusters at most 200 um apart, and the
+       specification states one bound, 200 um Manhattan, which the check
+       reads from it. Where dense logic pushes a kind beyond the bound less
+       5 um, a further cluster goes there.
+     - ``make check-spares`` on the release 1.2 layout, and on the same DEF
+       without cluster ``c034``, which must fail
+     - passes: farthest 194.6 um (a register); the bad input fails for
+       every kind
+   * - m
+     - high
+     - A spare clock gate hung on a nearby leaf is either behind another
+       gate, and clocked only under an unrelated enable, or on an ungated
+       leaf at 2.16 to 2.19 ns, which puts its registers near 2.5 ns and the
+       skew near 0.85 ns. The third layout of release 1.1 failed this way.
+     - The specification gives release 1.1's rule for a new gate, a 150 um
+       bound for a plain spare register's leaf, and a ``buf_4`` in every
+       cluster. A generated table lists each cluster's candidate nets, none
+       behind a clock gate, with their slow-corner arrivals and loads.
+     - ``views/spares/spare_clocks.txt``, compared by sign-off's
+       ``rebuilt``
+     - passes: table of 100 clusters from the release 1.2 parasitics
+   * - n
+     - high
+     - 15 spares with 35 inputs need five ``tielo`` and one ``tiehi`` at a
+       fanout of 8, since ``RESET_B`` is active low, so about 21 cells a
+       cluster. A goal of the planned count plus 10% fails.
+     - Ties are counted in the plan, and ``cells_added`` is bounded by the
+       exact length of the generated spare listing. ``cells_resized`` joins
+       the goals at 0.
+     - sign-off ``goals`` and ``rebuilt`` of ``views/spares/spare_cells.txt``
+     - passes: 2,200 cells added, 0 moved, removed or resized
+   * - o
+     - high
+     - Cells under existing wiring make the router move neighbours and clock
+       trunks, rerouted nets can break the antenna rule, and a diode on a
+       release 1.1 net breaks ``[frozen]`` netlist. The margins are 9 ps of
+       clock pin slew and 72 ps of skew.
+     - Clusters stay off sites under clock wiring on Metal1 and Metal2 and
+       off the nets of a kept-off list, antennas are mended by jumpers only,
+       and a check round on the extracted parasitics (slew, capacitance,
+       hold at 0.055 ns, setup, clock pin slew and skew) runs before the
+       final stage.
+     - sign-off ``frozen``, ``antenna``, ``clocks``; ``make
+       check-clock-tree``; the check round
+     - passes on the second layout: clock pin slew 140.8 ps, skew 0.526 ns;
+       the first layout failed ``antenna`` (``runs/spares.rst``)
+   * - p
+     - high
+     - Extracting in the routing session drops the router's minimum-area
+       patches, which once gave 8,759 Min_Area and 30,939 M2.d violations.
+     - The stage writes its routed database and stops. Extraction, the check
+       round, the final layout and the views each run in a process of their
+       own, as for release 1.1.
+     - sign-off ``routing`` and ``drc``
+     - passes: 0 DRC violations

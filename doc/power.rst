@@ -111,3 +111,40 @@ Release 1.1 from a clean checkout).
 The 334 cells that the ECO added sit in the register file, the host port
 and the hop controller, which switch only at host accesses and frame
 boundaries, so every figure moved by 0.02 mW or less.
+
+Release 1.2
+-----------
+
+On the layout of release 1.2 (the spare cells) ``make check-power`` counted
+the same windows of the same runs, with release 1.1's bench and the netlist
+of that layout, in the clean-checkout run of release 1.2 (Whole sign-off
+runs, section Release 1.2 from a clean checkout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 21 21
+
+   * - Load
+     - Run
+     - Standard cells (mW)
+     - Ratio to full load
+     - Limit
+   * - Full load
+     - ``+test=workload``
+     - 30.87
+     - 100%
+     - n/a
+   * - Idle
+     - ``+test=idle``
+     - 3.72
+     - 12.1%
+     - 15%
+   * - Partial load
+     - ``+test=partial``
+     - 8.29
+     - 26.9%
+     - 35%
+
+The spares switch nothing: their inputs are tied and their clock pins held
+low, so they add only their leakage. The full-load figure rose by 0.02 mW,
+where the router moved nets beside the spares.

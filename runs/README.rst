@@ -38,6 +38,8 @@ eco_holdoff, fourth             sign-off             0.426       0           0.0
 eco_holdoff, fifth              views                0.419       0           0.057       0         n/a    61.9%
 eco_holdoff, final              sign-off             0.476       0           0.059       0         0      61.9%
 signoff_whole, release 1.1      sign-off             0.476       0           0.061       0         0      61.9%
+spares, first layout            check round          0.474       0           0.062       0         n/a    62.9%
+spares, second layout           sign-off             0.474       0           0.061       0         0      62.9%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -49,3 +51,4 @@ The DRC count of the run of commit 58b5971 is almost all minimum-area markers, f
 The ECO layouts start from the final database of release 1.0 and route only the nets that they touch, so their overflow is that of release 1.0.
 Their setup and hold are those of the flow's final reports, and their DRC counts are sign-off's where its run reached ``drc``.
 The sign-off runs of the second and fourth ECO layouts were stopped once their failures were known.
+The spares layouts start from the final database of release 1.1. The first broke the antenna rule on one net, which the check round does not judge, and was not signed off.

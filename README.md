@@ -66,41 +66,75 @@ gave SIGNOFF PASS with nothing open, in 657 s. `signoff/pending` is empty.
 | Nets rerouted | none set | 1,164 |
 | LEF | equal to release 1.0's | equal |
 
+## Release 1.2
+
+Release 1.2 adds spare cells to the release 1.1 layout, so that a later logic
+fix can be made in Metal1 to Metal5 and their vias alone. The function, the
+pins, the abstract and every release 1.1 cell are unchanged. Release 1.2 is
+commit 92d7227, and every later commit changes only documents and run
+records.
+
+100 clusters of 22 cells (a scan register, a clock gate, a `buf_4` and a
+`buf_2`, a mux, an xor, an a21oi and an o21ai, an and, an or, two each of
+nand, nor and inverter, and five `tielo` and one `tiehi`) lie on a grid of
+about 150 um over the standard-cell rows and along each of the three
+channels, at free sites off the clock wiring (specification, section
+Release 1.2: spare cells). Every point of the rows is within 200 um of a
+spare of each kind (194.6 um at most, `make check-spares`). Inputs are tied,
+the clock pins low, outputs open, and every spare and tie is named
+`spare_*`. `views/spares` lists the spares and, for each cluster, the
+candidate clock nets with their arrivals, and the integration notes give
+the rules of a metal-only change.
+
+![Release 1.2 layout, with the spare cells marked in yellow on the grid and along the channels](doc/images/layout_spares.png)
+
+| Spares figure | Goal | Release 1.2 |
+|---|---|---|
+| Cells added | at most 2,200, the generated listing | 2,200 (100 clusters, 27,942 um2) |
+| Cells of release 1.1 moved, removed or resized | 0 | 0 |
+| Nets rerouted | none set | 1,132: the 600 tie nets and 534 release 1.1 nets that the router moved, 94 of them clock nets |
+| LEF | equal to release 1.0's | equal |
+
+The first layout broke the antenna rule on one release 1.1 net that the
+router moved off a spare cluster, and jumpers did not mend it. The plan now
+keeps the spares off that net's wiring (`runs/spares.rst`).
+
 ## Targets and results
 
-Release 1.0 figures are from the release run above, release 1.1 figures
-from that run. The SRAM figures rest on the kit's Liberty views at
+Release 1.0 figures are from the release run above, release 1.1 and 1.2
+figures from their runs. The SRAM figures rest on the kit's Liberty views at
 each corner.
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Run |
-|---|---|---|---|---|
-| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.432 ns worst setup slack over both modes and corners | +0.476 ns | sign-off `slack` |
-| Hold, slow, typical and fast, both modes | slack at least 0 | +0.061 ns worst hold slack (fast corner) | +0.061 ns (fast corner) | sign-off `slack` |
-| `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | met | sign-off `slack` |
-| Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | met | sign-off `slack`, `sdc` |
-| Latency, last beat to first pixel | at most 80 cycles | 76 cycles | 76 cycles | bench `workload` |
-| Band cycles at full load | at most 4,032 | 4,032 | 4,032 | bench `workload` |
-| Clock insertion delay, slow | at most 2.7 ns | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | `make check-clock-tree` |
-| Clock skew, slow | within 0.6 ns | 0.528 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | 0.528 ns, the same with the macro pins | `make check-clock-tree` |
-| Clock pin slew, typical | at most 150 ps | 136 ps | 141 ps | sign-off `clocks` |
-| Flops behind clock gates | at least 90% | 97.4% | 97.3% | `make check-clock-gating` |
-| Idle power against full load | at most 15% | 12.0% (3.71 of 30.84 mW) | 12.1% (3.72 of 30.85 mW) | `make check-power` |
-| Partial-load power against full load | at most 35% | 26.8% (8.27 of 30.84 mW) | 26.9% (8.29 of 30.85 mW) | `make check-power` |
-| Static IR drop per rail | within 2% | 0.04% on VDD and on VSS, fed at every TopMetal1 pin shape | 0.04% | sign-off `ir` |
-| Outline | about 1.6:1, 54% starting utilization | die 2,150.88 x 1,353.24 um, core 2,130.72 x 1,330.56 um, 1.601:1, 54.1% at the floorplan, 61.8% routed | the same outline, 61.9% routed | `make check-outline`, sign-off `goals` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | sign-off `routing`, `make check-top-metal` |
-| DRC and LVS | clean, no waiver | clean | clean | sign-off `drc`, `lvs` |
-| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,291 placed with buffers, ties, 404 delay cells and 63 diodes | 29,474 synthesized logic cells; 39,412 placed, with 404 delay cells and 66 diodes | sign-off `size`, flow report |
-| Macros placed | 6 | 6, 1,013,212 um2 | the same | sign-off `macros` |
-| Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | 3 x 1,427, 1,438 and 90 flops, shifted intact | `make check-scan` |
-| Control outputs after reset | never unknown | known from the end of reset | known from the end of reset | `make check-reset-x` |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Release 1.2 (spares) | Run |
+|---|---|---|---|---|---|
+| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.432 ns worst setup slack over both modes and corners | +0.476 ns | +0.474 ns | sign-off `slack` |
+| Hold, slow, typical and fast, both modes | slack at least 0 | +0.061 ns worst hold slack (fast corner) | +0.061 ns (fast corner) | +0.061 ns (fast corner) | sign-off `slack` |
+| `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | met | met | sign-off `slack` |
+| Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | met | met | sign-off `slack`, `sdc` |
+| Latency, last beat to first pixel | at most 80 cycles | 76 cycles | 76 cycles | 76 cycles | bench `workload` |
+| Band cycles at full load | at most 4,032 | 4,032 | 4,032 | 4,032 | bench `workload` |
+| Clock insertion delay, slow | at most 2.7 ns | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | `make check-clock-tree` |
+| Clock skew, slow | within 0.6 ns | 0.528 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | 0.528 ns, the same with the macro pins | 0.526 ns, the same with the macro pins | `make check-clock-tree` |
+| Clock pin slew, typical | at most 150 ps | 136 ps | 141 ps | 141 ps | sign-off `clocks` |
+| Flops behind clock gates | at least 90% | 97.4% | 97.3% | 95.7%, with the 100 spare registers counted as ungated | `make check-clock-gating` |
+| Idle power against full load | at most 15% | 12.0% (3.71 of 30.84 mW) | 12.1% (3.72 of 30.85 mW) | 12.1% (3.72 of 30.87 mW) | `make check-power` |
+| Partial-load power against full load | at most 35% | 26.8% (8.27 of 30.84 mW) | 26.9% (8.29 of 30.85 mW) | 26.9% (8.29 of 30.87 mW) | `make check-power` |
+| Static IR drop per rail | within 2% | 0.04% on VDD and on VSS, fed at every TopMetal1 pin shape | 0.04% | 0.04% | sign-off `ir` |
+| Outline | about 1.6:1, 54% starting utilization | die 2,150.88 x 1,353.24 um, core 2,130.72 x 1,330.56 um, 1.601:1, 54.1% at the floorplan, 61.8% routed | the same outline, 61.9% routed | the same outline, 62.9% routed | `make check-outline`, sign-off `goals` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | sign-off `routing`, `make check-top-metal` |
+| DRC and LVS | clean, no waiver | clean | clean | clean | sign-off `drc`, `lvs` |
+| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,291 placed with buffers, ties, 404 delay cells and 63 diodes | 29,474 synthesized logic cells; 39,412 placed, with 404 delay cells and 66 diodes | 29,474 synthesized logic cells; 41,612 placed, 2,200 of them spares | sign-off `size`, flow report |
+| Macros placed | 6 | 6, 1,013,212 um2 | the same | the same | sign-off `macros` |
+| Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | 3 x 1,427, 1,438 and 90 flops, shifted intact | as release 1.1; the spare registers are on no chain | `make check-scan` |
+| Control outputs after reset | never unknown | known from the end of reset | known from the end of reset | known from the end of reset | `make check-reset-x` |
 
 Standard-cell power at full load, idle and partial load is 30.84, 3.71 and
-8.27 mW for release 1.0 and 30.85, 3.72 and 8.29 mW for release 1.1
-(typical corner, extracted typical parasitics, `doc/power.rst`).
+8.27 mW for release 1.0, 30.85, 3.72 and 8.29 mW for release 1.1, and 30.87,
+3.72 and 8.29 mW for release 1.2 (typical corner, extracted typical
+parasitics, `doc/power.rst`).
 
 The RTL of release 1.0 is frozen at commit aa3ff5c. Release 1.1 changes it
-only through `eco/rtl.patch`.
+only through `eco/rtl.patch`, and release 1.2 not at all.
 
 ## Documents
 
@@ -121,7 +155,7 @@ only through `eco/rtl.patch`.
 | Yosys with its built-in `read_slang` | synthesis |
 | Verilator and Icarus Verilog | testbench and four-state simulation |
 | KLayout | layout views and GDS |
-| Python 3 | reference model, and the ECO's cone comparison |
+| Python 3 with NumPy | reference model, the ECO's cone comparison, and the spares' plan and coverage check |
 | z3 | proofs of the ECO's changed registers and copied cones |
 | GNU patch | the ECO's patches on copies of the RTL and testbench |
 | IHP SG13G2 PDK in `$PDK_ROOT` | cells, SRAM macros and rules |
@@ -141,7 +175,12 @@ only through `eco/rtl.patch`.
 | `make eco-signoff` | `signoff run signoff/fpr_engine_holdoff.toml` and the project's own checks on the ECO layout |
 | `make check-base`, `make check-base-bad` | the ECO's start compared with the release 1.0 run, and the same check on a DEF with one cell moved, which must fail |
 | `make update-frozen` | the committed `[frozen]` table of the ECO replaced by the one that the patch stage writes |
-| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, and the ECO configuration's lock, design, bench, coverage and mutants on the patched copies |
+| `make spares-plan`, `make spares-route`, `make spares-check`, `make spares-gds`, `make spares-views`, `make spares-tables` | release 1.2: the cluster plan, the spares placed, tied and routed on release 1.1's final database, the check round on the extracted parasitics, the GDS, the views, and the spare listing and candidate clock table, all in `build/fpr_engine_spares` |
+| `make spares-signoff` | `signoff run signoff/fpr_engine_spares.toml`, the project's own checks on the spares layout, and the coverage check with its bad input |
+| `make check-spares`, `make check-spares-bad` | every row point within the specification's bound of a spare of each kind, and the same check on a DEF without one cluster, which must fail |
+| `make check-spares-base`, `make check-spares-base-bad` | the spares stage's start compared with the release 1.1 run, and the same check on a DEF with one cell moved, which must fail |
+| `make update-spares` | the committed views and tables in `views/spares` replaced by the built ones |
+| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, the ECO configuration's lock, design, bench, coverage and mutants on the patched copies, and the spares configuration's lock and design |
 
 Built files go to `build/`, which is not committed. `make signoff` takes about
 two and a quarter hours at `THREADS=8`, both releases included, and runs outside CI. The flow repeats its results exactly only at
@@ -154,11 +193,11 @@ one thread count, so the figures above come from `make signoff THREADS=8`.
 | `rtl/` | SystemVerilog of the engine, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and golden-data generator |
-| `flow/` | constraints by mode and flow scripts by stage, with the ECO's scripts in `flow/eco` |
-| `signoff/` | sign-off configurations (release 1.0 and the ECO) and limits |
-| `eco/` | release 1.1 as patches to the RTL and testbench of release 1.0, and the checksums of the release 1.0 netlist and layout |
+| `flow/` | constraints by mode and flow scripts by stage, with the ECO's scripts in `flow/eco` and the spares stage in `flow/spares` |
+| `signoff/` | sign-off configurations (release 1.0, the ECO and the spares) and limits |
+| `eco/` | release 1.1 as patches to the RTL and testbench of release 1.0, and the checksums of the release 1.0 and 1.1 netlists and layouts |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | test inputs written by the project |
-| `scripts/` | the project's own checks |
-| `views/` | LEF and Liberty views of the release 1.0 layout, and in `views/holdoff` the Liberty views of the release 1.1 layout, copies of the ones that `make views` and `make eco-views` build, which sign-off's `rebuilt` check compares |
+| `scripts/` | the project's own checks, the spare coverage check among them |
+| `views/` | LEF and Liberty views of the release 1.0 layout, in `views/holdoff` the Liberty views of the release 1.1 layout, and in `views/spares` those of the release 1.2 layout with its spare listing and candidate clock table, copies of the ones that `make views`, `make eco-views`, `make spares-views` and `make spares-tables` build, which sign-off's `rebuilt` check compares |
