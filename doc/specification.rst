@@ -857,4 +857,10 @@ The hand-off views list every spare with its place (``spare_cells.txt``) and,
 for each cluster, the candidate clock nets within 150 and 600 um of its gate
 and the ungated leaves within 150 um of its register, with their slow-corner
 arrivals, loads and distance from the target arrival (``spare_clocks.txt``).
-Both are generated from the release 1.2 layout and its own parasitics.
+Both are generated from the release 1.2 layout and its own parasitics. On
+that layout 26 of the 100 clusters have an ungated leaf with room within
+150 um of their register. Elsewhere a spare register takes a leaf of the gate
+whose enable it needs, or the spare gate of its cluster with the gate's rule.
+Cluster ``c100``, in the north-east corner above the calibration column, has
+no candidate within 600 um, so a gate there is fed through the ``buf_4`` of
+cluster ``c099`` as well.

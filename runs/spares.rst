@@ -145,3 +145,11 @@ figures were not checked against a fix. The first layout's failure shows
 that the keep-off list can grow: another start layout could push another
 long net into an antenna violation, which this stage then reports and does
 not mend.
+
+Three pieces repeat code that stays as it was. ``flow/spares/check_base.sh``
+is a copy of release 1.1's ``flow/eco/check_base.sh`` with the release, the
+checksum file and the record's configuration changed, because release 1.1's
+scripts stay unchanged. ``scripts/check_spares.py`` reads cell widths from
+the LEF as ``flow/spares/plan.py`` does, so that the check does not rest on
+the plan's code. ``flow/spares/tables.tcl`` has its own small ``driver_of``,
+as the release scripts do.
