@@ -773,9 +773,9 @@ Kind               Cell                  Count  Serves
 ``xor``            ``sg13g2_xor2_1``     1      a compare or a parity term
 ``aoi``            ``sg13g2_a21oi_1``    1      a set or clear term
 ``oai``            ``sg13g2_o21ai_1``    1      a set or clear term
-``and``, ``or``    ``sg13g2_and2_1``,    1 each a decode term
+``and``, ``or``    ``sg13g2_and2_1``,    1, 1   a decode term
                    ``sg13g2_or2_1``
-``nand``, ``nor``  ``sg13g2_nand2_1``,   2 each a decode term or an inversion
+``nand``, ``nor``  ``sg13g2_nand2_1``,   2, 2   a decode term or an inversion
                    ``sg13g2_nor2_1``
 ``inverter``       ``sg13g2_inv_2``      2      a polarity change
 ``tielo``          ``sg13g2_tielo``      5      the 34 inputs held low, 8 to a tie
@@ -796,10 +796,10 @@ else.
 Placement
 ~~~~~~~~~
 
-The clusters lie on a grid over the core with the pitch nearest 150 um that
-divides it evenly (15 by 9 points, 142.0 by 147.8 um). A point inside a macro
-or its halo moves to the nearest point of a standard-cell row when that lies
-within half a pitch, and is dropped otherwise. The three channels are
+The clusters lie on a grid over the core with the largest pitch of at most
+150 um that divides it evenly (15 by 9 points, 142.0 by 147.8 um). A point
+inside a macro or its halo moves to the nearest point of a standard-cell row
+when that lies within half a pitch, and is dropped otherwise. The three channels are
 standard-cell rows too, and they hold the port registers that a fix is most
 likely to touch (the pixel outputs at the east end of the lower calibration
 channel, the ``afe_in_`` capture at the west end of the ingress channel). A
