@@ -40,6 +40,7 @@ eco_holdoff, final              sign-off             0.476       0           0.0
 signoff_whole, release 1.1      sign-off             0.476       0           0.061       0         0      61.9%
 spares, first layout            check round          0.474       0           0.062       0         n/a    62.9%
 spares, second layout           sign-off             0.474       0           0.061       0         0      62.9%
+signoff_whole, release 1.2      sign-off             0.474       0           0.061       0         0      62.9%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.

@@ -290,3 +290,74 @@ release run, and a transistor level check inside the SRAM macros.
 
 The ``lock`` check was not applicable in the clean checkout. In the working
 checkout it passed for both configurations.
+
+Release 1.2 from a clean checkout
+---------------------------------
+
+A clean checkout of commit 92d7227, with an empty ``build/``, ran ``make
+signoff THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record`` from one commit,
+without any update during the run. It built release 1.0, the release 1.1
+ECO and the release 1.2 spares in turn, and ran each configuration and its
+own checks. This is also release 1.1's first whole record from a single
+commit. The run took 11,332 s (189 minutes), with CI run once on another
+clone on the same machine during its first half hour.
+
+.. code-block:: text
+
+   SIGNOFF PASS fpr_engine: 29 passed; not applicable: lock, frozen, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine/6_final.odb
+   PASS base 6_final.def equals release 1.0's
+   PASS base 1_synth.v equals release 1.0's
+   SIGNOFF PASS fpr_engine_holdoff: 30 passed; not applicable: lock, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine_holdoff/6_final.odb
+   PASS base 6_final.def equals release 1.1's
+   PASS base 1_synth.v equals release 1.1's
+   PASS  frozen       8 of 8 items passed, 216 s
+           note: netlist: frozen.except allows 2200 changes
+           note: logic: frozen.except allows 100 changes
+           note: clock_tree: frozen.except allows 200 changes
+   PASS  goals        9 of 9 items passed, 0 s
+           note: nets_rerouted = 1132, with no bound
+   SIGNOFF PASS fpr_engine_spares: 30 passed; not applicable: lock, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine_spares/6_final.odb
+   spare_coverage: every kind within 200 um of every row point
+   check_spares failed the bad input, as it must
+   check_base failed the bad input, as it must
+
+Releases 1.0 and 1.1 were rebuilt to the byte: their DEFs and synthesized
+netlists equal the committed checksums of their release runs. The release
+1.2 layout equals, to the byte, the one from which ``views/spares`` was
+committed. Later commits changed only documents, the specification among
+them, whose coverage bound the plan reads; the bound did not change, and the
+plan rebuilt from the last of them is the same file.
+
+The release run of the spares configuration on the same build passed with
+nothing open, in 758 s:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 176 s
+   PASS  drc          3 of 3 items passed, 753 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fpr_engine_spares: 31 passed; not applicable: lock, levels, faults
+
+================================  ===============  ===============
+Figure                            Release 1.1      Release 1.2
+================================  ===============  ===============
+Setup slack (ns)                  0.476            0.474
+Hold slack, fast (ns)             0.061            0.061
+Register skew, slow (ns)          0.528            0.526
+Insertion, core_clk slow (ns)     2.211            2.210
+Clock pin slew, typical (ps)      141              141
+Idle power ratio                  12.06%           12.06%
+Partial-load power ratio          26.86%           26.87%
+Placed cells                      39,412           41,612
+Cell area (um2)                   741,055          768,997
+================================  ===============  ===============
+
+Not run, as for release 1.0: density rules, the kit's extra DRC rules in the
+release run, and a transistor level check inside the SRAM macros. The
+``lock`` check was not applicable in the clean checkout. In the working
+checkout it passed for all three configurations.

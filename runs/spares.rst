@@ -7,8 +7,9 @@ Release 1.2 puts 100 clusters of spare cells into the final layout of release
 ``spares-gds``, ``spares-views`` and ``spares-tables``, and the sign-off is
 ``signoff/fpr_engine_spares.toml``. The figures below come from the build of
 commit 92d7227 in the working build folder, whose spares stages ran on the
-release 1.1 layout that the clean-checkout run of release 1.1 had also
-produced (its DEF checksum equal).
+release 1.1 layout (its DEF checksum equal to the release run's). The
+clean-checkout run of the same commit (Whole sign-off runs, section Release
+1.2 from a clean checkout) gave the same release 1.2 DEF to the byte.
 
 The base
 --------
@@ -145,6 +146,15 @@ figures were not checked against a fix. The first layout's failure shows
 that the keep-off list can grow: another start layout could push another
 long net into an antenna violation, which this stage then reports and does
 not mend.
+
+Sign-off's mutants check passed in every configuration, and its notes name
+surviving mutants that no test has been written for. On release 1.0's RTL,
+mutant 104 (``rx_phase == MONITOR`` held at 1 in the hop controller's state
+logic) survives. On release 1.1's RTL, which release 1.2 keeps, mutant 104
+and mutant 18 (``u_hop.best_set`` left without reset) survive. They were in
+the earlier whole runs too, and the bench of neither release has a run that
+kills them. Both releases' benches stay as released here, so these stay open
+for a later change to the bench.
 
 Three pieces repeat code that stays as it was. ``flow/spares/check_base.sh``
 is a copy of release 1.1's ``flow/eco/check_base.sh`` with the release, the

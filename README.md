@@ -99,6 +99,17 @@ The first layout broke the antenna rule on one release 1.1 net that the
 router moved off a spare cluster, and jumpers did not mend it. The plan now
 keeps the spares off that net's wiring (`runs/spares.rst`).
 
+From a clean checkout of commit 92d7227 with `build/` empty, `make signoff
+THREADS=8 SIGNOFF_CORES=14 SIGNOFF_FLAGS=--record` rebuilt releases 1.0 and
+1.1 byte for byte (their DEF and netlist checksums), and gave SIGNOFF PASS
+for `signoff/fpr_engine.toml`, `signoff/fpr_engine_holdoff.toml` and
+`signoff/fpr_engine_spares.toml`, with every own check passed on each layout
+and the coverage check passed, in 11,332 s. This is also release 1.1's first
+record from a single commit. `signoff run signoff/fpr_engine_spares.toml
+--release` on the same build gave SIGNOFF PASS with nothing open
+(`runs/signoff_whole.rst`, section Release 1.2 from a clean checkout).
+`signoff/pending` is empty.
+
 ## Targets and results
 
 Release 1.0 figures are from the release run above, release 1.1 and 1.2
@@ -183,7 +194,7 @@ only through `eco/rtl.patch`, and release 1.2 not at all.
 | `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, the ECO configuration's lock, design, bench, coverage and mutants on the patched copies, and the spares configuration's lock and design |
 
 Built files go to `build/`, which is not committed. `make signoff` takes about
-two and a quarter hours at `THREADS=8`, both releases included, and runs outside CI. The flow repeats its results exactly only at
+a little over three hours at `THREADS=8`, all three releases included, and runs outside CI. The flow repeats its results exactly only at
 one thread count, so the figures above come from `make signoff THREADS=8`.
 
 ## Repository
