@@ -362,3 +362,59 @@ specification (Release 1.1: hop hold-off).
      - Nothing is held after the reset, and HOP_HOLDOFF reads 0.
    * - Write to FLAGS while HOP_HELD is set by an event
      - The event wins, as for the other flags.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one output and adds one flag bit. The register range
+stays 0x0000 to 0x0060, and nothing else at the ports and registers changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Signal
+     - Dir
+     - Domain
+     - Meaning
+   * - ``afe_row_park``
+     - out
+     - core
+     - High whenever no band chip is driven: in the listen slot, the frame gap, the wait at a frame boundary and while stopped. Low in every band chip and while the core is in reset
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x020
+     - FLAGS
+     - RW1C
+     - 0
+     - [8] CLIPPED added: set when correction writes a pixel that it saturated to 0 or 4095
+
+The AFE sees ``afe_row_park`` rise at the third ``core_clk`` edge after
+``core_rst_n`` is released, and fall two edges after ``core_rst_n`` is
+asserted, because the core's reset passes a two-stage synchronizer and the
+park register resets to 0. The drive word is 0 in both cases. The rules for
+both changes are given in the specification (Release 1.3: parked rows and
+clipped pixels).
+
+.. list-table:: Requests that meet, added in release 1.3
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Write of 1 to CLIPPED while correction writes a clipped pixel
+     - The event wins: the bit stays 1.
+   * - Write of 0 to CLIPPED, or a write to another FLAGS bit
+     - CLIPPED keeps its value.
+   * - RUN cleared during a frame
+     - The frame ends as before. The rows are parked from the end of its last chip, through the gap, and while stopped.
+   * - Core reset during a band or in the frame gap
+     - ``afe_row_park`` and the drive word are 0 while the core is in reset, and the rows are parked from the first edge after it leaves reset. FLAGS, CLIPPED included, reads 0.

@@ -864,3 +864,72 @@ whose enable it needs, or the spare gate of its cluster with the gate's rule.
 Cluster ``c100``, in the north-east corner above the calibration column, has
 no candidate within 600 um, so a gate there is fed through the ``buf_4`` of
 cluster ``c099`` as well.
+
+Release 1.3: parked rows and clipped pixels
+-------------------------------------------
+
+Release 1.3 parks the rows whenever no band chip is driven and adds a flag
+for pixels that correction saturated. In release 1.2 ``afe_row_park`` is 1
+only in the listen slot, so after the last chip of a frame the last group's
+rows are driven at -1 for as long as the engine waits. The host also has no
+way to tell that correction clipped a pixel, which it needs to know before it
+lowers a gain or raises SHIFT. Everything else is as in release 1.2.
+
+Parked rows
+~~~~~~~~~~~
+
+``afe_row_park`` is 1 in every cycle in which no band chip is driven: in the
+listen slot as before, in the frame gap, in the wait at a frame boundary
+(START) and while the sequencer is stopped (IDLE). It falls with the strobe
+of chip 0 of band 0 and rises when the last chip of the last band, or of the
+listen slot, ends. The drive word is 0 whenever ``afe_row_park`` is 1.
+
+``core_rst_n`` passes a two-stage synchronizer on ``core_clk``, in both
+directions. The core leaves reset at the second rising edge at which
+``core_rst_n`` is seen high, and ``afe_row_park`` is 1 from the next edge,
+the third. It enters reset at the second edge at which ``core_rst_n`` is seen
+low, and ``afe_row_park`` is 0 from then until it leaves reset. The park
+register keeps its release 1.0 cell, which resets to 0, since a metal-only
+change cannot give it a set input.
+
+Clipped pixels
+~~~~~~~~~~~~~~
+
+FLAGS bit 8 (CLIPPED) is set at the edge at which correction writes a pixel
+whose quotient, before saturation, was below 0 or above 4095. A pixel that is
+exactly 0 or 4095 without saturation does not set it. As for the other flags,
+a write of 1 clears it, a write of 0 keeps it, an event in the same cycle as a
+clear wins, and a core reset clears it. Bits 31 to 9 of FLAGS are ignored on
+writes and read 0.
+
+CLIPPED has a register of its own outside the flags' clock gate, so the
+enable of that gate is the one of release 1.1.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 1.3 reaches the chip as a metal-only change of the release 1.2
+layout. The base layers, every cell and its place (fill included), the
+TopMetal1 grid and TopMetal2 stay as they are, and only Metal1 to Metal5 and
+Via1 to Via4 change. The patched RTL is synthesized with the release 1.0
+script. The registers whose next state changed are found as in release 1.1.
+Their new logic, with every net that it takes from release 1.2 proved equal
+by the solver, is mapped onto the spare kinds alone, and each mapped gate is
+bound to a free spare of its kind near its fan-in and fan-out. The binding is
+checked before routing for what metal alone cannot mend afterwards:
+
+* A net that already drives 8 loads and gains one gets a spare ``buf_2``
+  that takes one of its loads and the new one.
+* A new net longer than about 200 um is cut by spare ``buf_2`` cells into
+  legs that end within about 100 um of each input, because a spare input
+  has about 0.24 um2 of gate, which allows about 240 um of wire at the
+  antenna ratio of 200, and no diode can be added.
+* Every pin of a chosen spare needs a free access point with the wiring of
+  every other net held. A spare without one is skipped for the next of its
+  kind.
+
+CLIPPED is a spare ``sg13g2_sdfrbp_1`` on an ungated leaf of the tree chosen
+from the candidate clock table. Its reset is the nearest copy of the core
+reset, its ``SCE`` the nearest copy of ``scan_en``, and it is stitched into the
+nearest ``core_clk`` chain. The changed nets are routed with every other net's
+wiring held, so no other net changes.
