@@ -705,9 +705,210 @@ spares-signoff: spares-gds spares-views spares-tables
 	$(MAKE) --no-print-directory check-spares-base-bad || status=1; \
 	exit $$status
 
+# Release 1.3: parked rows and the CLIPPED flag, as a metal-only change of
+# the release 1.2 layout, which the stages above build unchanged. The patches
+# go on release 1.1's patched copies, since release 1.2 has its function.
+PC_DIR := build/$(DESIGN)_park_clip
+PC_STAMPS := $(PC_DIR)/stamps
+PC_LOGS := $(PC_DIR)/logs
+PC_SCRIPTS := flow/park_clip
+PC_PATCHES := $(ECO_PATCHES) eco/park_clip_rtl.patch eco/park_clip_bench.patch
+PC_RUNS := $(ECO_RUNS) +test=park +test=clip +test=park_reset
+
+INPUTS_pc_sources := design.json $(PC_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_SCRIPTS)/sources.py
+INPUTS_pc_synth := $(PC_DIR)/design.json $(PC_PATCHES) $(sort $(wildcard rtl/*.sv)) $(SYNTH_SCRIPT)
+INPUTS_pc_base := $(SPARES_DIR)/6_final.odb $(SPARES_DIR)/6_final.def $(SPARES_DIR)/6_final.v \
+  eco/release_1_2.sha256 $(PC_SCRIPTS)/check_base.sh
+INPUTS_pc_rtl := $(PC_DIR)/design.json $(PC_PATCHES) $(sort $(wildcard rtl/*.sv)) $(ECO_SCRIPTS)/registers.tcl
+INPUTS_pc_cones := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.v $(PC_DIR)/1_synth.v $(ECO_DIR)/rtl_new.json \
+  $(PC_DIR)/rtl_new.json $(PC_SCRIPTS)/netlist.tcl $(PC_SCRIPTS)/cones.py $(ECO_SCRIPTS)/cones.py $(PC_SCRIPTS)/map.py
+INPUTS_pc_access := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.def $(SETTINGS) $(PC_SCRIPTS)/access.tcl
+INPUTS_pc_bind := $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt $(SPARES_DIR)/6_final.def \
+  views/spares/spare_cells.txt views/spares/spare_clocks.txt $(ECO_DIR)/reports/scan_chains.txt $(PC_SCRIPTS)/bind.py
+INPUTS_pc_route := $(PC_DIR)/10_0_base.odb $(PC_DIR)/10_0_binding.tcl $(SETTINGS) $(SCRIPTS)/back_end.tcl \
+  $(PC_SCRIPTS)/route.tcl
+INPUTS_pc_check := $(PC_DIR)/10_1_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
+  $(SCRIPTS)/drv_misses.tcl $(SPARES_SCRIPTS)/check.tcl $(PC_SCRIPTS)/fanout.tcl
+INPUTS_pc_final := $(PC_DIR)/5_4_eco.odb $(PC_DIR)/reports/binding.txt $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl \
+  $(SCRIPTS)/extract.tcl $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py \
+  $(PC_SCRIPTS)/image.py
+INPUTS_pc_views := $(PC_DIR)/6_final.odb $(PC_DIR)/6_final.gds \
+  $(foreach corner,$(SPEF_CORNERS),$(PC_DIR)/6_final_$(corner).spef) $(MODE_SDCS) $(SETTINGS) \
+  $(SCRIPTS)/views.tcl $(SCRIPTS)/sdc_views.tcl $(SCRIPTS)/timing_views.tcl
+
+.PHONY: park-clip-sources park-clip-synth park-clip-base park-clip-cones park-clip-bind park-clip-route \
+  park-clip-check park-clip-gds park-clip-views park-clip-signoff update-park-clip check-park-clip-base \
+  check-park-clip-base-bad check-park-clip-gds check-park-clip-gds-bad
+
+park-clip-sources: $(PC_DIR)/design.json
+park-clip-synth: $(PC_DIR)/1_synth.v
+park-clip-base: $(PC_DIR)/10_0_base.odb
+park-clip-cones: $(PC_DIR)/10_0_mapped.json
+park-clip-bind: $(PC_DIR)/10_0_binding.tcl
+park-clip-route: $(PC_DIR)/10_1_route.odb
+park-clip-check: $(PC_DIR)/5_4_eco.odb
+park-clip-gds: $(PC_DIR)/6_final.gds
+park-clip-views: $(PC_DIR)/views/$(DESIGN).lef
+
+$(PC_STAMPS)/%.sum: FORCE
+	@mkdir -p $(PC_STAMPS)
+	@{ sha256sum $(INPUTS_pc_$*); echo "threads $(THREADS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PC_STAMPS)/synth.sum $(PC_STAMPS)/rtl.sum: $(PC_DIR)/design.json
+$(PC_STAMPS)/base.sum: $(SPARES_DIR)/6_final.gds
+$(PC_STAMPS)/cones.sum: $(PC_DIR)/10_0_base.odb $(PC_DIR)/1_synth.v $(PC_DIR)/rtl_new.json $(ECO_DIR)/rtl_new.json
+$(PC_STAMPS)/access.sum: $(PC_DIR)/10_0_base.odb
+$(PC_STAMPS)/bind.sum: $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt
+$(PC_STAMPS)/route.sum: $(PC_DIR)/10_0_binding.tcl
+$(PC_STAMPS)/check.sum: $(PC_DIR)/10_1_route.odb
+$(PC_STAMPS)/final.sum: $(PC_DIR)/5_4_eco.odb
+$(PC_STAMPS)/views.sum: $(PC_DIR)/6_final.gds
+
+$(PC_DIR)/design.json: $(PC_STAMPS)/sources.sum
+	python3 $(ECO_SCRIPTS)/sources.py --out $(PC_DIR)/src --design $@ $(addprefix --plusarg ,$(PC_RUNS)) $(PC_PATCHES)
+
+$(PC_DIR)/1_synth.v: $(PC_STAMPS)/synth.sum
+	@mkdir -p $(PC_LOGS)
+	cd $(PC_DIR)/src && SYNTH_DIR=$(abspath $(PC_DIR)) yosys -q -l $(abspath $(PC_LOGS))/1_synth.log \
+	  -c $(abspath $(SYNTH_SCRIPT))
+
+# the start is release 1.2's final layout, compared with its release run
+$(PC_DIR)/10_0_base.odb: $(PC_STAMPS)/base.sum
+	@mkdir -p $(PC_LOGS)
+	@BASE_DIR=$(SPARES_DIR) $(PC_SCRIPTS)/check_base.sh > $(PC_LOGS)/10_0_base.log 2>&1; status=$$?; \
+	  cat $(PC_LOGS)/10_0_base.log; exit $$status
+	cp $(SPARES_DIR)/6_final.odb $@
+
+check-park-clip-base:
+	@BASE_DIR=$(SPARES_DIR) $(PC_SCRIPTS)/check_base.sh
+
+# the check must fail on a DEF with one cell moved by 10 nm
+check-park-clip-base-bad: $(SPARES_DIR)/6_final.gds
+	@rm -rf $(PC_DIR)/bad_base; mkdir -p $(PC_DIR)/bad_base/reports $(PC_LOGS)
+	cp $(SPARES_DIR)/6_final.v $(PC_DIR)/bad_base/
+	cp $(SPARES_DIR)/reports/6_final_cells.rpt $(SPARES_DIR)/reports/6_final_func_timing.rpt $(PC_DIR)/bad_base/reports/
+	sed -f tests/cases/bad_base.sed $(SPARES_DIR)/6_final.def > $(PC_DIR)/bad_base/6_final.def
+	@! cmp -s $(SPARES_DIR)/6_final.def $(PC_DIR)/bad_base/6_final.def || { echo "the sed changed nothing"; exit 1; }
+	@BASE_DIR=$(PC_DIR)/bad_base $(PC_SCRIPTS)/check_base.sh > $(PC_LOGS)/check_base_bad.log 2>&1 || true
+	$(call expect_failure,$(PC_LOGS)/check_base_bad.log,"^FAIL base: 6_final.def",check_base)
+
+$(PC_DIR)/rtl_new.json: $(PC_STAMPS)/rtl.sum
+	@mkdir -p $(PC_LOGS)
+	RTL_DIR=$(PC_DIR)/src/rtl JSON=$@ yosys -q -l $(PC_LOGS)/10_0_rtl_new.log -c $(ECO_SCRIPTS)/registers.tcl
+
+# The changed registers' logic, taken from the release 1.2 netlist where the
+# solver proves a net equal, and mapped onto the spare kinds alone.
+$(PC_DIR)/10_0_mapped.json: $(PC_STAMPS)/cones.sum
+	@mkdir -p $(PC_DIR)/reports $(PC_LOGS)
+	LAYOUT_NETLIST=$(SPARES_DIR)/6_final.v NETLIST_OUT=$(PC_DIR)/10_0_base.v \
+	  yosys -q -l $(PC_LOGS)/10_0_netlist.log -c $(PC_SCRIPTS)/netlist.tcl
+	python3 $(PC_SCRIPTS)/cones.py $(PC_DIR)/10_0_base.v $(PC_DIR)/1_synth.v $(PC_DIR)/10_0_cones.tcl \
+	  --liberty $(CELL_LIB_TYP) --rtl-old $(ECO_DIR)/rtl_new.json --rtl-new $(PC_DIR)/rtl_new.json \
+	  --report $(PC_DIR)/reports/10_0_cones.rpt
+	python3 $(PC_SCRIPTS)/map.py $(PC_DIR)/10_0_base.v $(PC_DIR)/1_synth.v $(PC_DIR)/10_0_cones.tcl \
+	  --liberty $(CELL_LIB_TYP) --work $(PC_DIR)/map --out $@ --report $(PC_DIR)/reports/10_0_map.rpt
+	@cat $(PC_DIR)/reports/10_0_map.rpt
+
+# every spare pin's access with the other nets' wiring held
+$(PC_DIR)/reports/10_0_access.txt: $(PC_STAMPS)/access.sum
+	@mkdir -p $(PC_DIR)/reports $(PC_LOGS)
+	BUILD_DIR=$(PC_DIR) START_DEF=$(SPARES_DIR)/6_final.def $(OPENROAD) $(PC_SCRIPTS)/access.tcl \
+	  > $(PC_LOGS)/10_0_access.log 2>&1 || { tail -20 $(PC_LOGS)/10_0_access.log; exit 1; }
+	@grep "^access:" $(PC_LOGS)/10_0_access.log
+
+$(PC_DIR)/10_0_binding.tcl: $(PC_STAMPS)/bind.sum
+	@mkdir -p $(PC_DIR)/reports
+	python3 $(PC_SCRIPTS)/bind.py $(PC_DIR)/10_0_mapped.json $(SPARES_DIR)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) --spares views/spares/spare_cells.txt \
+	  --clocks views/spares/spare_clocks.txt --chains $(ECO_DIR)/reports/scan_chains.txt \
+	  --access $(PC_DIR)/reports/10_0_access.txt --edits $@ --listing $(PC_DIR)/reports/binding.txt \
+	  --chains-out $(PC_DIR)/reports/scan_chains.txt --frozen $(PC_DIR)/reports/frozen.toml \
+	  --start $(SPARES_DIR)/6_final.odb --report $(PC_DIR)/reports/10_0_binding.rpt
+	@cat $(PC_DIR)/reports/10_0_binding.rpt
+
+$(PC_DIR)/10_1_route.odb: $(PC_STAMPS)/route.sum
+	@mkdir -p $(PC_LOGS)
+	BUILD_DIR=$(PC_DIR) $(OPENROAD) $(PC_SCRIPTS)/route.tcl > $(PC_LOGS)/10_1_route.log 2>&1 \
+	  || { tail -20 $(PC_LOGS)/10_1_route.log; exit 1; }
+	@grep "^route:" $(PC_LOGS)/10_1_route.log
+	@cat $(PC_DIR)/reports/10_1_route.rpt
+
+# a check round on the extracted parasitics, fanout included; it adds nothing
+$(PC_DIR)/5_4_eco.odb: $(PC_STAMPS)/check.sum
+	@mkdir -p $(PC_LOGS)
+	BUILD_DIR=$(PC_DIR) EXTRACT_STAGE=10_1_route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(PC_LOGS)/10_1_extract.log 2>&1 \
+	  || { tail -20 $(PC_LOGS)/10_1_extract.log; exit 1; }
+	@status=0; for corner in timing typ; do \
+	  log=$(PC_LOGS)/10_2_check_$$corner.log; \
+	  BUILD_DIR=$(PC_DIR) CHECK_STAGE=10_1_route CHECK_CORNER=$$corner $(OPENROAD) $(SPARES_SCRIPTS)/check.tcl > $$log 2>&1 \
+	    || status=1; \
+	  grep "^PASS\|^FAIL\|^check:" $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	BUILD_DIR=$(PC_DIR) CHECK_STAGE=10_1_route $(OPENROAD) $(PC_SCRIPTS)/fanout.tcl > $(PC_LOGS)/10_2_fanout.log 2>&1 \
+	  || status=1; \
+	grep "^PASS\|^FAIL" $(PC_LOGS)/10_2_fanout.log || { tail -20 $(PC_LOGS)/10_2_fanout.log; status=1; }; \
+	exit $$status
+	cp $(PC_DIR)/10_1_route.odb $@
+
+$(PC_DIR)/6_final.gds: $(PC_STAMPS)/final.sum
+	$(call final_layout,$(PC_DIR))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(PC_SCRIPTS)/image.py -rd def_file=$(PC_DIR)/6_final.def \
+	  -rd binding_file=$(PC_DIR)/reports/binding.txt -rd lefs="$(LAYOUT_LEFS)" -rd image=$(PC_DIR)/reports/6_final_park_clip.png
+
+ifneq ($(BUILD_DIR),$(PC_DIR))
+$(PC_DIR)/views/$(DESIGN).lef: $(PC_STAMPS)/views.sum
+	$(call hand_off_views,$(PC_DIR))
+	cp $(PC_DIR)/reports/binding.txt $(PC_DIR)/reports/scan_chains.txt $(PC_DIR)/views/
+endif
+
+# after a run that changes the binding: the committed views, listings and
+# [frozen] table become copies of the built ones, which the rebuilt check compares
+PC_VIEWS := $(PC_DIR)/views/$(DESIGN)_slow.lib $(PC_DIR)/views/$(DESIGN)_fast.lib \
+  $(PC_DIR)/views/binding.txt $(PC_DIR)/views/scan_chains.txt
+
+update-park-clip:
+	@for view in $(PC_VIEWS) $(PC_DIR)/reports/frozen.toml; do \
+	  test -f $$view || { echo "no $$view: run make park-clip-views first"; exit 1; }; \
+	done
+	@mkdir -p views/park_clip
+	cp $(PC_VIEWS) views/park_clip/
+	cp $(PC_DIR)/reports/frozen.toml signoff/fpr_engine_park_clip.frozen.toml
+
+# Only Metal1 to Metal5 and Via1 to Via4 may differ from release 1.2. The
+# check must fail on a copy with shapes added on Activ and TopMetal1.
+GDS_METAL_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+check-park-clip-gds:
+	@$(PYTHON_EXE) scripts/compare_gds.py $(SPARES_DIR)/6_final.gds $(PC_DIR)/6_final.gds $(DESIGN) \
+	  --allowed $(GDS_METAL_LAYERS) | tee $(PC_DIR)/reports/gds_layers.txt
+
+check-park-clip-gds-bad: $(SPARES_DIR)/6_final.gds
+	@mkdir -p $(PC_DIR)/own/bad $(PC_LOGS)
+	$(PYTHON_EXE) tests/cases/bad_gds.py $(SPARES_DIR)/6_final.gds $(PC_DIR)/own/bad/6_final.gds
+	@$(PYTHON_EXE) scripts/compare_gds.py $(SPARES_DIR)/6_final.gds $(PC_DIR)/own/bad/6_final.gds $(DESIGN) \
+	  --allowed $(GDS_METAL_LAYERS) > $(PC_LOGS)/check_gds_bad.log 2>&1 || true
+	$(call expect_failure,$(PC_LOGS)/check_gds_bad.log,"^FAIL gds_layers",compare_gds)
+	@grep "^DIFF\|^FAIL" $(PC_LOGS)/check_gds_bad.log
+
+# release 1.3's sign-off and the project's own checks on its layout
+PC_OWN := BUILD_DIR=$(PC_DIR) RTL_DIR=$(PC_DIR)/src/rtl DESIGN_JSON=$(PC_DIR)/design.json \
+  CHAINS=$(PC_DIR)/reports/scan_chains.txt
+
+park-clip-signoff: park-clip-gds park-clip-views
+	@status=0; \
+	signoff run signoff/fpr_engine_park_clip.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/fpr_engine_park_clip || status=1; \
+	$(MAKE) --no-print-directory signoff-own $(PC_OWN) || status=1; \
+	$(MAKE) --no-print-directory check-park-clip-gds || status=1; \
+	$(MAKE) --no-print-directory check-park-clip-gds-bad || status=1; \
+	$(MAKE) --no-print-directory check-park-clip-base-bad || status=1; \
+	exit $$status
+
 # the whole sign-off: every stage from a clean checkout to the GDS and the
 # views, the signoff command in full, then the project's own checks, and
-# the same for the ECO of release 1.1 and the spares of release 1.2
+# the same for the ECO of release 1.1, the spares of release 1.2 and the
+# metal-only change of release 1.3
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
@@ -715,6 +916,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory spares-signoff || status=1; \
+	$(MAKE) --no-print-directory park-clip-signoff || status=1; \
 	exit $$status
 
 SIGNOFF_CORES ?= 8
