@@ -713,7 +713,7 @@ PC_STAMPS := $(PC_DIR)/stamps
 PC_LOGS := $(PC_DIR)/logs
 PC_SCRIPTS := flow/park_clip
 PC_PATCHES := $(ECO_PATCHES) eco/park_clip_rtl.patch eco/park_clip_bench.patch
-PC_RUNS := $(ECO_RUNS) +test=park +test=clip +test=park_reset
+PC_RUNS := $(ECO_RUNS) +test=park_clip
 
 INPUTS_pc_sources := design.json $(PC_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_SCRIPTS)/sources.py
 INPUTS_pc_synth := $(PC_DIR)/design.json $(PC_PATCHES) $(sort $(wildcard rtl/*.sv)) $(SYNTH_SCRIPT)
@@ -880,8 +880,10 @@ update-park-clip:
 GDS_METAL_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
 check-park-clip-gds:
+	@mkdir -p $(PC_DIR)/reports
 	@$(PYTHON_EXE) scripts/compare_gds.py $(SPARES_DIR)/6_final.gds $(PC_DIR)/6_final.gds $(DESIGN) \
-	  --allowed $(GDS_METAL_LAYERS) | tee $(PC_DIR)/reports/gds_layers.txt
+	  --allowed $(GDS_METAL_LAYERS) > $(PC_DIR)/reports/gds_layers.txt 2>&1; status=$$?; \
+	  cat $(PC_DIR)/reports/gds_layers.txt; exit $$status
 
 check-park-clip-gds-bad: $(SPARES_DIR)/6_final.gds
 	@mkdir -p $(PC_DIR)/own/bad $(PC_LOGS)

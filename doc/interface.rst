@@ -397,9 +397,9 @@ stays 0x0000 to 0x0060, and nothing else at the ports and registers changes.
      - 0
      - [8] CLIPPED added: set when correction writes a pixel that it saturated to 0 or 4095
 
-The AFE sees ``afe_row_park`` rise at the third ``core_clk`` edge after
-``core_rst_n`` is released, and fall two edges after ``core_rst_n`` is
-asserted, because the core's reset passes a two-stage synchronizer and the
+The AFE sees ``afe_row_park`` rise at the third rising ``core_clk`` edge at
+which ``core_rst_n`` is seen high, and fall at the second edge at which it is
+seen low, because the core's reset passes a two-stage synchronizer and the
 park register resets to 0. The drive word is 0 in both cases. The rules for
 both changes are given in the specification (Release 1.3: parked rows and
 clipped pixels).
