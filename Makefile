@@ -722,11 +722,13 @@ INPUTS_pc_base := $(SPARES_DIR)/6_final.odb $(SPARES_DIR)/6_final.def $(SPARES_D
 INPUTS_pc_rtl := $(PC_DIR)/design.json $(PC_PATCHES) $(sort $(wildcard rtl/*.sv)) $(ECO_SCRIPTS)/registers.tcl
 INPUTS_pc_cones := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.v $(PC_DIR)/1_synth.v $(ECO_DIR)/rtl_new.json \
   $(PC_DIR)/rtl_new.json $(PC_SCRIPTS)/netlist.tcl $(PC_SCRIPTS)/cones.py $(ECO_SCRIPTS)/cones.py $(PC_SCRIPTS)/map.py
-INPUTS_pc_access := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.def $(SETTINGS) $(PC_SCRIPTS)/access.tcl
-INPUTS_pc_bind := $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt $(SPARES_DIR)/6_final.def \
-  views/spares/spare_cells.txt views/spares/spare_clocks.txt $(ECO_DIR)/reports/scan_chains.txt $(PC_SCRIPTS)/bind.py
-INPUTS_pc_route := $(PC_DIR)/10_0_base.odb $(PC_DIR)/10_0_binding.tcl $(SETTINGS) $(SCRIPTS)/back_end.tcl \
-  $(PC_SCRIPTS)/route.tcl
+INPUTS_pc_access := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.def $(SETTINGS) $(PC_SCRIPTS)/access.tcl \
+  $(PC_SCRIPTS)/hold.tcl
+INPUTS_pc_route := $(PC_DIR)/10_0_base.odb $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt \
+  $(SPARES_DIR)/6_final.def views/spares/spare_cells.txt views/spares/spare_clocks.txt \
+  $(ECO_DIR)/reports/scan_chains.txt $(PC_SCRIPTS)/bind.py $(PC_SCRIPTS)/avoid.py $(PC_SCRIPTS)/avoid.txt $(SETTINGS) \
+  $(SCRIPTS)/back_end.tcl $(PC_SCRIPTS)/route.tcl $(PC_SCRIPTS)/route_held.tcl $(PC_SCRIPTS)/hold.tcl \
+  $(PC_SCRIPTS)/trim.tcl
 INPUTS_pc_check := $(PC_DIR)/10_1_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/drv_misses.tcl $(SPARES_SCRIPTS)/check.tcl $(PC_SCRIPTS)/fanout.tcl
 INPUTS_pc_final := $(PC_DIR)/5_4_eco.odb $(PC_DIR)/reports/binding.txt $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl \
@@ -736,7 +738,7 @@ INPUTS_pc_views := $(PC_DIR)/6_final.odb $(PC_DIR)/6_final.gds \
   $(foreach corner,$(SPEF_CORNERS),$(PC_DIR)/6_final_$(corner).spef) $(MODE_SDCS) $(SETTINGS) \
   $(SCRIPTS)/views.tcl $(SCRIPTS)/sdc_views.tcl $(SCRIPTS)/timing_views.tcl
 
-.PHONY: park-clip-sources park-clip-synth park-clip-base park-clip-cones park-clip-bind park-clip-route \
+.PHONY: park-clip-sources park-clip-synth park-clip-base park-clip-cones park-clip-route \
   park-clip-check park-clip-gds park-clip-views park-clip-signoff update-park-clip check-park-clip-base \
   check-park-clip-base-bad check-park-clip-gds check-park-clip-gds-bad
 
@@ -744,7 +746,6 @@ park-clip-sources: $(PC_DIR)/design.json
 park-clip-synth: $(PC_DIR)/1_synth.v
 park-clip-base: $(PC_DIR)/10_0_base.odb
 park-clip-cones: $(PC_DIR)/10_0_mapped.json
-park-clip-bind: $(PC_DIR)/10_0_binding.tcl
 park-clip-route: $(PC_DIR)/10_1_route.odb
 park-clip-check: $(PC_DIR)/5_4_eco.odb
 park-clip-gds: $(PC_DIR)/6_final.gds
@@ -759,8 +760,7 @@ $(PC_STAMPS)/synth.sum $(PC_STAMPS)/rtl.sum: $(PC_DIR)/design.json
 $(PC_STAMPS)/base.sum: $(SPARES_DIR)/6_final.gds
 $(PC_STAMPS)/cones.sum: $(PC_DIR)/10_0_base.odb $(PC_DIR)/1_synth.v $(PC_DIR)/rtl_new.json $(ECO_DIR)/rtl_new.json
 $(PC_STAMPS)/access.sum: $(PC_DIR)/10_0_base.odb
-$(PC_STAMPS)/bind.sum: $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt
-$(PC_STAMPS)/route.sum: $(PC_DIR)/10_0_binding.tcl
+$(PC_STAMPS)/route.sum: $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt
 $(PC_STAMPS)/check.sum: $(PC_DIR)/10_1_route.odb
 $(PC_STAMPS)/final.sum: $(PC_DIR)/5_4_eco.odb
 $(PC_STAMPS)/views.sum: $(PC_DIR)/6_final.gds
@@ -813,26 +813,36 @@ $(PC_DIR)/10_0_mapped.json: $(PC_STAMPS)/cones.sum
 # every spare pin's access with the other nets' wiring held
 $(PC_DIR)/reports/10_0_access.txt: $(PC_STAMPS)/access.sum
 	@mkdir -p $(PC_DIR)/reports $(PC_LOGS)
-	BUILD_DIR=$(PC_DIR) START_DEF=$(SPARES_DIR)/6_final.def $(OPENROAD) $(PC_SCRIPTS)/access.tcl \
+	BUILD_DIR=$(PC_DIR) BASE_DEF=$(SPARES_DIR)/6_final.def $(OPENROAD) $(PC_SCRIPTS)/access.tcl \
 	  > $(PC_LOGS)/10_0_access.log 2>&1 || { tail -20 $(PC_LOGS)/10_0_access.log; exit 1; }
 	@grep "^access:" $(PC_LOGS)/10_0_access.log
 
-$(PC_DIR)/10_0_binding.tcl: $(PC_STAMPS)/bind.sum
-	@mkdir -p $(PC_DIR)/reports
-	python3 $(PC_SCRIPTS)/bind.py $(PC_DIR)/10_0_mapped.json $(SPARES_DIR)/6_final.def \
-	  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) --spares views/spares/spare_cells.txt \
-	  --clocks views/spares/spare_clocks.txt --chains $(ECO_DIR)/reports/scan_chains.txt \
-	  --access $(PC_DIR)/reports/10_0_access.txt --edits $@ --listing $(PC_DIR)/reports/binding.txt \
-	  --chains-out $(PC_DIR)/reports/scan_chains.txt --frozen $(PC_DIR)/reports/frozen.toml \
-	  --start $(SPARES_DIR)/6_final.odb --report $(PC_DIR)/reports/10_0_binding.rpt
-	@cat $(PC_DIR)/reports/10_0_binding.rpt
+# Binding and route in rounds: a spare at a violation that the router cannot
+# mend with every other net held is set aside, and the logic bound again.
+PC_ROUNDS := 1 2 3 4 5 6
+PC_BIND = python3 $(PC_SCRIPTS)/bind.py $(PC_DIR)/10_0_mapped.json $(SPARES_DIR)/6_final.def \
+  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) --spares views/spares/spare_cells.txt \
+  --clocks views/spares/spare_clocks.txt --chains $(ECO_DIR)/reports/scan_chains.txt \
+  --access $(PC_DIR)/reports/10_0_access.txt --avoid $(PC_SCRIPTS)/avoid.txt --avoid $(PC_DIR)/reports/10_1_avoid.txt \
+  --edits $(PC_DIR)/10_0_binding.tcl --listing $(PC_DIR)/reports/binding.txt \
+  --chains-out $(PC_DIR)/reports/scan_chains.txt --frozen $(PC_DIR)/reports/frozen.toml \
+  --start $(SPARES_DIR)/6_final.odb --report $(PC_DIR)/reports/10_0_binding.rpt
 
 $(PC_DIR)/10_1_route.odb: $(PC_STAMPS)/route.sum
-	@mkdir -p $(PC_LOGS)
-	BUILD_DIR=$(PC_DIR) $(OPENROAD) $(PC_SCRIPTS)/route.tcl > $(PC_LOGS)/10_1_route.log 2>&1 \
-	  || { tail -20 $(PC_LOGS)/10_1_route.log; exit 1; }
-	@grep "^route:" $(PC_LOGS)/10_1_route.log
-	@cat $(PC_DIR)/reports/10_1_route.rpt
+	@mkdir -p $(PC_LOGS) $(PC_DIR)/reports
+	@rm -f $@; : > $(PC_DIR)/reports/10_1_avoid.txt; \
+	for round in $(PC_ROUNDS); do \
+	  $(PC_BIND) > $(PC_LOGS)/10_0_bind_$$round.log 2>&1 || { cat $(PC_LOGS)/10_0_bind_$$round.log; exit 1; }; \
+	  echo "round $$round: $$(head -2 $(PC_DIR)/reports/10_0_binding.rpt | tr '\n' ' ')"; \
+	  log=$(PC_LOGS)/10_1_route_$$round.log; \
+	  if BUILD_DIR=$(PC_DIR) $(OPENROAD) $(PC_SCRIPTS)/route.tcl > $$log 2>&1; then break; fi; \
+	  grep "^route:" $$log; \
+	  test -s $(PC_DIR)/reports/10_1_route_drc.rpt || { tail -20 $$log; exit 1; }; \
+	  python3 $(PC_SCRIPTS)/avoid.py $(PC_DIR)/reports/10_1_route_drc.rpt $(PC_DIR)/reports/binding.txt \
+	    views/spares/spare_cells.txt $(SPARES_DIR)/6_final.def --out $(PC_DIR)/reports/10_1_avoid.txt || exit 1; \
+	done; \
+	test -f $@ || { echo "no clean route in $(words $(PC_ROUNDS)) rounds"; exit 1; }
+	@cat $(PC_DIR)/reports/10_0_binding.rpt $(PC_DIR)/reports/10_1_route.rpt
 
 # a check round on the extracted parasitics, fanout included; it adds nothing
 $(PC_DIR)/5_4_eco.odb: $(PC_STAMPS)/check.sum

@@ -95,7 +95,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 
 class Spares:
-    def __init__(self, listing, access):
+    def __init__(self, listing, access, avoid):
         self.by_kind = defaultdict(list)
         self.cluster_of = {}
         self.used = {}
@@ -107,12 +107,22 @@ class Spares:
             self.by_kind[kind].append({"name": instance, "master": master, "at": (float(x), float(y)),
                                        "cluster": cluster})
             self.cluster_of[instance] = cluster
+        # a spare is skipped when a pin that a binding would use has no free
+        # access point with the other nets' wiring held
         self.blocked = set()
-        if access:
-            for line in open(access):
-                words = line.split()
-                if len(words) == 3 and words[2] == "0":
-                    self.blocked.add(words[0])
+        for line in open(access):
+            words = line.split()
+            if len(words) == 4 and words[0].startswith("spare_") and words[1] != "Q_N" and words[2] == "0":
+                self.blocked.add(words[0])
+        self.avoided_nets = set()
+        for path in avoid:
+            for line in open(path):
+                if line.strip() and not line.startswith("#"):
+                    name = line.split()[0]
+                    if name in self.cluster_of:
+                        self.blocked.add(name)
+                    else:
+                        self.avoided_nets.add(name)
 
     def take(self, kind, near, role, limit=None, exclude=()):
         best = None
@@ -140,7 +150,8 @@ def main():
     parser.add_argument("--spares", required=True, help="spare listing")
     parser.add_argument("--clocks", required=True, help="candidate clock table")
     parser.add_argument("--chains", required=True, help="scan chain listing of the spares layout")
-    parser.add_argument("--access", help="access table of the spares' pins with other wiring held")
+    parser.add_argument("--access", required=True, help="access table of the spares' pins with other wiring held")
+    parser.add_argument("--avoid", action="append", required=True, help="spares that a route showed unusable, with reasons")
     parser.add_argument("--edits", required=True, help="Tcl edits for the route stage")
     parser.add_argument("--listing", required=True, help="binding listing")
     parser.add_argument("--chains-out", required=True, help="chain listing with the new registers")
@@ -151,7 +162,7 @@ def main():
 
     mapped = json.loads(Path(arguments.mapped).read_text())
     layout = Layout(arguments.def_file, arguments.lef)
-    spares = Spares(arguments.spares, arguments.access)
+    spares = Spares(arguments.spares, arguments.access, arguments.avoid)
     notes = []
 
     def net_of(inst, pin):
@@ -323,18 +334,25 @@ def main():
         if far:
             target_points = [layout_or_spare(p, layout, spares) for p in far]
             anchor = min(existing, key=lambda e: manhattan(e, mean(target_points)))
-            buffer = spares.take("buffer", anchor, f"buffer of {net} for {role}", limit=LEG_UM)
-            if buffer is None:
-                sys.exit(f"bind: no free buffer within {LEG_UM} um of {net}")
+            options = [r for r in repeaters() if manhattan(r["at"], anchor) <= LEG_UM]
+            if not options:
+                sys.exit(f"bind: no free repeater within {LEG_UM} um of {net}")
+            buffer = min(options, key=lambda r: (r["rank"] > 0, manhattan(r["at"], anchor)))
+            for name in buffer["cells"]:
+                spares.used[name] = f"buffer of {net} for {role}"
+            first = buffer["cells"][0]
             if count + 1 > FANOUT:
                 moved = min(((inst, pin) for inst, pin in layout.nets[net] if inst != "PIN" and pin not in OUTPUT_PINS),
                             key=lambda p: manhattan(layout.pin_at(p[0]), buffer["at"]))
-                notes.append(f"{net} drives {count} loads: {buffer['name']} takes {moved[0]}/{moved[1]} and the new ones")
+                notes.append(f"{net} drives {count} loads: {first} takes {moved[0]}/{moved[1]} and the new ones")
                 far = far + [moved]
             else:
-                notes.append(f"{net}: {buffer['name']} drives the new loads {LEG_UM:.0f} um or more from its pins")
-            reused[net].append((buffer["name"], "A"))
-            route_new(buffer["name"], "X", far, f"{role} via {buffer['name']}")
+                notes.append(f"{net}: {first} drives the new loads {LEG_UM:.0f} um or more from its pins")
+            reused[net].append((first, "A"))
+            if len(buffer["cells"]) == 2:
+                inner = fresh_net()
+                new_nets[inner] = [(first, "Y"), (buffer["cells"][1], "A")]
+            route_new(buffer["cells"][-1], buffer["output"], far, f"{role} via {first}")
 
     def repeaters():
         """Free buffers, drivers and inverter pairs of one cluster."""
@@ -360,29 +378,12 @@ def main():
             if manhattan(source, there) <= LEG_UM:
                 direct.append(load)
                 continue
-            chain = []
-            current = there
-            limit = LAST_LEG_UM
-            progress = -20
-            while manhattan(source, current) > LEG_UM:
-                options = [s for s in repeaters()
-                           if manhattan(s["at"], current) <= limit
-                           and manhattan(s["at"], source) < manhattan(current, source) - progress]
-                if not options and limit < LEG_UM - 10:
-                    limit = LEG_UM - 10
-                    continue
-                if not options and manhattan(source, current) <= LEG_UM + 30:
-                    break
-                if not options:
-                    near = sorted((manhattan(s["at"], current), manhattan(s["at"], source), s["cells"][0]) for s in repeaters())[:5]
-                    sys.exit(f"bind: no repeater for the leg of {role} at {current}, source {source}, load {there}, nearest {near}")
-                best = min(options, key=lambda s: (manhattan(s["at"], source), s["rank"]))
-                for name in best["cells"]:
+            chain = shortest_chain(repeaters(), source, there)
+            if chain is None:
+                sys.exit(f"bind: no chain of repeaters for {role} from {source} to {there}")
+            for repeater in chain:
+                for name in repeater["cells"]:
                     spares.used[name] = f"leg of {role}"
-                chain.append(best)
-                current = best["at"]
-                limit = LEG_UM - 10
-                progress = 40
             previous = load
             for repeater in chain:
                 net = fresh_net()
@@ -392,8 +393,11 @@ def main():
                     new_nets[inner] = [(repeater["cells"][0], "Y"), (repeater["cells"][1], "A")]
                 previous = (repeater["cells"][0], "A")
             direct.append(previous)
-            notes.append(f"{role}: {len(chain)} repeaters over {manhattan(source, there):.0f} um "
-                         f"({', '.join(r['cells'][0] for r in chain)})")
+            if chain:
+                notes.append(f"{role}: {len(chain)} repeaters over {manhattan(source, there):.0f} um "
+                             f"({', '.join(r['cells'][0] for r in chain)})")
+            else:
+                notes.append(f"{role}: one leg of {manhattan(source, there):.0f} um, where no repeater lies on the way")
         net = fresh_net()
         new_nets[net] = [(inst, pin)] + direct
         return net
@@ -413,7 +417,8 @@ def main():
             flop_q_pins = pins
             continue
         if driver[0] == "input":
-            options = input_copies[driver[1]]
+            options = [c for c in input_copies[driver[1]] if c[0] not in spares.avoided_nets] \
+                or input_copies[driver[1]]
             points = [layout_or_spare(p, layout, spares) for p in pins]
             ranked = sorted(options, key=lambda c: (max(manhattan(c[1], p) for p in points)))
             roomy = [c for c in ranked if load_count(c[0]) + len(pins) <= FANOUT]
@@ -504,6 +509,57 @@ def main():
         out.write(f"edits           {len(edits)}\n")
         for note in notes:
             out.write(note + "\n")
+
+
+def shortest_chain(repeaters, source, load):
+    """The chain with the fewest repeaters, then the least wire, whose legs are
+    at most LEG_UM long, the last one, into the load, at most LAST_LEG_UM
+    where a repeater lies that near. Where spares set aside leave no such
+    chain, legs of up to 200 um serve."""
+    for leg in (LEG_UM, 200.0):
+        if manhattan(source, load) <= leg:
+            return []
+        chain = chain_with_legs(repeaters, source, load, leg)
+        if chain is not None:
+            return chain
+    return None
+
+
+def chain_with_legs(repeaters, source, load, leg):
+    import heapq
+    last_leg = LAST_LEG_UM if any(manhattan(r["at"], load) <= LAST_LEG_UM for r in repeaters) else leg
+    best = {}
+    queue = []
+    for index, repeater in enumerate(repeaters):
+        distance = manhattan(repeater["at"], load)
+        if distance <= last_leg:
+            cost = (1, distance, repeater["rank"])
+            best[index] = (cost, None)
+            heapq.heappush(queue, (cost, index))
+    done = set()
+    while queue:
+        cost, index = heapq.heappop(queue)
+        if index in done:
+            continue
+        done.add(index)
+        here = repeaters[index]["at"]
+        if manhattan(here, source) <= leg:
+            chain = []
+            while index is not None:
+                chain.append(repeaters[index])
+                index = best[index][1]
+            return chain[::-1]
+        for other, repeater in enumerate(repeaters):
+            if other in done:
+                continue
+            step = manhattan(repeater["at"], here)
+            if step > leg:
+                continue
+            candidate = (cost[0] + 1, cost[1] + step, cost[2] + repeater["rank"])
+            if other not in best or candidate < best[other][0]:
+                best[other] = (candidate, index)
+                heapq.heappush(queue, (candidate, other))
+    return None
 
 
 def node_key(entry):
