@@ -721,7 +721,8 @@ INPUTS_pc_base := $(SPARES_DIR)/6_final.odb $(SPARES_DIR)/6_final.def $(SPARES_D
   eco/release_1_2.sha256 $(PC_SCRIPTS)/check_base.sh
 INPUTS_pc_rtl := $(PC_DIR)/design.json $(PC_PATCHES) $(sort $(wildcard rtl/*.sv)) $(ECO_SCRIPTS)/registers.tcl
 INPUTS_pc_cones := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.v $(PC_DIR)/1_synth.v $(ECO_DIR)/rtl_new.json \
-  $(PC_DIR)/rtl_new.json $(PC_SCRIPTS)/netlist.tcl $(PC_SCRIPTS)/cones.py $(ECO_SCRIPTS)/cones.py $(PC_SCRIPTS)/map.py
+  $(PC_DIR)/rtl_new.json $(PC_SCRIPTS)/netlist.tcl $(PC_SCRIPTS)/cones.py $(ECO_SCRIPTS)/cones.py $(PC_SCRIPTS)/map.py \
+  $(PC_SCRIPTS)/avoid.txt
 INPUTS_pc_access := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.def $(SETTINGS) $(PC_SCRIPTS)/access.tcl \
   $(PC_SCRIPTS)/hold.tcl
 INPUTS_pc_route := $(PC_DIR)/10_0_base.odb $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt \
@@ -740,7 +741,7 @@ INPUTS_pc_views := $(PC_DIR)/6_final.odb $(PC_DIR)/6_final.gds \
 
 .PHONY: park-clip-sources park-clip-synth park-clip-base park-clip-cones park-clip-route \
   park-clip-check park-clip-gds park-clip-views park-clip-signoff update-park-clip check-park-clip-base \
-  check-park-clip-base-bad check-park-clip-gds check-park-clip-gds-bad
+  check-park-clip-base-bad check-park-clip-gds check-park-clip-gds-bad park-clip-coverage
 
 park-clip-sources: $(PC_DIR)/design.json
 park-clip-synth: $(PC_DIR)/1_synth.v
@@ -807,7 +808,8 @@ $(PC_DIR)/10_0_mapped.json: $(PC_STAMPS)/cones.sum
 	  --liberty $(CELL_LIB_TYP) --rtl-old $(ECO_DIR)/rtl_new.json --rtl-new $(PC_DIR)/rtl_new.json \
 	  --report $(PC_DIR)/reports/10_0_cones.rpt
 	python3 $(PC_SCRIPTS)/map.py $(PC_DIR)/10_0_base.v $(PC_DIR)/1_synth.v $(PC_DIR)/10_0_cones.tcl \
-	  --liberty $(CELL_LIB_TYP) --work $(PC_DIR)/map --out $@ --report $(PC_DIR)/reports/10_0_map.rpt
+	  --liberty $(CELL_LIB_TYP) --work $(PC_DIR)/map --avoid $(PC_SCRIPTS)/avoid.txt --out $@ \
+	  --report $(PC_DIR)/reports/10_0_map.rpt
 	@cat $(PC_DIR)/reports/10_0_map.rpt
 
 # every spare pin's access with the other nets' wiring held
@@ -902,6 +904,17 @@ check-park-clip-gds-bad: $(SPARES_DIR)/6_final.gds
 	  --allowed $(GDS_METAL_LAYERS) > $(PC_LOGS)/check_gds_bad.log 2>&1 || true
 	$(call expect_failure,$(PC_LOGS)/check_gds_bad.log,"^FAIL gds_layers",compare_gds)
 	@grep "^DIFF\|^FAIL" $(PC_LOGS)/check_gds_bad.log
+
+# The coverage that the spares left unused still give, for the record: the
+# release 1.3 DEF without the spares put into use. It reports and does not
+# judge, since the bound holds for the full set of release 1.2.
+park-clip-coverage: $(PC_DIR)/6_final.gds
+	@mkdir -p $(PC_DIR)/own
+	@awk 'NR > 2 && $$1 ~ /^spare_/ {print $$1}' $(PC_DIR)/reports/binding.txt > $(PC_DIR)/own/used_spares.txt
+	@awk 'NR == FNR {used[$$1] = 1; next} !($$1 == "-" && used[$$2])' $(PC_DIR)/own/used_spares.txt \
+	  $(PC_DIR)/6_final.def > $(PC_DIR)/own/unused_spares.def
+	@python3 scripts/check_spares.py $(PC_DIR)/own/unused_spares.def --spec $(SPEC) --lef $(CELL_LEF) \
+	  | tee $(PC_DIR)/reports/unused_spare_coverage.txt || true
 
 # release 1.3's sign-off and the project's own checks on its layout
 PC_OWN := BUILD_DIR=$(PC_DIR) RTL_DIR=$(PC_DIR)/src/rtl DESIGN_JSON=$(PC_DIR)/design.json \

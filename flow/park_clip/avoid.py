@@ -70,21 +70,23 @@ def main():
     if not violations:
         sys.exit("avoid: the route failed, but its report names no violation")
 
-    # A tie net that cannot be routed again sets aside every spare on it,
-    # since cutting any of them reroutes it. A layout net that the binding reuses and whose new route
-    # breaks a rule is not taken again where another copy serves. Otherwise
+    # A tie net that breaks a rule against a held net sets aside every spare
+    # on it, since cutting any of them changes it. A layout net that the
+    # binding reuses and whose new route breaks a rule is not taken again
+    # where another copy serves. Otherwise, a new net's violation included,
     # the nearest spare of the binding on a net of the violation goes.
     ties = tie_pins(arguments.def_file)
     found = {}
     for kind, layer, x, y, nets in violations:
         reason = f"{kind} on {layer} at ({x:.2f}, {y:.2f}) between {' and '.join(nets) or 'shapes'}"
         before = len(found)
+        new_nets = [net for net in nets if net.startswith("eco13_")]
         for net in nets:
-            if net in ties:
+            if net in ties and not new_nets:
                 for name in sorted(ties[net]):
                     if not name.startswith(net.rsplit("_", 1)[0] + "_tie"):
                         found.setdefault(name, reason)
-            elif not net.startswith("eco13_") and any(net in pins for pins in used.values()):
+            elif net not in ties and not new_nets and any(net in pins for pins in used.values()):
                 found.setdefault(net, reason)
         if len(found) > before:
             continue

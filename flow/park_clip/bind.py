@@ -515,8 +515,8 @@ def shortest_chain(repeaters, source, load):
     """The chain with the fewest repeaters, then the least wire, whose legs are
     at most LEG_UM long, the last one, into the load, at most LAST_LEG_UM
     where a repeater lies that near. Where spares set aside leave no such
-    chain, legs of up to 200 um serve."""
-    for leg in (LEG_UM, 200.0):
+    chain, longer legs serve, and the antenna check judges them."""
+    for leg in (LEG_UM, 200.0, 250.0, 320.0):
         if manhattan(source, load) <= leg:
             return []
         chain = chain_with_legs(repeaters, source, load, leg)

@@ -87,6 +87,7 @@ def main():
     parser.add_argument("cones", help="cone lists of the cone finder")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--work", required=True, help="folder for the mapping run")
+    parser.add_argument("--avoid", required=True, help="nets that a route showed unusable, left out of the terms")
     parser.add_argument("--out", required=True, help="mapped logic, as JSON")
     parser.add_argument("--report", required=True)
     parser.add_argument("--patterns", type=int, default=262144)
@@ -97,6 +98,10 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     lists = patch_lists(arguments.cones)
+    avoided = set()
+    for line in open(arguments.avoid):
+        if line.strip() and not line.startswith("#"):
+            avoided.add(line.split()[0])
     if lists.get("patch_gates") or lists.get("patch_removed"):
         sys.exit("map: new clock gates or removed cells need more than the spares")
     old = cones.Netlist(arguments.old)
@@ -122,6 +127,8 @@ def main():
         before = old_sig.of(old_net)
         literals = []
         for net in cone_nets(old, cells, reference):
+            if net in avoided:
+                continue
             value = old_sig.of(net)
             literals.extend([(net, False, value), (net, True, value ^ mask)])
         for flop in flops:
@@ -258,18 +265,19 @@ def old_reference(old, net):
 
 
 def cone_nets(old, cells, reference):
-    """Layout nets that a copied cone reads, each by its first proved copy."""
+    """Layout nets that a copied cone reads, with every proved copy."""
     nets = []
     stack = [reference]
     seen = set()
     while stack:
         words = tcl_words(stack.pop())
         if words[0] == "old":
-            kind, *rest = tcl_words(tcl_words(words[1])[0])
-            if kind == "pin":
-                net = old.cells[rest[0]]["pins"].get(rest[1])
-                if net is not None and net not in nets:
-                    nets.append(net)
+            for candidate in tcl_words(words[1]):
+                kind, *rest = tcl_words(candidate)
+                if kind == "pin":
+                    net = old.cells[rest[0]]["pins"].get(rest[1])
+                    if net is not None and net not in nets:
+                        nets.append(net)
         elif words[0] == "new" and words[1] in cells and words[1] not in seen:
             seen.add(words[1])
             stack.extend(reference for _, reference in (tcl_words(p) for p in tcl_words(cells[words[1]][3])))

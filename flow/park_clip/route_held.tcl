@@ -22,14 +22,15 @@ global_route -verbose
 # jumpers alone.
 # With the other nets held, a violation that the first rounds leave is one
 # that no later round mends, so the router stops early and the binding sets
-# the spare there aside.
+# the spare there aside. Pin access does not see the held wiring, so each
+# pin gets more candidate access points to choose from.
 set drc_file $report_dir/10_1_route_drc.rpt
 file delete $drc_file
-detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 16
+detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 16 -min_access_points 8
 for {set round 1} {$round < $antenna_iterations && [antenna_count 10_1_route_held] > 0} {incr round} {
   puts "route: antenna round $round"
   repair_antennas -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 16
+  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter 16 -min_access_points 8
 }
 puts "route: [antenna_count 10_1_route_held] antenna violations on the free nets"
 
