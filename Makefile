@@ -741,7 +741,7 @@ INPUTS_pc_views := $(PC_DIR)/6_final.odb $(PC_DIR)/6_final.gds \
 
 .PHONY: park-clip-sources park-clip-synth park-clip-base park-clip-cones park-clip-route \
   park-clip-check park-clip-gds park-clip-views park-clip-signoff update-park-clip check-park-clip-base \
-  check-park-clip-base-bad check-park-clip-gds check-park-clip-gds-bad park-clip-coverage
+  check-park-clip-base-bad check-park-clip-gds check-park-clip-gds-bad park-clip-coverage check-park-clip-fanout-bad
 
 park-clip-sources: $(PC_DIR)/design.json
 park-clip-synth: $(PC_DIR)/1_synth.v
@@ -916,6 +916,16 @@ park-clip-coverage: $(PC_DIR)/6_final.gds
 	@python3 scripts/check_spares.py $(PC_DIR)/own/unused_spares.def --spec $(SPEC) --lef $(CELL_LEF) \
 	  | tee $(PC_DIR)/reports/unused_spare_coverage.txt || true
 
+# the fanout check of the check round must fail on a ninth load
+check-park-clip-fanout-bad: $(PC_DIR)/5_4_eco.odb
+	@mkdir -p $(PC_DIR)/own/bad $(PC_LOGS)
+	ODB=$(PC_DIR)/10_1_route.odb BAD_ODB=$(PC_DIR)/own/bad/10_1_fanout.odb $(OPENROAD) tests/cases/bad_fanout.tcl \
+	  > $(PC_LOGS)/bad_fanout.log 2>&1
+	@BUILD_DIR=$(PC_DIR)/own/bad CHECK_STAGE=10_1_fanout $(OPENROAD) $(PC_SCRIPTS)/fanout.tcl \
+	  > $(PC_LOGS)/check_fanout_bad.log 2>&1 || true
+	$(call expect_failure,$(PC_LOGS)/check_fanout_bad.log,"^FAIL fanout",fanout)
+	@grep "^FAIL" $(PC_LOGS)/check_fanout_bad.log
+
 # release 1.3's sign-off and the project's own checks on its layout
 PC_OWN := BUILD_DIR=$(PC_DIR) RTL_DIR=$(PC_DIR)/src/rtl DESIGN_JSON=$(PC_DIR)/design.json \
   CHAINS=$(PC_DIR)/reports/scan_chains.txt
@@ -928,6 +938,8 @@ park-clip-signoff: park-clip-gds park-clip-views
 	$(MAKE) --no-print-directory check-park-clip-gds || status=1; \
 	$(MAKE) --no-print-directory check-park-clip-gds-bad || status=1; \
 	$(MAKE) --no-print-directory check-park-clip-base-bad || status=1; \
+	$(MAKE) --no-print-directory check-park-clip-fanout-bad || status=1; \
+	$(MAKE) --no-print-directory park-clip-coverage || status=1; \
 	exit $$status
 
 # the whole sign-off: every stage from a clean checkout to the GDS and the

@@ -4,7 +4,8 @@ set ::clock_tree_built 1
 load_stage $build_dir/$::env(CHECK_STAGE).odb
 set block [ord::get_db_block]
 
-# the kit's fanout limit, counted on the layout's own connections
+# The kit's fanout limit, counted on the layout's own connections. Antenna
+# diodes are not loads that the limit counts.
 set limit 8
 set over {}
 foreach net [$block getNets] {
@@ -13,7 +14,7 @@ foreach net [$block getNets] {
   }
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
       incr loads
     }
   }
