@@ -728,8 +728,7 @@ INPUTS_pc_access := $(PC_DIR)/10_0_base.odb $(SPARES_DIR)/6_final.def $(SETTINGS
 INPUTS_pc_route := $(PC_DIR)/10_0_base.odb $(PC_DIR)/10_0_mapped.json $(PC_DIR)/reports/10_0_access.txt \
   $(SPARES_DIR)/6_final.def views/spares/spare_cells.txt views/spares/spare_clocks.txt \
   $(ECO_DIR)/reports/scan_chains.txt $(PC_SCRIPTS)/bind.py $(PC_SCRIPTS)/avoid.py $(PC_SCRIPTS)/avoid.txt $(SETTINGS) \
-  $(SCRIPTS)/back_end.tcl $(PC_SCRIPTS)/route.tcl $(PC_SCRIPTS)/route_held.tcl $(PC_SCRIPTS)/hold.tcl \
-  $(PC_SCRIPTS)/trim.tcl
+  $(SCRIPTS)/back_end.tcl $(PC_SCRIPTS)/route.tcl $(PC_SCRIPTS)/route_held.tcl $(PC_SCRIPTS)/hold.tcl
 INPUTS_pc_check := $(PC_DIR)/10_1_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/drv_misses.tcl $(SPARES_SCRIPTS)/check.tcl $(PC_SCRIPTS)/fanout.tcl
 INPUTS_pc_final := $(PC_DIR)/5_4_eco.odb $(PC_DIR)/reports/binding.txt $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl \

@@ -494,11 +494,10 @@ def main():
         out.write(f'start = "{arguments.start}"\n')
         out.write('keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]\n')
         out.write('layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]\n')
-        out.write('reason = "release 1.3 puts spares of release 1.2 into use by metal alone; only the spare register '
-                  'joins the clock tree, and the listed spares change their connections"\n')
+        out.write('reason = "release 1.3 puts spares of release 1.2 into use by metal alone, so no cell moves and '
+                  'the masks below Metal1 stay; the spare register put into use is the clock tree\'s only new sink"\n')
         out.write("except = [\n")
-        for name in used:
-            out.write(f'  "{name}",  # {spares.used[name]}\n')
+        out.write(f'  "{flop_inst}",  # {spares.used[flop_inst]}, on {clock_net}\n')
         out.write("]\n")
         out.write("\n# every changed net of the binding, new nets and nets that gain or lose a pin\n")
         out.write(f'[[goal]]\nfigure = "nets_rerouted"\nmax = {len(changed)}\n')

@@ -1,7 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
 source flow/park_clip/hold.tcl
-source flow/park_clip/trim.tcl
 set ::clock_tree_built 1
 set started [clock seconds]
 load_stage $build_dir/10_0_base.odb
@@ -16,8 +15,6 @@ proc edit_error {edit message} {
 
 # binding edits
 set changed {}
-set lost {}
-set gained {}
 foreach edit $binding_edits {
   lassign $edit action inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -35,7 +32,6 @@ foreach edit $binding_edits {
         edit_error $edit "pin is not connected"
       }
       dict set changed [$old_net getName] $old_net
-      dict lappend lost [$old_net getName] {*}[pin_shapes $iterm]
       $iterm disconnect
     }
     connect {
@@ -47,12 +43,10 @@ foreach edit $binding_edits {
       }
       if {$old_net ne "NULL" && $old_net ne $net} {
         dict set changed [$old_net getName] $old_net
-        dict lappend lost [$old_net getName] {*}[pin_shapes $iterm]
-        $iterm disconnect
+          $iterm disconnect
       }
       $iterm connect $net
       dict set changed $net_name $net
-      dict set gained $net_name 1
     }
     default {
       edit_error $edit "unknown action $action"
@@ -62,20 +56,20 @@ foreach edit $binding_edits {
 set changed [dict create {*}[lsort -stride 2 -index 0 $changed]]
 puts "route: [llength $binding_edits] edits, [dict size $changed] changed nets"
 
-# nets that only lose pins are trimmed where they can be, and held
-set trimmed {}
-dict for {name shapes} $lost {
-  if {![dict exists $gained $name] && [trim_wire [dict get $changed $name] $shapes] >= 0} {
-    dict set trimmed $name 1
+# a net left with one pin needs no wiring and is not routed
+set bare {}
+dict for {name net} $changed {
+  if {[$net getITermCount] + [$net getBTermCount] < 2} {
+    dict set bare $name 1
   }
 }
-puts "route: [dict size $trimmed] nets that only lose pins trimmed"
-set free [dict filter $changed script {name net} {expr {![dict exists $trimmed $name]}}]
+puts "route: [dict size $bare] nets left with one pin lose their wiring"
+set free [dict filter $changed script {name net} {expr {![dict exists $bare $name]}}]
 
 set names [open $build_dir/10_1_changed.txt w]
 puts $names [join [dict keys $free] "\n"]
 close $names
-foreach net [dict values $free] {
+foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -421,7 +415,7 @@ if {[file exists $report_dir/10_1_route_drc.rpt]} {
 }
 set report [open $report_dir/10_1_route.rpt w]
 puts $report "changed_nets [dict size $changed]"
-puts $report "trimmed_nets [dict size $trimmed]"
+puts $report "bare_nets [dict size $bare]"
 puts $report "router_violations $markers"
 puts $report "antenna_violations $antennas"
 puts $report "unrouted_nets [llength $unrouted]"
