@@ -375,3 +375,87 @@ the scripts carry each fix.
        own, as for release 1.1.
      - sign-off ``routing`` and ``drc``
      - passes: 0 DRC violations
+
+Release 1.3
+-----------
+
+The plan for the parked rows and the clipped-pixel flag as a metal-only
+change was read against the requirements, the release 1.2 documents, RTL,
+bench, spare listings, flow scripts and sign-off configurations before the
+stage was written. The four serious cases below were found in it, and the
+specification and the scripts carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - q
+     - high
+     - The register's reset and ``SCE`` join the nearest copy of the core
+       reset and of ``scan_en``, and its logic reuses functional nets.
+       Repair filled those copies to 8 loads, so a ninth pin fails
+       sign-off's fanout check, as release 1.1's first layout did. The
+       check round did not look at fanout.
+     - A reused net that already drives 8 loads gets a spare buffer that
+       takes one of its loads and the new one, written into the binding
+       listing, and fanout joins the check round.
+     - sign-off ``electrical``; the check round's fanout, which fails on a
+       ninth load (``make check-park-clip-fanout-bad``)
+     - passes: one net (``_00794_``, 8 loads) got a buffer
+   * - r
+     - high
+     - The clip condition near correction and the FLAGS logic at the north
+       centre lie about 1 mm apart, so one new net of that length would end
+       on a spare input with about 0.24 um2 of gate, which allows about
+       240 um of wire at the antenna ratio of 200. No diode can be added,
+       and jumper rounds mended nothing in release 1.2.
+     - The binding cuts every new net longer than 170 um into legs of spare
+       buffers, drivers or inverter pairs, the last within 100 um of its
+       input where a repeater lies that near.
+     - sign-off ``antenna``; the route stage's antenna check
+     - passes: 0 antenna violations; the connection from the clip logic
+       to the register, 746 um, has 5 repeaters
+   * - s
+     - high
+     - With every other net held, a spare pin under a neighbour's wiring has
+       no access point, and the route ends open or with a short. Freeing the
+       neighbour pushes ``nets_rerouted`` over its exact bound.
+     - A table of every spare pin's free access points with the other nets'
+       wiring held is read by the binding. The route runs in rounds: a spare
+       or reused net at a violation that the router cannot mend is set
+       aside, with its reason, and the logic is bound again. Nets that only
+       lose pins are trimmed rather than routed again.
+     - sign-off ``frozen`` and ``goals`` (``nets_rerouted`` at the exact
+       count of the binding), ``routing`` and ``drc``
+     - passes: 91 changed nets, 0 other nets changed, 0 router violations
+       after the set-aside list of ``flow/park_clip/avoid.txt``
+   * - t
+     - high
+     - The full-load and partial-load runs clip pixels with their random
+       calibration words and end by asserting that every flag is 0, so with
+       CLIPPED in the model they fail on correct RTL. They also give the
+       power figures.
+     - In the release 1.3 bench they expect CLIPPED as the model gives it
+       and every other flag at 0, with the AFE stimulus unchanged.
+     - sign-off ``bench`` and ``gatesim``, ``make check-power`` on the
+       release 1.3 layout
+     - passes; the bench's FLAGS reads after each band add 13 host reads
+       to the full-load power window and 1 to the partial-load one
+
+Less serious points were carried into the plan as well. ``core_rst_n``
+passes a two-stage synchronizer, so the park rule and its tests count edges
+from its release (bench run ``park_clip``). A spare gate put into use takes
+``scan_en`` on its ``SCE`` (no spare gate was needed). The RTL patch keeps
+the enable of the flags gate, so CLIPPED has a register of its own on an
+ungated leaf (sign-off ``equiv``). The GDS comparison covers TopVia1 and
+TopVia2 too, and the integration notes' rule for a later fix keeps only the
+kinds that a functional fix can keep (``make check-park-clip-gds``). The run
+record gives the skew after the register's clock was chosen, since every
+ungated candidate leaf arrives 0.13 to 0.26 ns after the register middle
+(``runs/park_clip.rst``).

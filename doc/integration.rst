@@ -1100,6 +1100,90 @@ clocks, resets and scan are those of the specification's section on spare
 cells: a spare gate or register takes its clock from the nets that
 ``views/spares/spare_clocks.txt`` lists for its cluster, with that table
 regenerated on the changed layout, and a register put into use joins the
-nearest chain. Each fix is signed off as release 1.2 is, with a ``[frozen]``
-table whose ``start`` is the release 1.2 layout and whose ``keep`` adds
-``base_layers``.
+nearest chain. A functional fix changes the netlist and the logic, so its
+``[frozen]`` table keeps only what metal alone leaves as it is:
+``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, with the spares that it puts into use as the only
+exceptions, and ``layers`` naming TopVia1, TopMetal1, TopVia2 and TopMetal2.
+Release 1.3 is signed off so.
+
+Release 1.3
+-----------
+
+Release 1.3 parks the rows whenever no band chip is driven and adds FLAGS
+bit 8, CLIPPED (Interface of fpr_engine, section Release 1.3). It is a
+metal-only change of the release 1.2 layout: only Metal1 to Metal5 and Via1
+to Via4 differ, so the base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2
+masks of release 1.2 stay in use. The LEF equals ``views/fpr_engine.lef``
+byte for byte, and the SDC of both modes is release 1.2's. The GDS, the
+netlist, the SPEF of all three corners and both Liberty models are new
+(``build/fpr_engine_park_clip/views``). The models, the binding listing and
+the scan chain listing are committed in ``views/park_clip``.
+
+The models differ from release 1.2's where the changed nets run: the leaf of
+the clock tree that the new register joined, the scan chain that it was
+stitched into and the nets beside the new wiring. The figures below are
+those of ``scripts/liberty_summary.py`` on both sets of models, slow / fast,
+in ns.
+
+.. list-table:: Port timing that moved by more than 5 ps
+   :header-rows: 1
+
+   * - Interface
+     - Figure
+     - Release 1.2
+     - Release 1.3
+   * - AFE inputs
+     - setup / hold
+     - 0.225 / -0.083, 1.131 / 0.560
+     - 0.208 / -0.090, 1.132 / 0.567
+   * - AFE outputs
+     - clock to output, fastest port
+     - 2.448 / 1.068
+     - 2.467 / 1.076
+   * - Scan inputs (``core_clk``)
+     - setup / hold
+     - -0.113 / -0.204, 1.149 / 0.532
+     - -0.132 / -0.211, 1.157 / 0.535
+   * - Scan outputs (``core_clk``)
+     - clock to output, slowest port
+     - 3.429 / 1.375
+     - 3.447 / 1.382
+   * - ``core_clk`` insertion in the models
+     - shortest / longest
+     - 1.286 / 0.568, 2.121 / 0.895
+     - 1.294 / 0.571, 2.137 / 0.902
+
+Every other figure of the port timing tables moved by 3 ps or less.
+
+AFE
+~~~
+
+``afe_row_park`` is now high in the frame gap, in the wait at a frame
+boundary and while the sequencer is stopped, as well as in the listen slot,
+and the drive word is 0 whenever it is high. The AFE can therefore park its
+row drivers on this pin alone instead of decoding the strobes. The pin is
+still low while the core is in reset, because its register keeps its
+release 1.0 cell, which resets to 0. It rises at the third rising
+``core_clk`` edge at which ``core_rst_n`` is seen high and falls at the
+second edge at which it is seen low. An AFE that must park its rows during
+reset as well has to combine ``afe_row_park`` with ``core_rst_n``, since the
+drive word is 0 then too.
+
+Host
+~~~~
+
+FLAGS bit 8 (CLIPPED, write 1 to clear) is set when correction saturates a
+pixel to 0 or 4095. Software that reads FLAGS after a frame can use it to
+lower a gain or raise SHIFT. Writes of 0 to bit 8 keep it, so the usual
+read, then write back the bits that were read, clears it together with the
+other flags. Software written for release 1.2 that compares FLAGS with 0
+must mask bit 8.
+
+Later fixes
+~~~~~~~~~~~
+
+Release 1.3 used 40 of the 2,200 spares (``views/park_clip/binding.txt``).
+The rule for a further fix is the one above, on the release 1.3 layout, with
+the spares of that listing and those set aside in
+``flow/park_clip/avoid.txt`` left out.
