@@ -148,3 +148,43 @@ runs, section Release 1.2 from a clean checkout).
 The spares switch nothing: their inputs are tied and their clock pins held
 low, so they add only their leakage. The full-load figure rose by 0.02 mW,
 where the router moved nets beside the spares.
+
+Release 1.3
+-----------
+
+On the layout of release 1.3 (the parked rows and CLIPPED on the spares)
+``make check-power`` counted the same windows of the same runs with release
+1.3's bench and the netlist of that layout, in the working build's sign-off
+of release 1.3 (run record Release 1.3: parked rows and clipped pixels on
+the spares).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 20 21 21
+
+   * - Load
+     - Run
+     - Standard cells (mW)
+     - Ratio to full load
+     - Limit
+   * - Full load
+     - ``+test=workload``
+     - 30.88
+     - 100%
+     - n/a
+   * - Idle
+     - ``+test=idle``
+     - 3.73
+     - 12.1%
+     - 15%
+   * - Partial load
+     - ``+test=partial``
+     - 8.30
+     - 26.9%
+     - 35%
+
+The AFE stimulus and the pixel stream of the three runs are those of
+release 1.2, but the bench now reads FLAGS after each band, which adds 13
+host reads to the full-load window and 1 to the partial-load one. The 40
+spares put into use switch with the parked row flag, the clip condition and
+the host reads, and every figure moved by 0.01 mW.

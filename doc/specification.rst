@@ -927,6 +927,9 @@ checked before routing for what metal alone cannot mend afterwards:
 * Every pin of a chosen spare needs a free access point with the wiring of
   every other net held. A spare without one is skipped for the next of its
   kind.
+* A spare, or a reused net, at which the route with every other net held
+  breaks a rule is set aside with its reason in ``flow/park_clip/avoid.txt``,
+  and the logic is bound again.
 
 CLIPPED is a spare ``sg13g2_sdfrbp_1`` on an ungated leaf of the tree chosen
 from the candidate clock table. Its reset is the nearest copy of the core

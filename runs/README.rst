@@ -41,6 +41,9 @@ signoff_whole, release 1.1      sign-off             0.476       0           0.0
 spares, first layout            check round          0.474       0           0.062       0         n/a    62.9%
 spares, second layout           sign-off             0.474       0           0.061       0         0      62.9%
 signoff_whole, release 1.2      sign-off             0.474       0           0.061       0         0      62.9%
+park_clip, first routes         metal-only route     n/a         n/a         n/a         n/a       13     62.9%
+park_clip, patches not held     sign-off             0.468       0           0.058       n/a       13     62.9%
+park_clip, final                sign-off             0.468       0           0.058       n/a       0      62.9%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -53,3 +56,4 @@ The ECO layouts start from the final database of release 1.0 and route only the 
 Their setup and hold are those of the flow's final reports, and their DRC counts are sign-off's where its run reached ``drc``.
 The sign-off runs of the second and fourth ECO layouts were stopped once their failures were known.
 The spares layouts start from the final database of release 1.1. The first broke the antenna rule on one net, which the check round does not judge, and was not signed off.
+The release 1.3 layouts route only their changed nets with every other net held, so they have no global-route overflow of their own. The DRC column of their routes is the router's count in the held route, the worst of the rounds, and of the second layout sign-off's ``routing`` count, which found what the held route had missed.

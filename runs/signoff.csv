@@ -33,6 +33,23 @@ fpr_engine_holdoff,setup_slack_ns,0.476113
 fpr_engine_holdoff,synth_cells,29481
 fpr_engine_holdoff,timed_endpoints,31758
 fpr_engine_holdoff,wire_length_um,2.33489e+06
+fpr_engine_park_clip,bench_band_cycles,4032
+fpr_engine_park_clip,bench_latency_cycles,76
+fpr_engine_park_clip,bench_power_end_ns,1.88618e+06
+fpr_engine_park_clip,bench_power_start_ns,1.24037e+06
+fpr_engine_park_clip,cell_area_um2,768997
+fpr_engine_park_clip,core_area_um2,2.83505e+06
+fpr_engine_park_clip,die_area_um2,2.91066e+06
+fpr_engine_park_clip,excepted_endpoints,7602
+fpr_engine_park_clip,exceptions,16
+fpr_engine_park_clip,hold_slack_ns,0.057574
+fpr_engine_park_clip,max_delays_ns,30
+fpr_engine_park_clip,period_ns,10
+fpr_engine_park_clip,power_mw,13.8193
+fpr_engine_park_clip,setup_slack_ns,0.468211
+fpr_engine_park_clip,synth_cells,29751
+fpr_engine_park_clip,timed_endpoints,31764
+fpr_engine_park_clip,wire_length_um,2.36882e+06
 fpr_engine_spares,bench_band_cycles,4032
 fpr_engine_spares,bench_latency_cycles,76
 fpr_engine_spares,bench_power_end_ns,1.88618e+06
