@@ -235,6 +235,12 @@ on the working build, 2,093 s:
    SIGNOFF PASS fpr_engine_park_clip: 31 passed; not applicable: levels, faults, record
    signoff-own: all 7 checks passed on build/fpr_engine_park_clip/6_final.odb
 
+The first sign-off's ``[frozen]`` table named all 40 spares put into use as
+exceptions, and ``frozen`` failed it: "39 frozen.except names that match no
+change". An exception must match a change of a kind that is kept, and the
+spares change only their wiring, except the register, which joins the clock
+tree. The generated table now names the register alone, with its reason.
+
 The mutants check passed with the two survivors above in its notes. The scan
 check shifted chain 1 intact with 1,428 registers, the new one among them,
 read from the new chain listing. The base, GDS and fanout checks each failed
@@ -324,3 +330,23 @@ Open points
 * The new wiring detours round the clusters set aside: the connection to
   ``c_rdata[8]`` takes 9 repeaters. Every path meets setup (sign-off's worst
   slack is +0.468 ns), so this was left.
+
+Repeated code
+-------------
+
+``duplicates --change`` against the release 1.2 records found these runs of
+six or more like lines, left in place:
+
+* ``flow/park_clip/check_base.sh`` repeats the base checks of releases 1.1
+  and 1.2, which stay as released. The new one takes the release as a
+  setting.
+* ``route.tcl`` walks a wire's path shapes in three places and ``hold.tcl``
+  in one, and ``map.py`` sends its proofs to the solver as the cone finder
+  of release 1.1 does.
+* ``bind.py``, ``avoid.py`` and ``image.py`` each read the DEF sections they
+  need, and ``image.py`` loads the layout as the other picture scripts do.
+* The Makefile's stamp and stage rules of release 1.3 follow those of the
+  earlier releases.
+
+The scan ran after the clean-checkout run of the build content had started,
+so the scripts were left as they are.
