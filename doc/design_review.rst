@@ -429,12 +429,14 @@ specification and the scripts carry each fix.
      - A table of every spare pin's free access points with the other nets'
        wiring held is read by the binding. The route runs in rounds: a spare
        or reused net at a violation that the router cannot mend is set
-       aside, with its reason, and the logic is bound again. Nets that only
-       lose pins are trimmed rather than routed again.
+       aside, with its reason, and the logic is bound again. The held
+       wiring keeps its minimum-area patches.
      - sign-off ``frozen`` and ``goals`` (``nets_rerouted`` at the exact
        count of the binding), ``routing`` and ``drc``
      - passes: 91 changed nets, 0 other nets changed, 0 router violations
-       after the set-aside list of ``flow/park_clip/avoid.txt``
+       after the set-aside list of ``flow/park_clip/avoid.txt``; the layout
+       before it failed ``routing`` and ``lvs`` on a held patch
+       (``runs/park_clip.rst``)
    * - t
      - high
      - The full-load and partial-load runs clip pixels with their random

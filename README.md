@@ -110,42 +110,76 @@ record from a single commit. `signoff run signoff/fpr_engine_spares.toml
 (`runs/signoff_whole.rst`, section Release 1.2 from a clean checkout).
 `signoff/pending` is empty.
 
+## Release 1.3
+
+Release 1.3 parks the rows whenever no band chip is driven (`afe_row_park`
+is now high in the frame gap, at a frame boundary and while stopped, as well
+as in the listen slot) and adds FLAGS bit 8, CLIPPED, set when correction
+saturates a pixel (specification, section Release 1.3: parked rows and
+clipped pixels). Release 1.3 is commit 59ff22d, and every later commit
+changes only documents and run records.
+
+It is a metal-only change of the release 1.2 layout, which `make` still
+builds unchanged: only Metal1 to Metal5 and Via1 to Via4 differ
+(`make check-park-clip-gds`), so the base layers, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 masks of release 1.2 stay in use. The RTL and bench
+changes are patches in `eco/` on release 1.1's patched copies. The changed
+registers' logic is taken from the release 1.2 netlist where z3 proves a net
+equal, mapped onto the spare kinds alone, and bound to 40 free spares, with
+repeaters on every connection over 170 um. The changed nets are routed with
+every other net's wiring held, and the spare register joins an ungated leaf
+of the tree from the candidate table (`runs/park_clip.rst`).
+
+![Release 1.3 layout, with the spares put into use marked in yellow and the new wiring in red, between the row sequencer in the west, the register file at the north centre and correction in the east](doc/images/layout_park_clip.png)
+
+| Metal-only figure | Goal | Release 1.3 |
+|---|---|---|
+| Cells added, removed, moved or resized | 0 | 0 |
+| Spares put into use | from the release 1.2 listing | 40: 11 gates of the logic, the register, 25 repeater cells on long connections, and 3 buffers on reused nets, one of them for a net with 8 loads |
+| Nets rerouted | at most the 91 changed nets of the binding | 91: 40 new nets and 51 that gain or lose a pin, 2 of them left with one pin |
+| Masks changed | Metal1 to Metal5 and Via1 to Via4 only | 9: Metal1 to Metal5 and Via1 to Via4; the base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 equal release 1.2's |
+| LEF | equal to release 1.0's | equal |
+
+SIGNOFFSTATUS
+
 ## Targets and results
 
 Release 1.0 figures are from the release run above, release 1.1 and 1.2
-figures from their runs. The SRAM figures rest on the kit's Liberty views at
+figures from their runs, and release 1.3 figures from the working build's
+sign-off of release 1.3 (`runs/park_clip.rst`). The SRAM figures rest on the kit's Liberty views at
 each corner.
 
-| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Release 1.2 (spares) | Run |
-|---|---|---|---|---|---|
-| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.432 ns worst setup slack over both modes and corners | +0.476 ns | +0.474 ns | sign-off `slack` |
-| Hold, slow, typical and fast, both modes | slack at least 0 | +0.061 ns worst hold slack (fast corner) | +0.061 ns (fast corner) | +0.061 ns (fast corner) | sign-off `slack` |
-| `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | met | met | sign-off `slack` |
-| Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | met | met | sign-off `slack`, `sdc` |
-| Latency, last beat to first pixel | at most 80 cycles | 76 cycles | 76 cycles | 76 cycles | bench `workload` |
-| Band cycles at full load | at most 4,032 | 4,032 | 4,032 | 4,032 | bench `workload` |
-| Clock insertion delay, slow | at most 2.7 ns | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | `make check-clock-tree` |
-| Clock skew, slow | within 0.6 ns | 0.528 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | 0.528 ns, the same with the macro pins | 0.526 ns, the same with the macro pins | `make check-clock-tree` |
-| Clock pin slew, typical | at most 150 ps | 136 ps | 141 ps | 141 ps | sign-off `clocks` |
-| Flops behind clock gates | at least 90% | 97.4% | 97.3% | 95.7%, with the 100 spare registers counted as ungated | `make check-clock-gating` |
-| Idle power against full load | at most 15% | 12.0% (3.71 of 30.84 mW) | 12.1% (3.72 of 30.85 mW) | 12.1% (3.72 of 30.87 mW) | `make check-power` |
-| Partial-load power against full load | at most 35% | 26.8% (8.27 of 30.84 mW) | 26.9% (8.29 of 30.85 mW) | 26.9% (8.29 of 30.87 mW) | `make check-power` |
-| Static IR drop per rail | within 2% | 0.04% on VDD and on VSS, fed at every TopMetal1 pin shape | 0.04% | 0.04% | sign-off `ir` |
-| Outline | about 1.6:1, 54% starting utilization | die 2,150.88 x 1,353.24 um, core 2,130.72 x 1,330.56 um, 1.601:1, 54.1% at the floorplan, 61.8% routed | the same outline, 61.9% routed | the same outline, 62.9% routed | `make check-outline`, sign-off `goals` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | sign-off `routing`, `make check-top-metal` |
-| DRC and LVS | clean, no waiver | clean | clean | clean | sign-off `drc`, `lvs` |
-| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,291 placed with buffers, ties, 404 delay cells and 63 diodes | 29,474 synthesized logic cells; 39,412 placed, with 404 delay cells and 66 diodes | 29,474 synthesized logic cells; 41,612 placed, 2,200 of them spares | sign-off `size`, flow report |
-| Macros placed | 6 | 6, 1,013,212 um2 | the same | the same | sign-off `macros` |
-| Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | 3 x 1,427, 1,438 and 90 flops, shifted intact | as release 1.1; the spare registers are on no chain | `make check-scan` |
-| Control outputs after reset | never unknown | known from the end of reset | known from the end of reset | known from the end of reset | `make check-reset-x` |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO) | Release 1.2 (spares) | Release 1.3 (metal only) | Run |
+|---|---|---|---|---|---|---|
+| `core_clk` setup, slow corner, func | 10 ns with 0.3 ns uncertainty, 5% derate | +0.432 ns worst setup slack over both modes and corners | +0.476 ns | +0.474 ns | +0.468 ns | sign-off `slack` |
+| Hold, slow, typical and fast, both modes | slack at least 0 | +0.061 ns worst hold slack (fast corner) | +0.061 ns (fast corner) | +0.061 ns (fast corner) | +0.058 ns (fast corner) | sign-off `slack` |
+| `hclk` and shift mode (25 MHz) | 20 ns and 40 ns | met | met | met | met | sign-off `slack` |
+| Port budgets | `afe_` 4.5 ns, `pix_` 4.0 ns, `ahb_` 10 ns outside | met | met | met | met | sign-off `slack`, `sdc` |
+| Latency, last beat to first pixel | at most 80 cycles | 76 cycles | 76 cycles | 76 cycles | 76 cycles | bench `workload` |
+| Band cycles at full load | at most 4,032 | 4,032 | 4,032 | 4,032 | 4,032 | bench `workload` |
+| Clock insertion delay, slow | at most 2.7 ns | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.21 ns (`core_clk`), 1.03 ns (`hclk`) | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) | `make check-clock-tree` |
+| Clock skew, slow | within 0.6 ns | 0.528 ns over the registers, and the same with the six macro clock pins counted 0.5 ns later, their planned lead | 0.528 ns, the same with the macro pins | 0.526 ns, the same with the macro pins | 0.535 ns, the same with the macro pins | `make check-clock-tree` |
+| Clock pin slew, typical | at most 150 ps | 136 ps | 141 ps | 141 ps | 141 ps | sign-off `clocks` |
+| Flops behind clock gates | at least 90% | 97.4% | 97.3% | 95.7%, with the 100 spare registers counted as ungated | 95.7%, the spare register in use counted as ungated | `make check-clock-gating` |
+| Idle power against full load | at most 15% | 12.0% (3.71 of 30.84 mW) | 12.1% (3.72 of 30.85 mW) | 12.1% (3.72 of 30.87 mW) | 12.1% (3.73 of 30.88 mW) | `make check-power` |
+| Partial-load power against full load | at most 35% | 26.8% (8.27 of 30.84 mW) | 26.9% (8.29 of 30.85 mW) | 26.9% (8.29 of 30.87 mW) | 26.9% (8.30 of 30.88 mW) | `make check-power` |
+| Static IR drop per rail | within 2% | 0.04% on VDD and on VSS, fed at every TopMetal1 pin shape | 0.04% | 0.04% | 0.04% | sign-off `ir` |
+| Outline | about 1.6:1, 54% starting utilization | die 2,150.88 x 1,353.24 um, core 2,130.72 x 1,330.56 um, 1.601:1, 54.1% at the floorplan, 61.8% routed | the same outline, 61.9% routed | the same outline, 62.9% routed | the same outline, 62.9% routed | `make check-outline`, sign-off `goals` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | as required, and only Metal1 to Metal5 and Via1 to Via4 changed | sign-off `routing`, `make check-top-metal` |
+| DRC and LVS | clean, no waiver | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| Cells | about 32,000 | 29,410 synthesized logic cells at `LANES` = 16; 39,291 placed with buffers, ties, 404 delay cells and 63 diodes | 29,474 synthesized logic cells; 39,412 placed, with 404 delay cells and 66 diodes | 29,474 synthesized logic cells; 41,612 placed, 2,200 of them spares | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use | sign-off `size`, flow report |
+| Macros placed | 6 | 6, 1,013,212 um2 | the same | the same | the same | sign-off `macros` |
+| Scan | four `core_clk` chains, one `hclk` chain | 4 x 1,427 and 90 flops, shifted intact | 3 x 1,427, 1,438 and 90 flops, shifted intact | as release 1.1; the spare registers are on no chain | as release 1.1, chain 1 with 1,428 flops, the spare register among them | `make check-scan` |
+| Control outputs after reset | never unknown | known from the end of reset | known from the end of reset | known from the end of reset | known from the end of reset | `make check-reset-x` |
 
 Standard-cell power at full load, idle and partial load is 30.84, 3.71 and
 8.27 mW for release 1.0, 30.85, 3.72 and 8.29 mW for release 1.1, and 30.87,
-3.72 and 8.29 mW for release 1.2 (typical corner, extracted typical
-parasitics, `doc/power.rst`).
+3.72 and 8.29 mW for release 1.2, and 30.88, 3.73 and 8.30 mW for release
+1.3 (typical corner, extracted typical parasitics, `doc/power.rst`).
 
 The RTL of release 1.0 is frozen at commit aa3ff5c. Release 1.1 changes it
-only through `eco/rtl.patch`, and release 1.2 not at all.
+only through `eco/rtl.patch`, release 1.2 not at all, and release 1.3 only
+through `eco/park_clip_rtl.patch` on release 1.1's patched copies.
 
 ## Documents
 
@@ -165,10 +199,10 @@ only through `eco/rtl.patch`, and release 1.2 not at all.
 | OpenROAD and OpenSTA | floorplan, placement, clock tree, routing and timing |
 | Yosys with its built-in `read_slang` | synthesis |
 | Verilator and Icarus Verilog | testbench and four-state simulation |
-| KLayout | layout views and GDS |
-| Python 3 with NumPy | reference model, the ECO's cone comparison, and the spares' plan and coverage check |
-| z3 | proofs of the ECO's changed registers and copied cones |
-| GNU patch | the ECO's patches on copies of the RTL and testbench |
+| KLayout | layout views, GDS and release 1.3's layer-by-layer GDS comparison |
+| Python 3 with NumPy | reference model, the ECO's cone comparison, the spares' plan and coverage check, and release 1.3's mapping and binding |
+| z3 | proofs of the ECOs' changed registers, copied cones and release 1.3's rectified terms |
+| GNU patch | the ECOs' patches on copies of the RTL and testbench |
 | IHP SG13G2 PDK in `$PDK_ROOT` | cells, SRAM macros and rules |
 
 ## Build and test
@@ -191,11 +225,18 @@ only through `eco/rtl.patch`, and release 1.2 not at all.
 | `make check-spares`, `make check-spares-bad` | every row point within the specification's bound of a spare of each kind, and the same check on a DEF without one cluster, which must fail |
 | `make check-spares-base`, `make check-spares-base-bad` | the spares stage's start compared with the release 1.1 run, and the same check on a DEF with one cell moved, which must fail |
 | `make update-spares` | the committed views and tables in `views/spares` replaced by the built ones |
-| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, the ECO configuration's lock, design, bench, coverage and mutants on the patched copies, and the spares configuration's lock and design |
+| `make park-clip-sources`, `make park-clip-cones`, `make park-clip-route`, `make park-clip-check`, `make park-clip-gds`, `make park-clip-views` | release 1.3: patched copies and their design file, the changed logic mapped onto the spare kinds, binding and metal-only route in rounds, the check round on the extracted parasitics with fanout, the GDS and the views, all in `build/fpr_engine_park_clip` |
+| `make park-clip-signoff` | `signoff run signoff/fpr_engine_park_clip.toml`, the project's own checks on the release 1.3 layout, the GDS comparison with release 1.2, the bad inputs of the base, GDS and fanout checks, and the coverage of the unused spares |
+| `make check-park-clip-gds`, `make check-park-clip-gds-bad` | the layers of the release 1.3 GDS that differ from release 1.2's, failing on any but Metal1 to Metal5 and Via1 to Via4, and the same check on a copy with shapes added on Activ and TopMetal1, which must fail |
+| `make check-park-clip-base`, `make check-park-clip-base-bad` | the release 1.3 stages' start compared with the release 1.2 run, and the same check on a DEF with one cell moved, which must fail |
+| `make update-park-clip` | the committed views, listings and `[frozen]` table of release 1.3 replaced by the built ones |
+| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, the ECO configuration's lock, design, bench, coverage and mutants on the patched copies, the spares configuration's lock and design, and release 1.3's lock, design, bench, coverage and mutants on its patched copies |
 
-Built files go to `build/`, which is not committed. `make signoff` takes about
-a little over three hours at `THREADS=8`, all three releases included, and runs outside CI. The flow repeats its results exactly only at
-one thread count, so the figures above come from `make signoff THREADS=8`.
+Built files go to `build/`, which is not committed. `make signoff` takes
+a little over three hours at `THREADS=8` for releases 1.0 to 1.2, and the
+stages and sign-off of release 1.3 add about an hour. It runs outside CI. The flow
+repeats its results exactly only at one thread count, so the figures above
+come from `make signoff THREADS=8`.
 
 ## Repository
 
@@ -204,11 +245,11 @@ one thread count, so the figures above come from `make signoff THREADS=8`.
 | `rtl/` | SystemVerilog of the engine, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and golden-data generator |
-| `flow/` | constraints by mode and flow scripts by stage, with the ECO's scripts in `flow/eco` and the spares stage in `flow/spares` |
-| `signoff/` | sign-off configurations (release 1.0, the ECO and the spares) and limits |
-| `eco/` | release 1.1 as patches to the RTL and testbench of release 1.0, and the checksums of the release 1.0 and 1.1 netlists and layouts |
+| `flow/` | constraints by mode and flow scripts by stage, with the ECO's scripts in `flow/eco`, the spares stage in `flow/spares` and release 1.3's stages in `flow/park_clip` |
+| `signoff/` | sign-off configurations (release 1.0, the ECO, the spares and release 1.3) and limits |
+| `eco/` | releases 1.1 and 1.3 as patches to the RTL and testbench, and the checksums of the release 1.0, 1.1 and 1.2 netlists and layouts |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | test inputs written by the project |
 | `scripts/` | the project's own checks, the spare coverage check among them |
-| `views/` | LEF and Liberty views of the release 1.0 layout, in `views/holdoff` the Liberty views of the release 1.1 layout, and in `views/spares` those of the release 1.2 layout with its spare listing and candidate clock table, copies of the ones that `make views`, `make eco-views`, `make spares-views` and `make spares-tables` build, which sign-off's `rebuilt` check compares |
+| `views/` | LEF and Liberty views of the release 1.0 layout, in `views/holdoff` the Liberty views of the release 1.1 layout, in `views/spares` those of the release 1.2 layout with its spare listing and candidate clock table, and in `views/park_clip` those of the release 1.3 layout with its binding and chain listings, copies of the ones that `make views`, `make eco-views`, `make spares-views`, `make spares-tables` and `make park-clip-views` build, which sign-off's `rebuilt` check compares |
