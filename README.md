@@ -140,7 +140,20 @@ of the tree from the candidate table (`runs/park_clip.rst`).
 | Masks changed | Metal1 to Metal5 and Via1 to Via4 only | 9: Metal1 to Metal5 and Via1 to Via4; the base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 equal release 1.2's |
 | LEF | equal to release 1.0's | equal |
 
-SIGNOFFSTATUS
+On the working build, whose releases 1.0 to 1.2 are those of their release
+runs (the start's DEF and netlist checksums, `make check-park-clip-base`),
+`make park-clip-signoff THREADS=8 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS for `signoff/fpr_engine_park_clip.toml` (31 passed,
+`frozen` and the goals among them) with every own check passed, the GDS
+comparison passed, and the base, GDS and fanout checks failing their bad
+inputs. `signoff run signoff/fpr_engine_park_clip.toml --release` on the same
+build gave SIGNOFF PASS with nothing open (32 passed, 910 s).
+`signoff/pending` is empty. The first layout that reached sign-off failed
+`routing` and `lvs` on a short against a neighbour's minimum-area patch,
+which the held route had not seen, and the route now holds the patches too
+(`runs/park_clip.rst`). The mutants check names two survivors of release
+1.1's hop controller that no test at the ports can kill, and the record says
+why.
 
 ## Targets and results
 
