@@ -235,6 +235,9 @@ on the working build, 2,093 s:
    SIGNOFF PASS fpr_engine_park_clip: 31 passed; not applicable: levels, faults, record
    signoff-own: all 7 checks passed on build/fpr_engine_park_clip/6_final.odb
 
+``signoff run signoff/fpr_engine_park_clip.toml --release -j 7`` on the same
+build gave SIGNOFF PASS with nothing open, 32 passed, in 910 s.
+
 The first sign-off's ``[frozen]`` table named all 40 spares put into use as
 exceptions, and ``frozen`` failed it: "39 frozen.except names that match no
 change". An exception must match a change of a kind that is kept, and the
