@@ -919,11 +919,16 @@ bound to a free spare of its kind near its fan-in and fan-out. The binding is
 checked before routing for what metal alone cannot mend afterwards:
 
 * A net that already drives 8 loads and gains one gets a spare ``buf_2``
-  that takes one of its loads and the new one.
-* A new net longer than about 200 um is cut by spare ``buf_2`` cells into
-  legs that end within about 100 um of each input, because a spare input
-  has about 0.24 um2 of gate, which allows about 240 um of wire at the
-  antenna ratio of 200, and no diode can be added.
+  that takes one of its loads and the new one. A new load more than 170 um
+  from the pins of the net that it joins is driven through a spare buffer
+  beside that net.
+* A new connection longer than 170 um is cut by spare repeaters (a
+  ``buf_2``, a ``buf_4`` or an inverter pair of one cluster) into legs of at
+  most 170 um, the last within 100 um of its input where a repeater lies
+  that near, because a spare input has about 0.24 um2 of gate, which allows
+  about 240 um of wire at the antenna ratio of 200, and no diode can be
+  added. Where the spares set aside leave no such chain, legs of up to
+  320 um serve, and the antenna check judges them.
 * Every pin of a chosen spare needs a free access point with the wiring of
   every other net held. A spare without one is skipped for the next of its
   kind.
