@@ -319,9 +319,10 @@ Before and after
 Open points
 -----------
 
-* The release 1.3 figures are those of the working build. A whole
-  ``make signoff`` from a clean checkout, which builds releases 1.0 to 1.3
-  in turn, is recorded in Whole sign-off runs only where it finished.
+* The figures above are those of the working build. The whole ``make
+  signoff`` from a clean checkout of commit 59ff22d gave the same release
+  1.3 DEF to the byte (Whole sign-off runs, section Release 1.3 from a clean
+  checkout).
 * The event-meets-clear rule of CLIPPED is held by ``equiv`` alone, and
   mutants 103 and 18 stay, for the reasons above.
 * The access table is a geometric estimate of the project's own, since the

@@ -361,3 +361,52 @@ Not run, as for release 1.0: density rules, the kit's extra DRC rules in the
 release run, and a transistor level check inside the SRAM macros. The
 ``lock`` check was not applicable in the clean checkout. In the working
 checkout it passed for all three configurations.
+
+Release 1.3 from a clean checkout
+---------------------------------
+
+A clean checkout of commit 59ff22d, with an empty ``build/``, ran ``make
+signoff THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` from one commit,
+without any update during the run. It built release 1.0, the release 1.1
+ECO, the release 1.2 spares and the release 1.3 metal-only change in turn,
+and ran each configuration and its own checks. The run took 13,749 s
+(229 minutes). A sign-off and a release run of release 1.3 on the working
+build, and CI on another clone, ran on the same machine during its first 70
+minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS fpr_engine: 29 passed; not applicable: lock, frozen, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine/6_final.odb
+   PASS base 6_final.def equals release 1.0's
+   PASS base 1_synth.v equals release 1.0's
+   SIGNOFF PASS fpr_engine_holdoff: 30 passed; not applicable: lock, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine_holdoff/6_final.odb
+   PASS base 6_final.def equals release 1.1's
+   PASS base 1_synth.v equals release 1.1's
+   SIGNOFF PASS fpr_engine_spares: 30 passed; not applicable: lock, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine_spares/6_final.odb
+   spare_coverage: every kind within 200 um of every row point
+   check_spares failed the bad input, as it must
+   PASS base 6_final.def equals release 1.2's
+   PASS base 6_final.v equals release 1.2's
+   PASS  frozen       11 of 11 items passed, 128 s
+           note: clock_tree: frozen.except allows 1 changes
+   SIGNOFF PASS fpr_engine_park_clip: 30 passed; not applicable: lock, levels, faults, record
+   signoff-own: all 7 checks passed on build/fpr_engine_park_clip/6_final.odb
+   PASS gds_layers
+   compare_gds failed the bad input, as it must
+   check_base failed the bad input, as it must
+   fanout failed the bad input, as it must
+
+Releases 1.0, 1.1 and 1.2 were rebuilt to the byte: their DEFs and netlists
+equal the committed checksums of their release runs. The release 1.3 DEF
+and slow Liberty model equal, to the byte, those of the working build from
+which ``views/park_clip`` was committed, and the binding converged in its
+first round with the committed set-aside list. Later commits changed only
+documents and run records, the specification among them, whose coverage
+bound the release 1.2 plan reads; the bound did not change.
+
+The coverage that the unused spares of release 1.3 still give was reported
+as in the working build (driver 289.3 um and buffer 283.9 um beyond the
+bound of 200 um, every other kind within it); it is not judged.

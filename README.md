@@ -148,6 +148,13 @@ gave SIGNOFF PASS for `signoff/fpr_engine_park_clip.toml` (31 passed,
 comparison passed, and the base, GDS and fanout checks failing their bad
 inputs. `signoff run signoff/fpr_engine_park_clip.toml --release` on the same
 build gave SIGNOFF PASS with nothing open (32 passed, 910 s).
+From a clean checkout of commit 59ff22d with `build/` empty, `make signoff
+THREADS=8 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` rebuilt releases 1.0, 1.1
+and 1.2 byte for byte (their DEF and netlist checksums) and gave SIGNOFF PASS
+for all four configurations, with every own check passed on each layout and
+every bad input failing, in 13,749 s. Its release 1.3 layout equals the
+working build's to the byte (`runs/signoff_whole.rst`, section Release 1.3
+from a clean checkout).
 `signoff/pending` is empty. The first layout that reached sign-off failed
 `routing` and `lvs` on a short against a neighbour's minimum-area patch,
 which the held route had not seen, and the route now holds the patches too
@@ -247,7 +254,8 @@ through `eco/park_clip_rtl.patch` on release 1.1's patched copies.
 
 Built files go to `build/`, which is not committed. `make signoff` takes
 a little over three hours at `THREADS=8` for releases 1.0 to 1.2, and the
-stages and sign-off of release 1.3 add about an hour. It runs outside CI. The flow
+stages and sign-off of release 1.3 bring it to 229 minutes. It runs outside
+CI. The flow
 repeats its results exactly only at one thread count, so the figures above
 come from `make signoff THREADS=8`.
 
