@@ -407,6 +407,18 @@ first round with the committed set-aside list. Later commits changed only
 documents and run records, the specification among them, whose coverage
 bound the release 1.2 plan reads; the bound did not change.
 
+The release run of the release 1.3 configuration on the same build passed
+with nothing open, in 713 s:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 175 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS fpr_engine_park_clip: 31 passed; not applicable: lock, levels, faults
+
+The ``lock`` check was not applicable in the clean checkout. In the working
+checkout it passed for all four configurations.
+
 The coverage that the unused spares of release 1.3 still give was reported
 as in the working build (driver 289.3 um and buffer 283.9 um beyond the
 bound of 200 um, every other kind within it); it is not judged.

@@ -154,7 +154,8 @@ and 1.2 byte for byte (their DEF and netlist checksums) and gave SIGNOFF PASS
 for all four configurations, with every own check passed on each layout and
 every bad input failing, in 13,749 s. Its release 1.3 layout equals the
 working build's to the byte (`runs/signoff_whole.rst`, section Release 1.3
-from a clean checkout).
+from a clean checkout). `signoff run signoff/fpr_engine_park_clip.toml
+--release` on that build gave SIGNOFF PASS with nothing open, in 713 s.
 `signoff/pending` is empty. The first layout that reached sign-off failed
 `routing` and `lvs` on a short against a neighbour's minimum-area patch,
 which the held route had not seen, and the route now holds the patches too
