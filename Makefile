@@ -1,20 +1,24 @@
 DESIGN := fpr_engine
 BUILD_DIR ?= build/$(DESIGN)
-THREADS ?= 4
+# releases 1.0 to 1.3 are built at 8 threads, and a stage repeats exactly
+# only at the count that it ran with
+THREADS ?= 8
+RELEASE_SETTINGS ?=
+SYNTH_SRC ?=
 SYNTH_SCRIPT ?= flow/synth/synth.tcl
 SDC ?= flow/constraints/fpr_engine_func.sdc
 MODE_SDCS := flow/constraints/fpr_engine_func.sdc flow/constraints/fpr_engine_shift.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-export BUILD_DIR THREADS SDC FLOW_HOME PDK_ROOT
+export BUILD_DIR THREADS SDC FLOW_HOME PDK_ROOT RELEASE_SETTINGS
 export TMPDIR := /tmp
 
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 SCRIPTS := flow/scripts
-SETTINGS := $(SCRIPTS)/settings.tcl
+SETTINGS := $(SCRIPTS)/settings.tcl $(RELEASE_SETTINGS)
 OPENROAD := openroad -no_init -exit
 
 SRAM_LEFS := $(foreach size,256x48 1024x64 1024x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
@@ -22,7 +26,7 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME
 
 # Inputs of each stage. A stage reruns when the content of its inputs
 # changes, never for a date alone.
-INPUTS_synth := $(sort $(wildcard rtl/*.sv)) $(SYNTH_SCRIPT)
+INPUTS_synth := $(sort $(wildcard $(SYNTH_SRC)rtl/*.sv)) $(SYNTH_SCRIPT)
 INPUTS_floorplan := $(BUILD_DIR)/1_synth.v $(SDC) $(SETTINGS) $(SCRIPTS)/floorplan.tcl
 INPUTS_scan := $(BUILD_DIR)/2_floorplan.odb $(SDC) $(SETTINGS) $(SCRIPTS)/scan.tcl
 INPUTS_pdn := $(BUILD_DIR)/3_scan.odb $(SDC) $(SETTINGS) $(SCRIPTS)/pdn.tcl
@@ -61,9 +65,15 @@ $(STAMPS)/stitch.sum: $(BUILD_DIR)/4_1_global.odb
 $(STAMPS)/resize.sum: $(BUILD_DIR)/4_2_stitch.odb
 $(STAMPS)/report.sum $(STAMPS)/ci.sum: $(BUILD_DIR)/4_place.odb
 
+# SYNTH_SRC names a folder of patched copies, which a later release reads
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(LOGS)
+ifeq ($(SYNTH_SRC),)
 	SYNTH_DIR=$(BUILD_DIR) yosys -q -l $(LOGS)/1_synth.log -c $(SYNTH_SCRIPT)
+else
+	cd $(SYNTH_SRC) && SYNTH_DIR=$(abspath $(BUILD_DIR)) yosys -q -l $(abspath $(LOGS))/1_synth.log \
+	  -c $(abspath $(SYNTH_SCRIPT))
+endif
 
 define stage
 $(BUILD_DIR)/$(1): $(STAMPS)/$(2).sum
@@ -940,6 +950,33 @@ park-clip-signoff: park-clip-gds park-clip-views
 	$(MAKE) --no-print-directory check-park-clip-fanout-bad || status=1; \
 	$(MAKE) --no-print-directory park-clip-coverage || status=1; \
 	exit $$status
+
+# Release 2.0: release 1.3's function as a new layout in an outline 15%
+# smaller. The stages above run again in a folder of their own, with the
+# release's settings read over the shared ones, on a fresh synthesis of
+# release 1.3's patched copies.
+CP_BASE_DIR := build/$(DESIGN)_compact_base
+CP_SETTINGS := flow/compact/settings.tcl
+CP_THREADS := 7
+CP_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) \
+  THREADS=$(CP_THREADS) SYNTH_SRC=$(PC_DIR)/src/
+
+.PHONY: compact-synth compact-place compact-grt compact-route compact-base-gds compact-ci-flow
+
+compact-synth: $(PC_DIR)/design.json
+	$(CP_FLOW) synth
+
+compact-place: $(PC_DIR)/design.json
+	$(CP_FLOW) report
+
+compact-grt: $(PC_DIR)/design.json
+	$(CP_FLOW) grt
+
+compact-route: $(PC_DIR)/design.json
+	$(CP_FLOW) eco
+
+compact-base-gds: $(PC_DIR)/design.json
+	$(CP_FLOW) gds
 
 # the whole sign-off: every stage from a clean checkout to the GDS and the
 # views, the signoff command in full, then the project's own checks, and

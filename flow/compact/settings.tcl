@@ -1,0 +1,18 @@
+# Release 2.0 reads these over the settings of releases 1.0 to 1.3. The
+# figures are derived in the specification's Release 2.0 section.
+
+# floorplan: 85% of the release 1.0 die, core 1.6:1 with the same margins
+set die_box {0 0 1982.88 1247.40}
+set core_box {10.08 11.34 1972.80 1236.06}
+set target_utilization 0.64
+
+# The calibration column stays flush with the south and east edges, so the
+# core height leaves 215.34 um to its two channels.
+set cal_lower_channel 136.04
+set cal_upper_channel 75.56
+
+# placement
+set place_density 0.66
+
+# threads of the stages that route
+set route_thread_count 7
