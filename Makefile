@@ -561,7 +561,11 @@ eco-signoff: eco-gds eco-views
 # Release 1.2: spare cells in the base of the release 1.1 layout, which the
 # ECO stages above build unchanged. The function is release 1.1's, so its
 # design file, RTL copies and chain listing serve here too.
-SPARES_DIR := build/$(DESIGN)_spares
+SPARES_DIR ?= build/$(DESIGN)_spares
+# the layout that takes the spares, its check and the nets that they keep off
+SPARES_BASE ?= $(ECO_DIR)
+SPARES_BASE_CHECK ?= BASE_DIR=$(ECO_DIR) $(SPARES_SCRIPTS)/check_base.sh
+SPARES_KEEP_OFF ?= $(SPARES_SCRIPTS)/keep_off.txt
 SPARES_STAMPS := $(SPARES_DIR)/stamps
 SPARES_LOGS := $(SPARES_DIR)/logs
 SPARES_SCRIPTS := flow/spares
@@ -569,10 +573,10 @@ SPEC := doc/specification.rst
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_BOUND = $(shell sed -n 's/^Coverage bound  *\([0-9.]*\) um *$$/\1/p' $(SPEC))
 
-INPUTS_spares_base := $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/1_synth.v \
+INPUTS_spares_base := $(SPARES_BASE)/6_final.odb $(SPARES_BASE)/6_final.def $(SPARES_BASE)/1_synth.v \
   eco/release_1_1.sha256 $(SPARES_SCRIPTS)/check_base.sh
-INPUTS_spares_plan := $(SPARES_DIR)/9_0_base.odb $(ECO_DIR)/6_final.def $(SPEC) $(SPARES_SCRIPTS)/plan.py \
-  $(SPARES_SCRIPTS)/keep_off.txt
+INPUTS_spares_plan := $(SPARES_DIR)/9_0_base.odb $(SPARES_BASE)/6_final.def $(SPEC) $(SPARES_SCRIPTS)/plan.py \
+  $(SPARES_KEEP_OFF)
 INPUTS_spares_route := $(SPARES_DIR)/9_0_base.odb $(SPARES_DIR)/9_0_spares.tcl $(SDC) $(SETTINGS) \
   $(SCRIPTS)/back_end.tcl $(SPARES_SCRIPTS)/spares.tcl
 INPUTS_spares_check := $(SPARES_DIR)/9_1_spares.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
@@ -601,7 +605,7 @@ $(SPARES_STAMPS)/%.sum: FORCE
 	@{ sha256sum $(INPUTS_spares_$*); echo "threads $(THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SPARES_STAMPS)/base.sum: $(ECO_DIR)/6_final.gds
+$(SPARES_STAMPS)/base.sum: $(SPARES_BASE)/6_final.gds
 $(SPARES_STAMPS)/plan.sum: $(SPARES_DIR)/9_0_base.odb
 $(SPARES_STAMPS)/route.sum: $(SPARES_DIR)/9_0_spares.tcl
 $(SPARES_STAMPS)/check.sum: $(SPARES_DIR)/9_1_spares.odb
@@ -612,9 +616,9 @@ $(SPARES_STAMPS)/tables.sum: $(SPARES_DIR)/6_final.gds
 # the start is release 1.1's final layout, compared with its release run
 $(SPARES_DIR)/9_0_base.odb: $(SPARES_STAMPS)/base.sum
 	@mkdir -p $(SPARES_LOGS)
-	@BASE_DIR=$(ECO_DIR) $(SPARES_SCRIPTS)/check_base.sh > $(SPARES_LOGS)/9_0_base.log 2>&1; status=$$?; \
+	@$(SPARES_BASE_CHECK) > $(SPARES_LOGS)/9_0_base.log 2>&1; status=$$?; \
 	  cat $(SPARES_LOGS)/9_0_base.log; exit $$status
-	cp $(ECO_DIR)/6_final.odb $@
+	cp $(SPARES_BASE)/6_final.odb $@
 
 check-spares-base:
 	@BASE_DIR=$(ECO_DIR) $(SPARES_SCRIPTS)/check_base.sh
@@ -632,8 +636,8 @@ check-spares-base-bad: $(ECO_DIR)/6_final.gds
 # clusters on the grid and along the channels, at free sites off clock wiring
 $(SPARES_DIR)/9_0_spares.tcl: $(SPARES_STAMPS)/plan.sum
 	@mkdir -p $(SPARES_DIR)/reports
-	python3 $(SPARES_SCRIPTS)/plan.py $(ECO_DIR)/6_final.def $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) \
-	  --bound $(SPARE_BOUND) --keep-off $(SPARES_SCRIPTS)/keep_off.txt --report $(SPARES_DIR)/reports/9_0_plan.rpt
+	python3 $(SPARES_SCRIPTS)/plan.py $(SPARES_BASE)/6_final.def $@ $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS)) \
+	  --bound $(SPARE_BOUND) --keep-off $(SPARES_KEEP_OFF) --report $(SPARES_DIR)/reports/9_0_plan.rpt
 	@head -7 $(SPARES_DIR)/reports/9_0_plan.rpt
 
 $(SPARES_DIR)/9_1_spares.odb: $(SPARES_STAMPS)/route.sum
@@ -660,7 +664,7 @@ $(SPARES_DIR)/5_4_eco.odb: $(SPARES_STAMPS)/check.sum
 $(SPARES_DIR)/6_final.gds: $(SPARES_STAMPS)/final.sum
 	$(call final_layout,$(SPARES_DIR))
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(ECO_SCRIPTS)/eco_image.py -rd def_file=$(SPARES_DIR)/6_final.def \
-	  -rd base_def=$(ECO_DIR)/6_final.def -rd lefs="$(LAYOUT_LEFS)" -rd image=$(SPARES_DIR)/reports/6_final_spares.png
+	  -rd base_def=$(SPARES_BASE)/6_final.def -rd lefs="$(LAYOUT_LEFS)" -rd image=$(SPARES_DIR)/reports/6_final_spares.png
 
 ifneq ($(BUILD_DIR),$(SPARES_DIR))
 $(SPARES_DIR)/views/$(DESIGN).lef: $(SPARES_STAMPS)/views.sum
@@ -954,14 +958,21 @@ park-clip-signoff: park-clip-gds park-clip-views
 # Release 2.0: release 1.3's function as a new layout in an outline 15%
 # smaller. The stages above run again in a folder of their own, with the
 # release's settings read over the shared ones, on a fresh synthesis of
-# release 1.3's patched copies.
+# release 1.3's patched copies. Release 1.2's spare stages then add the
+# spares in a second folder, which holds the release's layout.
 CP_BASE_DIR := build/$(DESIGN)_compact_base
+CP_DIR := build/$(DESIGN)_compact
 CP_SETTINGS := flow/compact/settings.tcl
 CP_THREADS := 7
 CP_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) \
-  THREADS=$(CP_THREADS) SYNTH_SRC=$(PC_DIR)/src/
+  THREADS=$(CP_THREADS) SYNTH_SRC=$(PC_DIR)/src/ SPARES_DIR=$(CP_DIR) SPARES_BASE=$(CP_BASE_DIR) \
+  SPARES_KEEP_OFF=flow/compact/keep_off.txt SPARES_BASE_CHECK="$(CP_BASE_CHECK)"
 
-.PHONY: compact-synth compact-place compact-grt compact-route compact-base-gds compact-ci-flow
+# the base is built in the same run, so there is no release run to compare
+CP_BASE_CHECK := echo base: the layout of $(CP_BASE_DIR), built in this run
+
+.PHONY: compact-synth compact-place compact-grt compact-route compact-base-gds compact-gds compact-views \
+  compact-ci-flow compact-check-floorplan compact-signoff compact-own compact-own-bad update-compact
 
 compact-synth: $(PC_DIR)/design.json
 	$(CP_FLOW) synth
@@ -977,6 +988,56 @@ compact-route: $(PC_DIR)/design.json
 
 compact-base-gds: $(PC_DIR)/design.json
 	$(CP_FLOW) gds
+
+compact-gds: $(PC_DIR)/design.json
+	$(CP_FLOW) gds spares-gds
+
+compact-views: $(PC_DIR)/design.json
+	$(CP_FLOW) gds spares-gds spares-views spares-tables
+
+# CI: the flow through placement and the floorplan and scan targets of 2.0
+compact-ci-flow: $(PC_DIR)/design.json
+	$(CP_FLOW) THREADS=4 ci-flow
+
+compact-check-floorplan: $(PC_DIR)/design.json
+	$(CP_FLOW) THREADS=4 check-floorplan
+
+# the own checks on the 2.0 layout, with its settings
+CP_OWN := BUILD_DIR=$(CP_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) RTL_DIR=$(PC_DIR)/src/rtl \
+  DESIGN_JSON=$(PC_DIR)/design.json CHAINS=$(CP_BASE_DIR)/reports/scan_chains.txt
+
+compact-own:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-own $(CP_OWN) || status=1; \
+	$(CP_FLOW) check-spares check-floorplan || status=1; \
+	exit $$status
+
+# each of them must fail on its bad input
+compact-own-bad:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-own-bad $(CP_OWN) || status=1; \
+	$(CP_FLOW) check-spares-bad check-floorplan-bad || status=1; \
+	exit $$status
+
+compact-signoff: compact-views
+	@status=0; \
+	signoff run signoff/fpr_engine_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/fpr_engine_compact || status=1; \
+	$(MAKE) --no-print-directory compact-own || status=1; \
+	$(MAKE) --no-print-directory compact-own-bad || status=1; \
+	exit $$status
+
+# after a run that changes the layout: the committed views become copies of
+# the built ones, which the rebuilt check compares
+CP_VIEWS := $(CP_DIR)/views/$(DESIGN).lef $(CP_DIR)/views/$(DESIGN)_slow.lib $(CP_DIR)/views/$(DESIGN)_fast.lib \
+  $(CP_DIR)/reports/spare_cells.txt $(CP_DIR)/reports/spare_clocks.txt $(CP_BASE_DIR)/reports/scan_chains.txt
+
+update-compact:
+	@for view in $(CP_VIEWS); do \
+	  test -f $$view || { echo "no $$view: run make compact-views first"; exit 1; }; \
+	done
+	@mkdir -p views/compact
+	cp $(CP_VIEWS) views/compact/
 
 # the whole sign-off: every stage from a clean checkout to the GDS and the
 # views, the signoff command in full, then the project's own checks, and

@@ -941,3 +941,168 @@ from the candidate clock table. Its reset is the nearest copy of the core
 reset, its ``SCE`` the nearest copy of ``scan_en``, and it is stitched into the
 nearest ``core_clk`` chain. The changed nets are routed with every other net's
 wiring held, so no other net changes.
+
+Release 2.0: smaller outline
+----------------------------
+
+Release 2.0 is a new layout of release 1.3's function in a die of 85% of
+release 1.0's area. The RTL is release 1.3's patched copies, synthesized
+afresh with the release 1.0 synthesis script at ``LANES`` = 16. Ports, pin
+sides and order, macros, clocks, modes, port budgets, scan chains, the spare
+clusters and every target other than the outline are those of release 1.0 to
+1.3. Releases 1.0 to 1.3 keep the outline above.
+
+Outline
+~~~~~~~
+
+The die is frozen at 2,473,000 to 2,474,000 um2. With release 1.0's margins
+of 10.08 um east and west and 11.34 um north and south, the core of 1.6 to 1
+that fills this window on whole sites and rows is 4,089 sites by 324 rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+   * - Die
+     - (0, 0)
+     - (1,982.88, 1,247.40)
+   * - Core
+     - (10.08, 11.34)
+     - (1,972.80, 1,236.06)
+
+The die is 2,473,444 um2, the core 1,962.72 by 1,224.72 um (2,403,782 um2)
+with an aspect of 1.603. The synthesized netlist of 522,295 um2 and the macros
+of 1,013,212 um2 fill 63.9% of the core, so release 2.0's starting
+utilization is 64%, within 2 points, where releases 1.0 to 1.3 start at 54%.
+An aspect down to 1.57 would give the calibration column up to 10 um more
+height, which the channels below do not need.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.0's arrangement is kept, with the regions placed by the same
+queries from the new boxes. The calibration column stays flush with the south
+and east core edges, so its three macros (1,009.38 um) leave 215.34 um of
+height to its two channels and the top macro ends 3.74 um below the core's
+north edge. Moving one calibration macro to the south edge, west of the
+column, was rejected, because it leaves a centre of 522 by 488 um
+(0.255 mm2) between the halos, against about 0.53 mm2 that the lanes and the
+kernel register need at this density.
+
+The block areas below come from a synthesis that keeps the hierarchy
+(``flow/compact/unit_area.tcl``, output in ``flow/compact/unit_area.txt``),
+with each flop counted at the area of its scan twin. Mapped block by block,
+the logic is 7.4% larger than in the flat netlist, so the figures are upper
+estimates. The row areas are those of the placed database of release 2.0
+(``flow/compact/region_fill.tcl``), with rows cut at the 20 um halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 14 14 14
+
+   * - Region
+     - Blocks
+     - Rows (um2)
+     - Blocks (um2)
+     - Fill
+   * - Centre and west, below the band buffers
+     - lanes, kernel register, scaler, correction, row sequencer, decoder
+       control
+     - 728,113
+     - 433,346
+     - 60%
+   * - West, above the band buffers
+     - monitor
+     - 258,663
+     - 126,510
+     - 49%
+   * - North centre, beside the code table
+     - registers, hop control, host port, table wrapper
+     - 95,208
+     - 53,800
+     - 57%
+   * - Ingress channel
+     - beat register, buffer wrappers
+     - 34,954
+     - 17,498
+     - 50%
+   * - Calibration channels
+     - calibration wrappers, pixel output
+     - 97,348
+     - 13,888
+     - 14%
+
+The lanes and the kernel register alone need 322,531 um2, which is 69% of the
+centre's 467,120 um2 of rows, so the lane array spreads into the rows below
+the band buffers, next to the row sequencer. Clock tree buffers, hold delay
+cells and repair add about 15% to the cells before routing.
+
+The channels keep release 1.0's contents and counting:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 16 14 12 14
+
+   * - Channel
+     - Width (um)
+     - Rows
+     - Row length (um)
+     - Needed (um)
+     - Fill
+     - Of its box
+   * - Ingress
+     - 100
+     - 15
+     - 8,950
+     - 5,040
+     - 56%
+     - 32%
+   * - Lower calibration
+     - 136.04
+     - 25
+     - 19,612
+     - 9,600
+     - 49%
+     - 34%
+   * - Upper calibration
+     - 75.56
+     - 9
+     - 7,060
+     - 4,630
+     - 66%
+     - 30%
+
+The last column is the contents' area (row length needed times 3.78 um) over
+the channel's box, which the channels' partial blockages cap at 35%. The
+upper channel is the fullest, and its mouth at the west end of the column is
+24% narrower than the spot that overflowed in release 1.0's first global
+route. The prefetch words therefore stay west of the column, and the first
+release 2.0 layout is judged at global route there first.
+
+Placement, grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells fill about 55% of the rows outside the macros and halos at the
+start, and the placer's density target is its minimum feasible density of
+0.68 (cell area over free area, with the placement padding), since a lower
+target is raised to it.
+
+The grid keeps release 1.0's figures. The drop inside the block is the via
+stack under a TopMetal1 strap and the Metal1 rail between two straps, and
+both scale with the local current density. The cells fill the rows about a
+third more densely than in release 1.0, so the 1 mV estimated in Power grid
+becomes about 1.4 mV against the 24 mV limit.
+
+The ``core_clk`` pin stays on the north edge just east of the code table,
+about 2,380 um from the farthest core corner against 2,600 um in release
+1.0, so the insertion budget of Clock tree and gating holds. The registers
+sit closer together, but the tree has more sinks per area, and the tree
+stage's report replaces the budget. The macro clocks keep their planned
+lead of 0.5 ns.
+
+The settings of release 2.0 are in ``flow/compact/settings.tcl``, which the
+stages read over the shared settings. The spare clusters are planned on the
+release 2.0 layout with the rules of Release 1.2, at the same coverage bound.

@@ -130,6 +130,14 @@ proc run_checks {} {
       puts [format "INFO spread %s %s, with %d macro clock pins: %.3f ns, from %s to %s" $clock $corner \
         $macros [expr {[lindex $latest 1] - [lindex $earliest 1]}] [describe $earliest] [describe $latest]]
 
+      # each macro's lead over the registers' mean arrival
+      foreach sink [lsort -index 0 [lsearch -all -inline -index 2 $all macro]] {
+        lassign $sink pin time kind
+        set register_mean [mean_time $registers]
+        puts [format "INFO macro_lead %s %s %s: %.3f ns before the registers' mean arrival of %.3f ns" \
+          $clock $corner $pin [expr {$register_mean - $time}] $register_mean]
+      }
+
       # Each macro clock pin again, counted at its arrival plus the planned
       # lead. The lead is planned at the slow corner and scales with the
       # registers' mean arrival at the others.

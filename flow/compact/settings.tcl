@@ -12,7 +12,9 @@ set cal_lower_channel 136.04
 set cal_upper_channel 75.56
 
 # placement
-set place_density 0.66
+# The placer raised the trial's 0.66 to the minimum feasible density of
+# 0.68, the cell area over the free area (GPL-0302).
+set place_density 0.68
 
 # threads of the stages that route
 set route_thread_count 7
