@@ -972,7 +972,7 @@ CP_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS
 CP_BASE_CHECK := echo base: the layout of $(CP_BASE_DIR), built in this run
 
 .PHONY: compact-synth compact-place compact-grt compact-route compact-base-gds compact-gds compact-views \
-  compact-ci-flow compact-check-floorplan compact-signoff compact-own compact-own-bad update-compact
+  compact-ci-flow compact-congestion compact-check-floorplan compact-signoff compact-own compact-own-bad update-compact
 
 compact-synth: $(PC_DIR)/design.json
 	$(CP_FLOW) synth
@@ -994,6 +994,12 @@ compact-gds: $(PC_DIR)/design.json
 
 compact-views: $(PC_DIR)/design.json
 	$(CP_FLOW) gds spares-gds spares-views spares-tables
+
+# the router's congestion map of the first global route, for its record
+compact-congestion: $(PC_DIR)/design.json
+	$(CP_FLOW) grt
+	BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) THREADS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/compact/congestion.tcl > $(CP_BASE_DIR)/logs/5_grt_congestion.log 2>&1
 
 # CI: the flow through placement and the floorplan and scan targets of 2.0
 compact-ci-flow: $(PC_DIR)/design.json

@@ -461,3 +461,84 @@ kinds that a functional fix can keep (``make check-park-clip-gds``). The run
 record gives the skew after the register's clock was chosen, since every
 ungated candidate leaf arrives 0.13 to 0.26 ns after the register middle
 (``runs/park_clip.rst``).
+
+Release 2.0
+-----------
+
+The plan for release 1.3's function in an outline 15% smaller was read
+against the requirements, the specification's floorplan, channel, read-path,
+hold, clock and grid sections, the flow settings, the floorplan, grid and
+placement scripts, the integration notes and the run records, before any
+release 2.0 stage was run. The four serious cases below were found in it, and
+the specification, the settings and the scripts carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - u
+     - high
+     - Moving one calibration macro to the south edge, west of the column,
+       leaves a centre of 522 by 488 um (0.255 mm2) between the halos of
+       the band buffers, the column, that macro and the code table, against
+       about 0.53 mm2 that the lanes and the kernel register need with scan
+       at the 2.0 density. Half the lanes would sit across a 58 um gap.
+     - That arrangement is rejected, and release 1.0's is kept. The
+       specification's Release 2.0 section gives a region budget of each
+       block's area against its region.
+     - region budget in the specification, placement trial
+       (``runs/compact_placement.rst``) and first global route
+       (``runs/compact_global_route.rst``)
+     - passes: no overflow after the router's extra iterations
+   * - v
+     - high
+     - The channel split was judged with 40 um of halo to the core edges,
+       but the column is flush with the south and east edges. With the
+       macros flush, 215.34 um remain, for channels of 136.04 and 75.56 um.
+     - Release 1.0's arrangement is kept with those channel widths. The
+       upper channel's rows are 66% full and its mouth is 24% narrower than
+       the spot that overflowed in release 1.0's first global route, so the
+       first 2.0 floorplan is judged there first.
+     - global route overflow and congestion map at the upper channel mouth
+       (``runs/compact_global_route.rst``), ``make check-floorplan`` with
+       the 2.0 settings
+     - passes
+   * - w
+     - high
+     - Starting utilization becomes 63.9% against the 54% of the original
+       outline, and the floorplan check fails it at 0.54 within 0.02. The
+       cells fill the rows more densely than the place density of 0.60
+       allows.
+     - 64% is release 2.0's outline target, with 54% kept for releases 1.0
+       to 1.3. The checks read the release's settings, and the place
+       density comes from a placement trial (0.68).
+     - ``make check-outline`` and ``make check-floorplan`` on the 2.0
+       layout, placement trial record
+     - passes at placement
+   * - x
+     - high
+     - Shared inputs break the byte-for-byte rebuild of releases 1.0 to 1.3.
+       The grid pitches were literals in ``pdn.tcl``, and the spare plan
+       reads its coverage bound from the one specification line that
+       states it.
+     - Figures that change for 2.0 moved into the settings with release
+       1.0's values first, and release 2.0's settings file is read over
+       them. The coverage bound is stated once. The base checks of releases
+       1.0 to 1.3 run after a change to a shared script, setting or
+       document.
+     - base checks of releases 1.0 to 1.3 against their committed
+       checksums, in a clean-checkout build (``runs/signoff_whole.rst``)
+     - open until that build ends
+
+Less serious points were carried into the plan as well. The die area is
+frozen from the start in the window of 2,473,000 to 2,474,000 um2, since the
+outline is the chip's (sign-off ``goals``). The calibration instances keep
+their order in the column, so that the floorplan script, the channel table
+and the pin tables agree (``make check-floorplan``). A lower aspect, down to
+1.57, stays open for more column height, and was not needed.
