@@ -123,7 +123,8 @@ check-ci-bad: $(BUILD_DIR)/4_place.odb
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must fail on a mirrored band buffer, a pin on the wrong edge, a
+# the check must fail on a mirrored band buffer, a pin on the wrong edge, two
+# pins swapped (which breaks the order where a release keeps one), a
 # cell in a keep-out, a chain ending on a synchronizer and a TopMetal2 shape
 check-floorplan-bad: $(BUILD_DIR)/4_place.odb
 	ODB=$(BUILD_DIR)/4_place.odb BAD_ODB=$(BUILD_DIR)/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1

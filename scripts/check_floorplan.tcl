@@ -114,6 +114,53 @@ proc scan_loads {net} {
   return $found
 }
 
+# size and signal pins of an abstract: {width height {{name x1 y1 x2 y2} ...}}
+proc view_pins {lef_file} {
+  set pins {}
+  set name ""
+  set view [open $lef_file]
+  foreach line [split [read $view] \n] {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      continue
+    }
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set signal 1
+    } elseif {[regexp {^\s*USE (POWER|GROUND)} $line]} {
+      set signal 0
+    } elseif {$name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      if {$signal} {
+        lappend pins [list $name $x1 $y1 $x2 $y2]
+      }
+      set name ""
+    }
+  }
+  close $view
+  return [list $width $height $pins]
+}
+
+# pin names by edge, in order along it
+proc edge_order {outline} {
+  lassign $outline width height pins
+  set places {}
+  foreach pin $pins {
+    lassign $pin name x1 y1 x2 y2
+    if {$x1 <= 0.01} {
+      dict lappend places west [list $name $y1]
+    } elseif {$x2 >= $width - 0.01} {
+      dict lappend places east [list $name $y1]
+    } elseif {$y2 >= $height - 0.01} {
+      dict lappend places north [list $name $x1]
+    } else {
+      dict lappend places south [list $name $x1]
+    }
+  }
+  set order {}
+  dict for {edge list} $places {
+    dict set order $edge [lmap place [lsort -real -index 1 $list] {lindex $place 0}]
+  }
+  return $order
+}
+
 proc run_checks {} {
   global build_dir target_utilization utilization_tolerance core_aspect aspect_tolerance
   global macro_halo ingress_channel cal_lower_channel cal_upper_channel
@@ -324,6 +371,30 @@ proc run_checks {} {
     [expr {[llength $misplaced] + [llength $unmatched] == 0 ? "every port on its edge" : "[lrange [concat $misplaced $unmatched] 0 9]"}]
   result [expr {[llength $wrong_layer] == 0}] port_layers \
     [expr {[llength $wrong_layer] == 0 ? "signal pins on Metal2 to Metal5, supply pins on TopMetal1" : [lrange $wrong_layer 0 9]}]
+
+  # pin order along each edge, against the abstract that the release keeps
+  if {$::pin_order_view ne ""} {
+    set view_order [edge_order [view_pins $::pin_order_view]]
+    set layout_pins {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND} || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      lappend layout_pins [list [$bterm getName] {*}[rect_list $shape]]
+    }
+    set layout_order [edge_order [list $die_x2 $die_y2 $layout_pins]]
+    set moved {}
+    foreach edge {west east north south} {
+      set expected [expr {[dict exists $view_order $edge] ? [dict get $view_order $edge] : {}}]
+      set found [expr {[dict exists $layout_order $edge] ? [dict get $layout_order $edge] : {}}]
+      if {$expected ne $found} {
+        lappend moved "$edge ([llength $found] pins, [llength $expected] in the abstract)"
+      }
+    }
+    result [expr {[llength $moved] == 0}] port_order \
+      [expr {[llength $moved] == 0 ? "every edge in the order of [file tail $::pin_order_view]" : "order differs on $moved"}]
+  }
 
   # routing layers
   set top_level [[$tech findLayer Metal5] getRoutingLevel]

@@ -11,6 +11,9 @@ set target_utilization 0.64
 set cal_lower_channel 136.04
 set cal_upper_channel 75.56
 
+# the pins keep release 1.0's order along each edge
+set pin_order_view views/fpr_engine.lef
+
 # placement
 # The placer raised the trial's 0.66 to the minimum feasible density of
 # 0.68, the cell area over the free area (GPL-0302).

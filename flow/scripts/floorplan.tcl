@@ -132,13 +132,41 @@ set pix_pins [port_names pix_*]
 set ahb_pins [port_names ahb_*]
 set control_pins [concat core_clk hclk core_rst_n hresetn [port_names scan_*]]
 
-set_io_pin_constraint -pin_names $afe_in_pins -region [pin_region left $ingress_lo $ingress_hi]
-set_io_pin_constraint -pin_names $afe_out_pins \
+# A release with its own outline keeps the pin order of an earlier abstract,
+# which gives each pin's place along its edge.
+proc pin_order {names} {
+  global pin_order_view
+  if {$pin_order_view eq ""} {
+    return [list -pin_names $names]
+  }
+  set places {}
+  foreach name $names {
+    lappend places [list $name [dict get $::view_pins $name]]
+  }
+  return [list -pin_names [lmap place [lsort -real -index 1 $places] {lindex $place 0}] -group -order]
+}
+
+if {$pin_order_view ne ""} {
+  set view_pins {}
+  set view [open $pin_order_view]
+  foreach line [split [read $view] \n] {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      set pin_name $pin
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2] && ![dict exists $view_pins $pin_name]} {
+      set along [expr {$x2 - $x1 < $y2 - $y1 ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
+      dict set view_pins $pin_name $along
+    }
+  }
+  close $view
+}
+
+set_io_pin_constraint {*}[pin_order $afe_in_pins] -region [pin_region left $ingress_lo $ingress_hi]
+set_io_pin_constraint {*}[pin_order $afe_out_pins] \
   -region [pin_region left [expr {$core_ly + $macro_halo}] [expr {$band_lower_y - $macro_halo}]]
-set_io_pin_constraint -pin_names $pix_pins -region [pin_region right $cal_lower_lo $cal_lower_hi]
-set_io_pin_constraint -pin_names $ahb_pins \
+set_io_pin_constraint {*}[pin_order $pix_pins] -region [pin_region right $cal_lower_lo $cal_lower_hi]
+set_io_pin_constraint {*}[pin_order $ahb_pins] \
   -region [pin_region top [expr {$table_x - 440.0}] [expr {$table_x - 40.0}]]
-set_io_pin_constraint -pin_names $control_pins \
+set_io_pin_constraint {*}[pin_order $control_pins] \
   -region [pin_region top [expr {$table_x + $table_width + 40.0}] [expr {$table_x + $table_width + 240.0}]]
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
 

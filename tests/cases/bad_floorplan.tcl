@@ -20,6 +20,18 @@ set die [$block getDieArea]
 odb::dbBox_destroy $shape
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - 200}] [expr {[$die xMax] / 2 + 200}] [$die yMax]
 
+# two ingress pins swapped along the west edge
+set first [lindex [[$block findBTerm "afe_in_data\[0\]"] getBPins] 0]
+set second [lindex [[$block findBTerm "afe_in_data\[1\]"] getBPins] 0]
+set first_shape [lindex [$first getBoxes] 0]
+set second_shape [lindex [$second getBoxes] 0]
+set first_rect [list [$first_shape getTechLayer] [$first_shape xMin] [$first_shape yMin] [$first_shape xMax] [$first_shape yMax]]
+set second_rect [list [$second_shape getTechLayer] [$second_shape xMin] [$second_shape yMin] [$second_shape xMax] [$second_shape yMax]]
+odb::dbBox_destroy $first_shape
+odb::dbBox_destroy $second_shape
+odb::dbBox_create $first {*}$second_rect
+odb::dbBox_create $second {*}$first_rect
+
 # a cell inside the keep-out of the lowest calibration macro
 set cal [lindex [lsort -real -index 1 [lmap inst [insts_of_master $cal_master] {list $inst [lindex [$inst getLocation] 1]}]] 0 0]
 set cal_box [$cal getBBox]
