@@ -972,41 +972,44 @@ CP_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS
 # the base is built in the same run, so there is no release run to compare
 CP_BASE_CHECK := echo base: the layout of $(CP_BASE_DIR), built in this run
 
+# release 1.3's patched copies; make signoff makes them before it starts
+CP_SOURCES ?= $(PC_DIR)/design.json
+
 .PHONY: compact-synth compact-place compact-grt compact-route compact-base-gds compact-gds compact-views \
   compact-ci-flow compact-congestion compact-check-floorplan compact-signoff compact-own compact-own-bad update-compact
 
-compact-synth: $(PC_DIR)/design.json
+compact-synth: $(CP_SOURCES)
 	$(CP_FLOW) synth
 
-compact-place: $(PC_DIR)/design.json
+compact-place: $(CP_SOURCES)
 	$(CP_FLOW) report
 
-compact-grt: $(PC_DIR)/design.json
+compact-grt: $(CP_SOURCES)
 	$(CP_FLOW) grt
 
-compact-route: $(PC_DIR)/design.json
+compact-route: $(CP_SOURCES)
 	$(CP_FLOW) eco
 
-compact-base-gds: $(PC_DIR)/design.json
+compact-base-gds: $(CP_SOURCES)
 	$(CP_FLOW) gds
 
-compact-gds: $(PC_DIR)/design.json
+compact-gds: $(CP_SOURCES)
 	$(CP_FLOW) gds spares-gds
 
-compact-views: $(PC_DIR)/design.json
+compact-views: $(CP_SOURCES)
 	$(CP_FLOW) gds spares-gds spares-views spares-tables
 
 # the router's congestion map of the first global route, for its record
-compact-congestion: $(PC_DIR)/design.json
+compact-congestion: $(CP_SOURCES)
 	$(CP_FLOW) grt
 	BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) THREADS=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit flow/compact/congestion.tcl > $(CP_BASE_DIR)/logs/5_grt_congestion.log 2>&1
 
 # CI: the flow through placement and the floorplan and scan targets of 2.0
-compact-ci-flow: $(PC_DIR)/design.json
+compact-ci-flow: $(CP_SOURCES)
 	$(CP_FLOW) THREADS=4 ci-flow
 
-compact-check-floorplan: $(PC_DIR)/design.json
+compact-check-floorplan: $(CP_SOURCES)
 	$(CP_FLOW) THREADS=4 check-floorplan
 
 # the own checks on the 2.0 layout, with its settings
@@ -1046,18 +1049,38 @@ update-compact:
 	@mkdir -p views/compact
 	cp $(CP_VIEWS) views/compact/
 
-# the whole sign-off: every stage from a clean checkout to the GDS and the
-# views, the signoff command in full, then the project's own checks, and
-# the same for the ECO of release 1.1, the spares of release 1.2 and the
-# metal-only change of release 1.3
-.PHONY: signoff
-signoff: gds views
+# the whole sign-off of releases 1.0 to 1.3: every stage from a clean
+# checkout to the GDS and the views, the signoff command in full, then the
+# project's own checks, for release 1.0, the ECO of release 1.1, the spares of
+# release 1.2 and the metal-only change of release 1.3
+.PHONY: signoff signoff-releases
+RELEASE_THREADS := 8
+
+signoff-releases: gds views
 	@status=0; \
 	signoff run signoff/fpr_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/fpr_engine || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	$(MAKE) --no-print-directory park-clip-signoff || status=1; \
+	exit $$status
+
+# Releases 1.0 to 1.3 and release 2.0 side by side, each at its own thread
+# count. Release 1.3's patched copies, which both read, are made first.
+SIGNOFF_LOGS := build/logs
+
+signoff: $(PC_DIR)/design.json
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "releases 1.0 to 1.3 in $(SIGNOFF_LOGS)/signoff_releases.log, release 2.0 in $(SIGNOFF_LOGS)/signoff_compact.log"
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-releases THREADS=$(RELEASE_THREADS) > $(SIGNOFF_LOGS)/signoff_releases.log 2>&1 & \
+	releases=$$!; \
+	$(MAKE) --no-print-directory compact-signoff CP_SOURCES= > $(SIGNOFF_LOGS)/signoff_compact.log 2>&1 & \
+	compact=$$!; \
+	wait $$releases || status=1; \
+	wait $$compact || status=1; \
+	grep -h "^SIGNOFF\|^signoff-own\|failed the bad input\|did not fail\|Error" \
+	  $(SIGNOFF_LOGS)/signoff_releases.log $(SIGNOFF_LOGS)/signoff_compact.log; \
 	exit $$status
 
 SIGNOFF_CORES ?= 8
