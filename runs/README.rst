@@ -44,6 +44,8 @@ signoff_whole, release 1.2      sign-off             0.474       0           0.0
 park_clip, first routes         metal-only route     n/a         n/a         n/a         n/a       13     62.9%
 park_clip, patches not held     sign-off             0.468       0           0.058       n/a       13     62.9%
 park_clip, final                sign-off             0.468       0           0.058       n/a       0      62.9%
+compact_placement               placement            0.218       0           -0.517      n/a       n/a    69.7%
+compact_global_route            global route         0.032       0           0.031       0         n/a    n/a
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -57,3 +59,4 @@ Their setup and hold are those of the flow's final reports, and their DRC counts
 The sign-off runs of the second and fourth ECO layouts were stopped once their failures were known.
 The spares layouts start from the final database of release 1.1. The first broke the antenna rule on one net, which the check round does not judge, and was not signed off.
 The release 1.3 layouts route only their changed nets with every other net held, so they have no global-route overflow of their own. The DRC column of their routes is the router's count in the held route, the worst of the rounds, and of the second layout sign-off's ``routing`` count, which found what the held route had missed.
+The release 2.0 runs are a new layout in the smaller outline, so their utilization counts against its core; the placement's figure is ``check_floorplan``'s placed utilization, and its hold miss is the macro inputs before the hold repair. The first global route ran on a floorplan whose scan output pins the placer had ordered differently from release 1.0; the layout was built again with release 1.0's pin order.

@@ -72,3 +72,27 @@ Overflow                            0                0
 ==================================  ===============  ===============
 
 With no overflow and setup met, the layout went on to detailed routing.
+
+Second floorplan: release 1.0's pin order
+-----------------------------------------
+
+The placer of the first floorplan had put the scan outputs and ``scan_mode`` in another order than release 1.0 along the north edge (6 of the 106 north pins), since it orders the pins within each group by their nets.
+The floorplan now takes each group's order from the committed release 1.0 abstract, and ``check_floorplan`` compares the order on every edge (``port_order``).
+Release 1.0's floorplan database is unchanged by it, byte for byte.
+The layout was built again from the floorplan, and this second run is the one that goes on:
+
+==================================  ===============  ===============
+After the tree and global route     First floorplan  Second floorplan
+==================================  ===============  ===============
+Register spread, slow, placement    0.441 ns         0.520 ns
+Setup WNS, slow, after the tree     +0.075 ns        +0.421 ns
+Hold delay cells after the tree     332              301
+Setup WNS, slow, global route       +0.032 ns        -0.115 ns (8 endpoints)
+Hold WNS, global route              +0.031 ns        +0.041 ns
+Metal3 usage                        52.9%            50.6%
+Wire length                         3,457,260 um     3,263,040 um
+Overflow                            0                0
+==================================  ===============  ===============
+
+The second run misses setup at global route by 0.115 ns on 8 endpoints, which the repair after detailed routing, on extracted parasitics, is there to take; release 1.0 went on from -0.031 ns.
+Its register spread is 0.520 ns on placement parasitics, near the 0.6 ns limit, and the trim of the routed tree in the ECO stage judges it again.
