@@ -373,7 +373,7 @@ proc run_checks {} {
     [expr {[llength $wrong_layer] == 0 ? "signal pins on Metal2 to Metal5, supply pins on TopMetal1" : [lrange $wrong_layer 0 9]}]
 
   # pin order along each edge, against the abstract that the release keeps
-  if {$::pin_order_view ne ""} {
+  if {[info exists ::pin_order_view] && $::pin_order_view ne ""} {
     set view_order [edge_order [view_pins $::pin_order_view]]
     set layout_pins {}
     foreach bterm [$block getBTerms] {

@@ -21,3 +21,8 @@ set place_density 0.68
 
 # threads of the stages that route
 set route_thread_count 7
+
+# The routed tree's late leaves get larger buffers in the ECO stage, since
+# a long leaf wire behind a small buffer read 0.16 ns later once routed
+# than the trim had estimated.
+set eco_late_branches 1

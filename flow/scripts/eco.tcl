@@ -15,11 +15,14 @@ file mkdir $report_dir
 # One round of buffers and hold repair, after any early branches were given
 # smaller buffers, then the touched nets are routed again. A macro input, the clock pin too, gets a buffer beside it, and any
 # other net one beside its driver, which then sees a short wire.
-proc eco_round {before macro_inputs driven} {
+proc eco_round {before macro_inputs driven {removed {}}} {
   global block drive_buffer pad_sites fill_masters route_thread_count hold_margin setup_margin
 
   remove_fillers
   global_route -start_incremental
+  foreach name $removed {
+    remove_delay_buffer [$block findInst $name]
+  }
   dict for {name iterm} $macro_inputs {
     insert_buffer -buffer_cell $drive_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
       -location [beside $iterm] -buffer_name eco_macro -net_name eco_macro
@@ -190,6 +193,169 @@ proc delay_early_branches {round apply} {
   return $changed
 }
 
+# Late branches, for a release whose settings ask for them. A buffer of the
+# clock tree that clocks a register more than the skew target after the
+# earliest register, and none in the earlier half of that window, is
+# replaced by the smallest larger buffer that clocks them within the target,
+# or else by the one that clocks them earliest, as long as none of them gets
+# ahead of the earliest register. The placement parasitics that the tree's
+# trim works with can understate a long leaf wire behind a small buffer,
+# and only the routed layout shows it.
+proc speed_late_branches {round apply} {
+  global block cts_buffers eco_skew_target report_dir
+  set log [open $report_dir/5_eco_late_round$round.rpt w]
+  puts $log [format "%-44s %9s %-14s %-14s %9s %9s %9s" buffer registers was now first_ns last_ns target_ns]
+  set changed 0
+  dict for {clock by_corner} [register_arrivals] {
+    set times {}
+    dict for {name time} [dict get $by_corner slow] {
+      dict set times [string map {\\ ""} $name] $time
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $times]]
+    set ceiling [expr {$earliest + $eco_skew_target}]
+
+    set branches {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] < 0
+          || [$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} {
+        continue
+      }
+      lassign [branch_registers $inst] below macros
+      set pins {}
+      foreach name $below {
+        set name [string map {\\ ""} $name]
+        if {[dict exists $times $name]} {
+          lappend pins $name
+        }
+      }
+      if {$macros == 0 && [llength $pins] > 0} {
+        lappend branches [list $inst [llength $pins] $pins]
+      }
+    }
+
+    foreach branch [lsort -integer -decreasing -index 1 $branches] {
+      lassign $branch buffer count pins
+      set arrivals [slow_arrivals $pins $clock]
+      set first [tcl::mathfunc::min {*}$arrivals]
+      set last [tcl::mathfunc::max {*}$arrivals]
+      if {$last <= $ceiling || $first < $earliest + 0.5 * $eco_skew_target} {
+        continue
+      }
+      set original [[$buffer getMaster] getName]
+      set cell [sta_cell [$buffer getName]]
+      set kept $original
+      set kept_first $first
+      set kept_last $last
+      foreach size [lrange $cts_buffers [expr {[lsearch -exact $cts_buffers $original] + 1}] end] {
+        replace_cell $cell $size
+        set arrivals [slow_arrivals $pins $clock]
+        if {[tcl::mathfunc::min {*}$arrivals] < $earliest || [tcl::mathfunc::max {*}$arrivals] >= $kept_last} {
+          break
+        }
+        set kept $size
+        set kept_first [tcl::mathfunc::min {*}$arrivals]
+        set kept_last [tcl::mathfunc::max {*}$arrivals]
+        if {$kept_last <= $ceiling} {
+          break
+        }
+      }
+      if {$kept ne $original} {
+        incr changed
+        puts $log [format "%-44s %9d %-14s %-14s %9.3f %9.3f %9.3f" [$buffer getName] $count $original $kept \
+          $kept_first $kept_last $ceiling]
+      }
+      replace_cell $cell [expr {$apply ? $kept : $original}]
+    }
+  }
+  close $log
+  sta::worst_slack_cmd max
+  return $changed
+}
+
+# A delay buffer of the tree leaves the chain: its load joins its input net,
+# whose wire is routed again.
+proc remove_delay_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+# Delay buffers at the root of a late branch, which the tree put there to
+# balance it against the placement parasitics. Each leaves the chain while
+# the branch's latest register is later than the skew target after the
+# earliest one and its earliest register stays behind the earliest one, the
+# buffer's own delay counted as the gain. Returns the names.
+proc late_delay_buffers {round} {
+  global block eco_skew_target report_dir
+  set log [open $report_dir/5_eco_delays_round$round.rpt w]
+  puts $log [format "%-36s %9s %9s %9s %9s %9s" buffer first_ns last_ns delay_ns shift_ns target_ns]
+  set removed {}
+  dict for {clock by_corner} [register_arrivals] {
+    set times {}
+    dict for {name time} [dict get $by_corner slow] {
+      dict set times [string map {\\ ""} $name] $time
+    }
+    set earliest [tcl::mathfunc::min {*}[dict values $times]]
+    set ceiling [expr {$earliest + $eco_skew_target}]
+    set gains {}
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] != 2} {
+        continue
+      }
+      lassign [branch_registers $inst] below macros
+      set pins [lmap name $below {
+        set name [string map {\\ ""} $name]
+        expr {[dict exists $times $name] ? $name : [continue]}
+      }]
+      if {$macros > 0 || [llength $pins] == 0} {
+        continue
+      }
+      set arrivals [lmap name $pins {dict get $times $name}]
+      set delay [expr {[dict get [clock_arrival [sta_pin [$inst getName]/X]] $clock slow]
+        - [dict get [clock_arrival [sta_pin [$inst getName]/A]] $clock slow]}]
+      lappend gains [list [$inst getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $delay \
+        [join [lsort $pins] " "]]
+    }
+
+    # buffers of one chain share their registers, so the gain adds up
+    set shifts {}
+    foreach gain [lsort -real -decreasing -index 3 $gains] {
+      lassign $gain name first last delay pins
+      set shift [expr {[dict exists $shifts $pins] ? [dict get $shifts $pins] : 0.0}]
+      if {$last - $shift <= $ceiling || $first - $shift - $delay < $earliest} {
+        continue
+      }
+      dict set shifts $pins [expr {$shift + $delay}]
+      lappend removed $name
+      puts $log [format "%-36s %9.3f %9.3f %9.3f %9.3f %9.3f" $name $first $last $delay [expr {$shift + $delay}] $ceiling]
+    }
+  }
+  close $log
+  return $removed
+}
+
+proc sta_cell {name} {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+  }
+  return $cell
+}
+
 # A rerouted net can move next to another and raise its load, so each
 # round is judged again on an extraction of its own, in a session of its
 # own, because extract_parasitics drops the router's patches from the
@@ -197,7 +363,21 @@ proc delay_early_branches {round apply} {
 set before [cell_states]
 lassign [drv_misses 1] macro_inputs driven
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_round$round.rpt
-set early_branches [delay_early_branches $round [expr {$round <= $eco_rounds}]]
+set late_branches 0
+set late_delays {}
+set eco_late_branches [expr {[info exists eco_late_branches] && $eco_late_branches}]
+if {$eco_late_branches} {
+  set late_delays [late_delay_buffers $round]
+  if {[llength $late_delays] == 0} {
+    set late_branches [speed_late_branches $round [expr {$round <= $eco_rounds}]]
+  }
+}
+
+# the early branches are judged once the late ones have their delay buffers
+set early_branches 0
+if {[llength $late_delays] == 0} {
+  set early_branches [delay_early_branches $round [expr {$round <= $eco_rounds}]]
+}
 
 # Hold at the fast corner is signed off at 0.05 ns, and the rerouting of
 # the repair stage can take a few picoseconds from what that stage repaired
@@ -215,13 +395,18 @@ dict for {clock by_corner} [register_arrivals] {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-set misses [expr {[dict size $macro_inputs] + [dict size $driven] + $hold_misses + $early_branches}]
+set misses [expr {[dict size $macro_inputs] + [dict size $driven] + $hold_misses + $early_branches + $late_branches
+  + [llength $late_delays]}]
 if {$misses == 0 || $round > $eco_rounds} {
   puts "eco: done after [expr {$round - 1}] rounds, $misses pins, nets, hold endpoints or early branches left"
   write_route_summary 5_eco
 } else {
   puts "eco: round $round, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit,\
  $hold_misses endpoints under $eco_hold_target ns of hold slack, $early_branches early branches given smaller buffers"
-  eco_round $before $macro_inputs $driven
+  if {$eco_late_branches} {
+    puts "eco: round $round, [llength $late_delays] delay buffers taken from late branches ($late_delays),\
+ $late_branches late branches given larger buffers"
+  }
+  eco_round $before $macro_inputs $driven $late_delays
 }
 write_db $build_dir/5_4_eco.odb

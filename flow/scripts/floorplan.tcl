@@ -132,8 +132,13 @@ set pix_pins [port_names pix_*]
 set ahb_pins [port_names ahb_*]
 set control_pins [concat core_clk hclk core_rst_n hresetn [port_names scan_*]]
 
-# A release with its own outline keeps the pin order of an earlier abstract,
-# which gives each pin's place along its edge.
+# A release with its own outline can keep the pin order of an earlier
+# abstract (pin_order_view in its settings), which gives each pin's place
+# along its edge.
+if {![info exists pin_order_view]} {
+  set pin_order_view ""
+}
+
 proc pin_order {names} {
   global pin_order_view
   if {$pin_order_view eq ""} {

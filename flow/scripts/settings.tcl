@@ -52,9 +52,6 @@ set ingress_channel 100.0
 set cal_lower_channel 140.0
 set cal_upper_channel 100.0
 
-# an abstract whose pin order the pins keep, none for releases 1.0 to 1.3
-set pin_order_view ""
-
 # the channels take capture and address registers and hold buffers only
 set channel_max_density 35
 
