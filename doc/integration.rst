@@ -1187,3 +1187,114 @@ Release 1.3 used 40 of the 2,200 spares (``views/park_clip/binding.txt``).
 The rule for a further fix is the one above, on the release 1.3 layout, with
 the spares of that listing and those set aside in
 ``flow/park_clip/avoid.txt`` left out.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function in a new layout with a die of 85% of
+release 1.0's area (Specification of fpr_engine, section Release 2.0:
+smaller outline). Ports, pin edges and pin order, the SDC of both modes, the
+port budgets, the clocks, the supplies and the grid's figures are those of
+release 1.3. Its views are built by ``make compact-views`` into
+``build/fpr_engine_compact/views``, and the LEF, both Liberty models, the
+spare listing, the candidate clock table and the scan chain listing are to
+be committed in ``views/compact``.
+
+Release 2.0 is not signed off yet: its routed clock tree misses the skew
+and insertion limits at the slow corner (Runs, record Release 2.0 routing
+and the clock tree's late leaves), so its final layout and views have not
+been built. The figures below are those of its floorplan, which the later
+stages do not move.
+
+.. list-table:: Outline of release 2.0, from its settings and the routed database
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - (0, 0) to (1,982.88, 1,247.40) um
+     - ``flow/compact/settings.tcl``
+   * - Core
+     - (10.08, 11.34) to (1,972.80, 1,236.06) um
+     - ``flow/compact/settings.tcl``, rows
+   * - Die size and area
+     - 1,982.88 x 1,247.40 um, 2,473,444 um2
+     - floorplan
+   * - Core size and area
+     - 1,962.72 x 1,224.72 um, 2,403,782 um2
+     - floorplan report
+   * - Margins
+     - 10.08 um west and east, 11.34 um south and north, as release 1.0
+     - floorplan
+   * - Core aspect
+     - 1.603 to 1
+     - ``make compact-check-floorplan``
+   * - Utilization at the floorplan
+     - 63.9%
+     - floorplan report
+
+.. list-table:: Signal pins of release 2.0 by group (routed database of the second floorplan)
+   :header-rows: 1
+   :widths: 30 8 10 20 32
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layer
+     - Span along the edge (um)
+   * - ``afe_in_*``
+     - 51
+     - west
+     - Metal3
+     - y 591.36 to 633.36
+   * - ``afe_row_*``
+     - 68
+     - west
+     - Metal3
+     - y 379.68 to 436.80
+   * - ``afe_col_band[2:0]``
+     - 3
+     - west
+     - Metal3
+     - y 378.00 to 389.76
+   * - ``pix_*``
+     - 19
+     - east
+     - Metal3
+     - y 460.32 to 475.44
+   * - ``ahb_*``
+     - 90
+     - north
+     - Metal2
+     - x 746.88 to 832.32
+   * - ``core_clk``
+     - 1
+     - north
+     - Metal2
+     - x 1,176.00
+   * - ``hclk``
+     - 1
+     - north
+     - Metal2
+     - x 1,174.08
+   * - ``core_rst_n``
+     - 1
+     - north
+     - Metal2
+     - x 1,175.04
+   * - ``hresetn``
+     - 1
+     - north
+     - Metal2
+     - x 1,173.12
+   * - ``scan_*``
+     - 12
+     - north
+     - Metal2
+     - x 1,166.40 to 1,180.80
+
+Every edge holds its pins in release 1.0's order, which ``check_floorplan``
+compares with the committed release 1.0 abstract. The TopMetal1 supply pins
+follow the grid's pitch of 50.4 um over the new width.

@@ -188,3 +188,13 @@ release 1.2, but the bench now reads FLAGS after each band, which adds 13
 host reads to the full-load window and 1 to the partial-load one. The 40
 spares put into use switch with the parked row flag, the clip condition and
 the host reads, and every figure moved by 0.01 mW.
+
+Release 2.0
+-----------
+
+Release 2.0 runs release 1.3's bench, so its power ratios are to be
+measured with the same runs and windows on the netlist and the typical
+parasitics of its own layout. That layout is routed but its clock tree is
+not closed yet, so ``make check-power`` has not run on it and release 2.0
+has no power figures. The tree above the gates, which draws most of the
+idle power, is the part that the new layout changes most.

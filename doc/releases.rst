@@ -402,3 +402,44 @@ release 1.3 (typical corner, extracted typical parasitics, ``power.rst``).
 The RTL of release 1.0 is frozen at commit aa3ff5c. Release 1.1 changes it
 only through ``eco/rtl.patch``, release 1.2 not at all, and release 1.3 only
 through ``eco/park_clip_rtl.patch`` on release 1.1's patched copies.
+
+Make targets of releases 1.1 to 1.3
+-----------------------------------
+
+Each earlier release has make targets of its own, in a build folder of its
+own. ``make signoff`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Result
+   * - ``make eco-sources``, ``make eco-patch``, ``make eco-route``, ``make eco-gds``, ``make eco-views``
+     - release 1.1: patched copies and their design file, the functional patch on release 1.0's final database, the repair rounds, the GDS and the views, all in ``build/fpr_engine_holdoff``
+   * - ``make eco-signoff``
+     - ``signoff run signoff/fpr_engine_holdoff.toml`` and the project's own checks on the ECO layout
+   * - ``make check-base``, ``make check-base-bad``
+     - the ECO's start compared with the release 1.0 run, and the same check on a DEF with one cell moved, which must fail
+   * - ``make update-frozen``
+     - the committed ``[frozen]`` table of the ECO replaced by the one that the patch stage writes
+   * - ``make spares-plan``, ``make spares-route``, ``make spares-check``, ``make spares-gds``, ``make spares-views``, ``make spares-tables``
+     - release 1.2: the cluster plan, the spares placed, tied and routed on release 1.1's final database, the check round on the extracted parasitics, the GDS, the views, and the spare listing and candidate clock table, all in ``build/fpr_engine_spares``
+   * - ``make spares-signoff``
+     - ``signoff run signoff/fpr_engine_spares.toml``, the project's own checks on the spares layout, and the coverage check with its bad input
+   * - ``make check-spares``, ``make check-spares-bad``
+     - every row point within the specification's bound of a spare of each kind, and the same check on a DEF without one cluster, which must fail
+   * - ``make check-spares-base``, ``make check-spares-base-bad``
+     - the spares stage's start compared with the release 1.1 run, and the same check on a DEF with one cell moved, which must fail
+   * - ``make update-spares``
+     - the committed views and tables in ``views/spares`` replaced by the built ones
+   * - ``make park-clip-sources``, ``make park-clip-cones``, ``make park-clip-route``, ``make park-clip-check``, ``make park-clip-gds``, ``make park-clip-views``
+     - release 1.3: patched copies and their design file, the changed logic mapped onto the spare kinds, binding and metal-only route in rounds, the check round on the extracted parasitics with fanout, the GDS and the views, all in ``build/fpr_engine_park_clip``
+   * - ``make park-clip-signoff``
+     - ``signoff run signoff/fpr_engine_park_clip.toml``, the project's own checks on the release 1.3 layout, the GDS comparison with release 1.2, the bad inputs of the base, GDS and fanout checks, and the coverage of the unused spares
+   * - ``make check-park-clip-gds``, ``make check-park-clip-gds-bad``
+     - the layers of the release 1.3 GDS that differ from release 1.2's, failing on any but Metal1 to Metal5 and Via1 to Via4, and the same check on a copy with shapes added on Activ and TopMetal1, which must fail
+   * - ``make check-park-clip-base``, ``make check-park-clip-base-bad``
+     - the release 1.3 stages' start compared with the release 1.2 run, and the same check on a DEF with one cell moved, which must fail
+   * - ``make update-park-clip``
+     - the committed views, listings and ``[frozen]`` table of release 1.3 replaced by the built ones

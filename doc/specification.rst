@@ -1103,6 +1103,19 @@ sit closer together, but the tree has more sinks per area, and the tree
 stage's report replaces the budget. The macro clocks keep their planned
 lead of 0.5 ns.
 
+The pins keep release 1.0's order along every edge. The floorplan takes each
+group's order from the committed release 1.0 abstract, and their places
+follow the new edges.
+
+On the routed layout the ECO stage of release 2.0 also mends late branches
+of the tree. A delay buffer at the root of a branch whose latest register
+arrives more than the skew target after the earliest register leaves the
+chain, as long as the branch's earliest register stays behind the earliest
+one. Where no delay buffer can go, the branch's buffer is given a larger
+size. The tree's trim works on placement parasitics, which can understate
+a long leaf wire behind a small buffer, and only the routed layout shows
+it.
+
 The settings of release 2.0 are in ``flow/compact/settings.tcl``, which the
 stages read over the shared settings. The spare clusters are planned on the
 release 2.0 layout with the rules of Release 1.2, at the same coverage bound.

@@ -1,0 +1,51 @@
+Release 2.0 routing and the clock tree's late leaves
+====================================================
+
+Both release 2.0 layouts routed without a violation, and on both the clock tree came out of routing late and uneven at the slow corner.
+The tree is built and trimmed on placement parasitics, and in this outline some of its long leaf wires grow far past their estimates once routed.
+
+First floorplan
+---------------
+
+The layout of the first floorplan (``runs/compact_global_route.rst``) went on, at low priority beside the second one, through detailed routing, the repair after it and two ECO rounds in a scratch folder.
+Detailed routing ended with no violation and no antenna violation (155 diodes).
+After the repair, ``check_clock_tree`` read on the extracted parasitics:
+
+.. code-block:: text
+
+   PASS insertion_delay core_clk slow: 2.592 ns at u_decode_ctrl.data_first_reg/CLK, limit 2.7
+   FAIL skew core_clk slow: 0.884 ns over 5720 registers, from u_scaler.g_hold[8].sum[24]_reg/CLK 1.708 ns (register) to u_decode_ctrl.data_first_reg/CLK 2.592 ns (register), limit 0.6
+   PASS skew core_clk fast: 0.331 ns over 5720 registers
+
+The late register is on the branch of the ungated registers, which the tree builder had put behind eleven delay buffers (``delaybuf_92`` to ``delaybuf_102``, about 1.1 ns) to balance it against the gated branches.
+Below them the trim had left ``sg13g2_buf_4`` on two levels, and the first drove 0.218 pF once routed, with a slew of 0.356 ns.
+The ECO stage of release 1.0 only gives early branches smaller buffers, so its two rounds left the registers between 1.811 and 2.723 ns (with the 5% derate) and were stopped.
+
+The ECO stage got a step for late branches, which release 2.0's settings turn on (``eco_late_branches``).
+A delay buffer at the root of a branch whose latest register is more than the skew target after the earliest register leaves the chain, as long as the branch's earliest register stays behind the earliest one, counting the buffer's own delay as the gain.
+Where no delay buffer qualifies, a late branch's buffer is given a larger size.
+On the repaired database of the first floorplan the step chose four buffers of the eleven, 0.46 ns, which brings the branch to 1.857 to 2.262 ns against a target of 2.294 ns.
+Releases 1.0 to 1.3 do not turn the step on.
+
+Second floorplan
+----------------
+
+Detailed routing of the second floorplan ended with no violation (71 diodes).
+On its extracted parasitics setup read -2.380 ns on 48 endpoints at the slow corner and hold -0.230 ns on 21, with slews of up to 3.0 ns on a few long data nets.
+The repair fixed setup and slew, inserted 229 hold buffers and 73 diodes, and routed the changed nets again.
+
+That second routing made a clock net much longer.
+``delaynet_67_core_clk``, which feeds the leaf buffer ``clkbuf_leaf_7_core_clk``, had 0.251 pF after detailed routing and 0.602 pF after the repair, through 2.5 kOhm of wire and vias, so the leaf behind it arrives about 1 ns late:
+
+.. code-block:: text
+
+   3    0.630    0.111    0.178    1.436 ^ delaybuf_67_core_clk/X (sg13g2_buf_16)
+   6    0.077    0.175    1.044    2.480 ^ clkbuf_leaf_7_core_clk/X (sg13g2_buf_4)
+   1    0.018    0.131    0.264    2.744 ^ u_hop.u_kload_gate.u_cell/GCLK (sg13g2_slgcp_1)
+   ...
+                   0.030    0.001    3.024 ^ kload_data[0]_reg/CLK (sg13g2_sdfrbpq_1)
+
+   FAIL insertion_delay core_clk slow: 3.024 ns at kload_data[0]_reg/CLK, limit 2.7
+   FAIL skew core_clk slow: 1.384 ns over 5720 registers, from u_scaler.g_hold[14].sum[4]_reg/CLK 1.641 ns (register) to kload_data[0]_reg/CLK 3.024 ns (register), limit 0.6
+
+The loads of ``delaynet_67_core_clk`` lie within 350 um of its driver, so the net's length is a detour of the reroute, not of the placement.
