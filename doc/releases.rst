@@ -227,6 +227,36 @@ not seen, and the route now holds the patches too
 release 1.1's hop controller that no test at the ports can kill, and the
 record says why.
 
+Release 2.0
+-----------
+
+Release 2.0 lays out release 1.3's function afresh in a die of 2,473,444
+um2, 85% of the earlier releases' 2,910,657 um2, with every other target
+unchanged (Specification of fpr_engine, section Release 2.0: smaller
+outline). It keeps release 1.0's arrangement of the macros, the channel
+widths that the new height leaves (136.04 and 75.56 um), release 1.0's pin
+order along every edge and the grid's figures. The starting utilization is
+63.9%, and the placer runs at its minimum feasible density of 0.68. Its
+settings are ``flow/compact/settings.tcl``, its make targets ``compact-*``
+and its configuration ``signoff/fpr_engine_compact.toml``, which includes
+the locked ``signoff/fpr_engine_compact.limits.toml``.
+
+Release 2.0 is not signed off. Its layout places, routes globally without
+overflow and routes in detail without a violation, but after the repair on
+the extracted parasitics its clock tree reads a skew of 1.384 ns and an
+insertion delay of 3.024 ns at the slow corner, against 0.6 and 2.7 ns. The
+repair's reroute made one clock net 2.4 times longer, and the tree's trim had
+left small buffers on long leaf wires. The ECO stage got a step that takes
+delay buffers from late branches and gives late branches larger buffers,
+which release 2.0 turns on. Its final layout, views, own checks and
+sign-off runs have not been built. The runs are recorded in
+``../runs/compact_placement.rst``, ``../runs/compact_global_route.rst`` and
+``../runs/compact_route.rst``, and the miss stands in ``signoff/pending``.
+
+CI runs release 2.0's lock and design checks, its flow through placement,
+``make compact-check-floorplan`` and ``signoff run --early`` on its placed
+database.
+
 Targets and results
 -------------------
 

@@ -12,37 +12,43 @@ at 50 MHz, with six kit SRAMs and about 32,000 cells.
 
 ## Targets and results
 
-The Release 1.3 figures are those of the working build's sign-off of release
-1.3. The figures of release 2.0 are not yet measured, so each of its cells
-reads open.
+Release 2.0 is release 1.3's function in a new layout with a die of 85% of
+the earlier releases' area. It is routed but **not signed off**: its routed
+clock tree misses the skew and insertion limits at the slow corner, so its
+final layout, views and sign-off runs have not been built (see
+`signoff/pending` and [runs/compact_route.rst](runs/compact_route.rst)).
+Release 1.3, at the earlier outline, is the signed-off layout; its figures
+are those of its working-build sign-off, which a clean-checkout run repeated.
 
-| Target | Release 2.0 | Release 1.3 |
+| Target (limit) | Release 2.0 | Release 1.3 |
 |---|---|---|
-| `core_clk` setup, slow corner, func | open | +0.468 ns |
-| Hold, slow, typical and fast, both modes | open | +0.058 ns (fast corner) |
-| `hclk` and shift mode (25 MHz) | open | met |
-| Port budgets | open | met |
-| Latency, last beat to first pixel | open | 76 cycles |
-| Band cycles at full load | open | 4,032 |
-| Clock insertion delay, slow | open | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
-| Clock skew, slow | open | 0.535 ns, the same with the macro pins |
-| Clock pin slew, typical | open | 141 ps |
-| Flops behind clock gates | open | 95.7%, the spare register in use counted as ungated |
-| Idle power against full load | open | 12.1% (3.73 of 30.88 mW) |
-| Partial-load power against full load | open | 26.9% (8.30 of 30.88 mW) |
-| Static IR drop per rail | open | 0.04% |
-| Outline | open | the same outline, 62.9% routed |
-| Layers | open | as required, and only Metal1 to Metal5 and Via1 to Via4 changed |
-| DRC and LVS | open | clean |
-| Cells | open | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
-| Macros placed | open | the same |
-| Scan | open | as release 1.1, chain 1 with 1,428 flops, the spare register among them |
-| Control outputs after reset | open | known from the end of reset |
+| `core_clk` setup, slow corner, func (0 ns) | -0.115 ns at global route, repaired after detailed routing; final figure not measured | +0.468 ns |
+| Hold, slow, typical and fast, both modes (0 ns) | not measured on a final layout | +0.058 ns (fast corner) |
+| `hclk` and shift mode (25 MHz) | not measured on a final layout | met |
+| Port budgets | not measured on a final layout | met |
+| Latency, last beat to first pixel (80 cycles) | 76 cycles, release 1.3's RTL and bench | 76 cycles |
+| Band cycles at full load (4,032) | 4,032, release 1.3's RTL and bench | 4,032 |
+| Clock insertion delay, slow (2.7 ns) | **3.02 ns** after the repair on the routed layout, not met | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
+| Clock skew, slow (0.6 ns) | **1.38 ns** after the repair on the routed layout, not met | 0.535 ns, the same with the macro pins |
+| Clock pin slew, typical (150 ps) | not measured on a final layout | 141 ps |
+| Flops behind clock gates (90%) | not measured on a final layout | 95.7%, the spare register in use counted as ungated |
+| Idle power against full load (15%) | not measured | 12.1% (3.73 of 30.88 mW) |
+| Partial-load power against full load (35%) | not measured | 26.9% (8.30 of 30.88 mW) |
+| Static IR drop per rail (2%) | not measured | 0.04% |
+| Die area (2,473,000 to 2,474,000 um2 for 2.0) | 1,982.88 x 1,247.40 um, 2,473,444 um2 | 2,150.88 x 1,353.24 um, 2,910,657 um2 |
+| Starting utilization (64% for 2.0, 54% before) | 63.9% | 54.1% |
+| Outline aspect (about 1.6:1) | 1.603 | 1.601 |
+| Pins | same edges and order as release 1.0 (`check_floorplan`) | the same |
+| Layers | Metal2 to Metal5 routed, nothing on TopMetal2 at placement | as required, and only Metal1 to Metal5 and Via1 to Via4 changed |
+| DRC and LVS | router: 0 violations after detailed routing and repair; sign-off not run | clean |
+| Cells (64,000) | 40,019 after detailed routing | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
+| Macros placed | 6, 1,013,212 um2, legal at placement (CI) | the same |
+| Scan | 4 x 1,430 and 90 flops stitched at placement (`check_floorplan`) | as release 1.1, chain 1 with 1,428 flops, the spare register among them |
+| Control outputs after reset | known from the end of reset, release 1.3's RTL | known from the end of reset |
 
-The limit of each target and the figures of every release, with the runs
-that made them, are in [doc/releases.rst](doc/releases.rst). A Release 1.3
-cell that reads "the same" or "as release 1.1" refers to the earlier figures
-listed there.
+The limits and the figures of every release, with the runs that made them,
+are in [doc/releases.rst](doc/releases.rst). A Release 1.3 cell that reads
+"the same" or "as release 1.1" refers to the earlier figures listed there.
 
 ## Documents
 
@@ -53,7 +59,7 @@ listed there.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | views, pins, supplies, clocks, resets, port timing and the timing models for the chip |
 | [doc/power.rst](doc/power.rst) | power note: standard-cell power at full load, idle and partial load, and the macros' share |
-| [doc/releases.rst](doc/releases.rst) | releases 1.0 to 1.3 with their commits, changes, sign-off runs and figures against the targets |
+| [doc/releases.rst](doc/releases.rst) | releases 1.0 to 2.0 with their commits, changes, sign-off runs and figures against the targets, and the make targets of releases 1.1 to 1.3 |
 
 ## Tools
 
@@ -73,34 +79,23 @@ listed there.
 
 | Command | Result |
 |---|---|
-| `make synth` | synthesized netlist |
-| `make floorplan` | floorplan with macros and pins |
-| `make place` | placed design |
-| `make signoff` | every stage from a clean checkout to GDS, then the sign-off |
-| `make route`, `make eco`, `make gds`, `make views` | routed layout, ECO, GDS, and the hand-off views in `build/fpr_engine/views`, with the port timing of their Liberty models in `build/fpr_engine/reports/7_views_liberty.rst` (`scripts/liberty_summary.py`) |
+| `make synth`, `make floorplan`, `make place` | release 1.0's synthesized netlist, floorplan and placed design in `build/fpr_engine` |
+| `make route`, `make eco`, `make gds`, `make views` | release 1.0's routed layout, ECO, GDS, and the hand-off views in `build/fpr_engine/views`, with the port timing of their Liberty models in `build/fpr_engine/reports/7_views_liberty.rst` |
 | `make update-views` | the committed LEF and Liberty views in `views/` replaced by the built ones, after a run that changes the layout |
-| `make signoff-own` | the project's own checks of the final layout |
-| `make eco-sources`, `make eco-patch`, `make eco-route`, `make eco-gds`, `make eco-views` | release 1.1: patched copies and their design file, the functional patch on release 1.0's final database, the repair rounds, the GDS and the views, all in `build/fpr_engine_holdoff` |
-| `make eco-signoff` | `signoff run signoff/fpr_engine_holdoff.toml` and the project's own checks on the ECO layout |
-| `make check-base`, `make check-base-bad` | the ECO's start compared with the release 1.0 run, and the same check on a DEF with one cell moved, which must fail |
-| `make update-frozen` | the committed `[frozen]` table of the ECO replaced by the one that the patch stage writes |
-| `make spares-plan`, `make spares-route`, `make spares-check`, `make spares-gds`, `make spares-views`, `make spares-tables` | release 1.2: the cluster plan, the spares placed, tied and routed on release 1.1's final database, the check round on the extracted parasitics, the GDS, the views, and the spare listing and candidate clock table, all in `build/fpr_engine_spares` |
-| `make spares-signoff` | `signoff run signoff/fpr_engine_spares.toml`, the project's own checks on the spares layout, and the coverage check with its bad input |
-| `make check-spares`, `make check-spares-bad` | every row point within the specification's bound of a spare of each kind, and the same check on a DEF without one cluster, which must fail |
-| `make check-spares-base`, `make check-spares-base-bad` | the spares stage's start compared with the release 1.1 run, and the same check on a DEF with one cell moved, which must fail |
-| `make update-spares` | the committed views and tables in `views/spares` replaced by the built ones |
-| `make park-clip-sources`, `make park-clip-cones`, `make park-clip-route`, `make park-clip-check`, `make park-clip-gds`, `make park-clip-views` | release 1.3: patched copies and their design file, the changed logic mapped onto the spare kinds, binding and metal-only route in rounds, the check round on the extracted parasitics with fanout, the GDS and the views, all in `build/fpr_engine_park_clip` |
-| `make park-clip-signoff` | `signoff run signoff/fpr_engine_park_clip.toml`, the project's own checks on the release 1.3 layout, the GDS comparison with release 1.2, the bad inputs of the base, GDS and fanout checks, and the coverage of the unused spares |
-| `make check-park-clip-gds`, `make check-park-clip-gds-bad` | the layers of the release 1.3 GDS that differ from release 1.2's, failing on any but Metal1 to Metal5 and Via1 to Via4, and the same check on a copy with shapes added on Activ and TopMetal1, which must fail |
-| `make check-park-clip-base`, `make check-park-clip-base-bad` | the release 1.3 stages' start compared with the release 1.2 run, and the same check on a DEF with one cell moved, which must fail |
-| `make update-park-clip` | the committed views, listings and `[frozen]` table of release 1.3 replaced by the built ones |
-| `bash .ci/run` | the CI test: the model's checks, `signoff run signoff/fpr_engine.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check, `signoff run --early` on the placed database, the ECO configuration's lock, design, bench, coverage and mutants on the patched copies, the spares configuration's lock and design, and release 1.3's lock, design, bench, coverage and mutants on its patched copies |
+| `make signoff-own` | the project's own checks of a final layout |
+| `make compact-place`, `make compact-grt`, `make compact-route`, `make compact-base-gds` | release 2.0's stages through placement, global route, routing with repair and ECO, and the layout before the spares, in `build/fpr_engine_compact_base` |
+| `make compact-gds`, `make compact-views` | release 2.0 with its spares, GDS and views, in `build/fpr_engine_compact` |
+| `make compact-signoff` | `signoff run signoff/fpr_engine_compact.toml`, the own checks on the release 2.0 layout with its settings, the spare coverage and floorplan checks, and every bad input |
+| `make compact-congestion` | the congestion map of release 2.0's global route |
+| `make update-compact` | the committed views and listings in `views/compact` replaced by the built ones |
+| `make signoff` | releases 1.0 to 1.3 (`make signoff-releases`, at 8 threads) and release 2.0 (at 7 threads) side by side, every stage from a clean checkout, then the sign-off of each; logs in `build/logs` |
+| `bash .ci/run` | the CI test: the model's checks; `signoff run --only lock,design,bench,coverage,mutants` on releases 1.0, 1.1 and 1.3, and lock and design on releases 1.2 and 2.0; the flow through placement of releases 1.0 and 2.0 with the floorplan, scan and placement checks and `signoff run --early` on each placed database |
 
-Built files go to `build/`, which is not committed. `make signoff` takes
-a little over three hours at `THREADS=8` for releases 1.0 to 1.2, and the
-stages and sign-off of release 1.3 bring it to 229 minutes. It runs outside
-CI. The flow repeats its results exactly only at one thread count, so the
-figures of every release come from `make signoff THREADS=8`.
+The make targets of releases 1.1 to 1.3 are listed in
+[doc/releases.rst](doc/releases.rst). Built files go to `build/`, which is not
+committed. Releases 1.0 to 1.3 take 229 minutes of `make signoff` at 8
+threads. The flow repeats its results exactly only at one thread count, so
+releases 1.0 to 1.3 are pinned at 8 threads and release 2.0 at 7.
 
 ## Repository
 
@@ -109,8 +104,8 @@ figures of every release come from `make signoff THREADS=8`.
 | `rtl/` | SystemVerilog of the engine, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and golden-data generator |
-| `flow/` | constraints by mode and flow scripts by stage, with the ECO's scripts in `flow/eco`, the spares stage in `flow/spares` and release 1.3's stages in `flow/park_clip` |
-| `signoff/` | sign-off configurations (release 1.0, the ECO, the spares and release 1.3) and limits |
+| `flow/` | constraints by mode and flow scripts by stage, with the ECO's scripts in `flow/eco`, the spares stage in `flow/spares`, release 1.3's stages in `flow/park_clip` and release 2.0's settings and region figures in `flow/compact` |
+| `signoff/` | sign-off configurations (release 1.0, the ECO, the spares, release 1.3 and release 2.0), limits and the pending list |
 | `eco/` | releases 1.1 and 1.3 as patches to the RTL and testbench, and the checksums of the release 1.0, 1.1 and 1.2 netlists and layouts |
 | `doc/` | specification, interface, design review, integration notes, power note and releases |
 | `runs/` | table of runs and records of the runs that decided something |
