@@ -119,37 +119,51 @@ proc branch_registers {buffer} {
   return [list $pins $macros]
 }
 
+# slow-corner arrival of each register clock pin, by plain name
+proc slow_times {by_corner} {
+  set times {}
+  dict for {name time} [dict get $by_corner slow] {
+    dict set times [string map {\\ ""} $name] $time
+  }
+  return $times
+}
+
+# Tree buffers of the given sizes with registers of the list below them and
+# no macro: {buffer count pins}
+proc tree_branches {times sizes} {
+  global block
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $sizes [[$inst getMaster] getName]] < 0
+        || [$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [branch_registers $inst] below macros
+    set pins {}
+    foreach name $below {
+      set name [string map {\\ ""} $name]
+      if {[dict exists $times $name]} {
+        lappend pins $name
+      }
+    }
+    if {$macros == 0 && [llength $pins] > 0} {
+      lappend branches [list $inst [llength $pins] $pins]
+    }
+  }
+  return $branches
+}
+
 proc delay_early_branches {round apply} {
   global block cts_buffers cts_slew_target eco_skew_target report_dir
   set log [open $report_dir/5_eco_skew_round$round.rpt w]
   puts $log [format "%-44s %9s %-14s %-14s %9s %9s %9s" buffer registers was now first_ns last_ns target_ns]
   set changed 0
   dict for {clock by_corner} [register_arrivals] {
-    set times {}
-    dict for {name time} [dict get $by_corner slow] {
-      dict set times [string map {\\ ""} $name] $time
-    }
+    set times [slow_times $by_corner]
     set latest [tcl::mathfunc::max {*}[dict values $times]]
     set floor [expr {$latest - $eco_skew_target}]
 
-    set branches {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] <= 0
-          || [$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} {
-        continue
-      }
-      lassign [branch_registers $inst] below macros
-      set pins {}
-      foreach name $below {
-        set name [string map {\\ ""} $name]
-        if {[dict exists $times $name]} {
-          lappend pins $name
-        }
-      }
-      if {$macros == 0 && [llength $pins] > 0} {
-        lappend branches [list $inst [llength $pins] $pins]
-      }
-    }
+    set branches [tree_branches $times [lrange $cts_buffers 1 end]]
 
     foreach branch [lsort -integer -decreasing -index 1 $branches] {
       lassign $branch buffer count pins
@@ -207,31 +221,11 @@ proc speed_late_branches {round apply} {
   puts $log [format "%-44s %9s %-14s %-14s %9s %9s %9s" buffer registers was now first_ns last_ns target_ns]
   set changed 0
   dict for {clock by_corner} [register_arrivals] {
-    set times {}
-    dict for {name time} [dict get $by_corner slow] {
-      dict set times [string map {\\ ""} $name] $time
-    }
+    set times [slow_times $by_corner]
     set earliest [tcl::mathfunc::min {*}[dict values $times]]
     set ceiling [expr {$earliest + $eco_skew_target}]
 
-    set branches {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $cts_buffers [[$inst getMaster] getName]] < 0
-          || [$inst getFirstOutput] eq "NULL" || [[$inst getFirstOutput] getNet] eq "NULL"} {
-        continue
-      }
-      lassign [branch_registers $inst] below macros
-      set pins {}
-      foreach name $below {
-        set name [string map {\\ ""} $name]
-        if {[dict exists $times $name]} {
-          lappend pins $name
-        }
-      }
-      if {$macros == 0 && [llength $pins] > 0} {
-        lappend branches [list $inst [llength $pins] $pins]
-      }
-    }
+    set branches [tree_branches $times $cts_buffers]
 
     foreach branch [lsort -integer -decreasing -index 1 $branches] {
       lassign $branch buffer count pins
@@ -301,10 +295,7 @@ proc late_delay_buffers {round} {
   puts $log [format "%-36s %9s %9s %9s %9s %9s" buffer first_ns last_ns delay_ns shift_ns target_ns]
   set removed {}
   dict for {clock by_corner} [register_arrivals] {
-    set times {}
-    dict for {name time} [dict get $by_corner slow] {
-      dict set times [string map {\\ ""} $name] $time
-    }
+    set times [slow_times $by_corner]
     set earliest [tcl::mathfunc::min {*}[dict values $times]]
     set ceiling [expr {$earliest + $eco_skew_target}]
     set gains {}
