@@ -49,3 +49,29 @@ That second routing made a clock net much longer.
    FAIL skew core_clk slow: 1.384 ns over 5720 registers, from u_scaler.g_hold[14].sum[4]_reg/CLK 1.641 ns (register) to kload_data[0]_reg/CLK 3.024 ns (register), limit 0.6
 
 The loads of ``delaynet_67_core_clk`` lie within 350 um of its driver, so the net's length is a detour of the reroute, not of the placement.
+
+ECO on the second floorplan
+---------------------------
+
+The first ECO round of the second layout judged, on the extracted parasitics of the repair:
+
+.. code-block:: text
+
+   eco: core_clk registers from 1.723 to 3.176 ns at the slow corner, with the 5% late derate
+   eco: round 1, 0 macro pins and 59 nets over a limit, 170 endpoints under 0.055 ns of hold slack, 0 early branches given smaller buffers
+   eco: round 1, 25 delay buffers taken from late branches (delaybuf_8_core_clk delaybuf_0_core_clk ...), 0 late branches given larger buffers
+
+The late step found 25 delay buffers to take, five of them from the chain of the ungated registers' branch (0.558 ns) and two (0.262 ns) above the leaf behind ``delaynet_67_core_clk``, which still leaves that leaf's registers at about 2.9 ns with the derate.
+The round then put in 59 drive buffers and 365 hold buffers, and its incremental global route disabled the non-default rule of clock nets one after another to reduce congestion (GRT-0273, nine nets) and had not ended after 70 minutes.
+The run was stopped there, so no routed layout of release 2.0 has a tree within the limits.
+
+What was not run
+----------------
+
+The final layout, the spares, the views, the own checks and the sign-off of release 2.0 have not run, so setup and hold after the repair, the clock pin slew, the gating share, the power ratios, the static drop, DRC and LVS of a release 2.0 layout are not known.
+
+The causes found point to these changes, none of them tried yet:
+
+* keep the clock tree's cells in place and their wires as routed during the repair after routing, so that its incremental routing takes only the data nets;
+* judge the trim of the buffers above the gates on global-route parasitics, or with a lower slew target, since the placement parasitics understate the long leaf wires in this outline;
+* route the clock nets first with their non-default rule, and look at the congestion where the repair's hold buffers go, before another ECO round.
