@@ -248,8 +248,10 @@ insertion delay of 3.024 ns at the slow corner, against 0.6 and 2.7 ns. The
 repair's reroute made one clock net 2.4 times longer, and the tree's trim had
 left small buffers on long leaf wires. The ECO stage got a step that takes
 delay buffers from late branches and gives late branches larger buffers,
-which release 2.0 turns on. Its final layout, views, own checks and
-sign-off runs have not been built. The runs are recorded in
+which release 2.0 turns on. Its first round chose 25 delay buffers, but the
+round's incremental global route had not ended after 70 minutes and was
+stopped. The final layout, views, own checks and sign-off runs of release
+2.0 have not been built. The runs are recorded in
 ``../runs/compact_placement.rst``, ``../runs/compact_global_route.rst`` and
 ``../runs/compact_route.rst``, and the miss stands in ``signoff/pending``.
 
