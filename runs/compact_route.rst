@@ -70,6 +70,11 @@ What was not run
 
 The final layout, the spares, the views, the own checks and the sign-off of release 2.0 have not run, so setup and hold after the repair, the clock pin slew, the gating share, the power ratios, the static drop, DRC and LVS of a release 2.0 layout are not known.
 
+On the detailed route of the second layout, before the repair, the tree already read a skew of 0.933 ns at the slow corner (``check_clock_tree`` on ``5_2_route.odb``: 1.627 ns at ``u_scaler.g_hold[14].sum[4]_reg`` to 2.560 ns at ``afe_row_band_start_reg``, an ungated register), with an insertion delay of 2.560 ns.
+A judging run of the ECO stage on that database (round 4, which changes nothing) chose 23 delay buffers in 17 chains.
+By their own delays they would bring the latest register from 2.688 to about 2.279 ns with the derate, against the earliest at 1.709 ns, which is about 0.54 ns without it.
+The late step therefore belongs before the repair's reroute, or the reroute must leave the clock nets alone.
+
 The causes found point to these changes, none of them tried yet:
 
 * keep the clock tree's cells in place and their wires as routed during the repair after routing, so that its incremental routing takes only the data nets;

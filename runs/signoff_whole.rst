@@ -422,3 +422,38 @@ checkout it passed for all four configurations.
 The coverage that the unused spares of release 1.3 still give was reported
 as in the working build (driver 289.3 um and buffer 283.9 um beyond the
 bound of 200 um, every other kind within it); it is not judged.
+
+Releases 1.0 to 1.3 after the release 2.0 settings
+--------------------------------------------------
+
+Release 2.0 moved the grid's figures from ``pdn.tcl`` into the shared
+settings with release 1.0's values, let a release read a settings file of
+its own over them, and changed two shared stage scripts: the floorplan can
+keep the pin order of an abstract, and the ECO stage has a late-branch step.
+Releases 1.0 to 1.3 name neither in their settings.
+
+A clean checkout of commit 33ac8d5, the first of these changes, with an
+empty ``build/``, ran ``make signoff THREADS=8 SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--record`` in 14,298 s (238 minutes), beside the release 2.0
+runs on the working build:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpr_engine: 29 passed; not applicable: lock, frozen, levels, faults, record
+   PASS base 6_final.def equals release 1.0's
+   PASS base 1_synth.v equals release 1.0's
+   SIGNOFF PASS fpr_engine_holdoff: 30 passed; not applicable: lock, levels, faults, record
+   PASS base 6_final.def equals release 1.1's
+   PASS base 1_synth.v equals release 1.1's
+   SIGNOFF PASS fpr_engine_spares: 30 passed; not applicable: lock, levels, faults, record
+   spare_coverage: every kind within 200 um of every row point
+   PASS base 6_final.def equals release 1.2's
+   PASS base 6_final.v equals release 1.2's
+   SIGNOFF PASS fpr_engine_park_clip: 30 passed; not applicable: lock, levels, faults, record
+   PASS gds_layers
+
+Every own check passed on each of the four layouts, and every bad input
+failed. The figures that ``--record`` wrote equal the committed ones in
+``runs/signoff.csv``. The coverage of the unused release 1.3 spares was
+reported as before (driver 289.3 um and buffer 283.9 um beyond the bound),
+and is not judged.
