@@ -508,7 +508,8 @@ the specification, the settings and the scripts carry each fix.
      - global route overflow and congestion map at the upper channel mouth
        (``runs/compact_global_route.rst``), ``make check-floorplan`` with
        the 2.0 settings
-     - passes
+     - passes at global route; the routed layout is not closed (its clock
+       tree misses skew, ``runs/compact_route.rst``)
    * - w
      - high
      - Starting utilization becomes 63.9% against the 54% of the original
@@ -534,7 +535,9 @@ the specification, the settings and the scripts carry each fix.
        document.
      - base checks of releases 1.0 to 1.3 against their committed
        checksums, in a clean-checkout build (``runs/signoff_whole.rst``)
-     - open until that build ends
+     - passes: a clean checkout of 33ac8d5 gave SIGNOFF PASS for releases
+       1.0 to 1.3 with every base check equal, and the stages that later
+       commits changed gave the same outputs at e9d5af2
 
 Less serious points were carried into the plan as well. The die area is
 frozen from the start in the window of 2,473,000 to 2,474,000 um2, since the

@@ -457,3 +457,15 @@ failed. The figures that ``--record`` wrote equal the committed ones in
 ``runs/signoff.csv``. The coverage of the unused release 1.3 spares was
 reported as before (driver 289.3 um and buffer 283.9 um beyond the bound),
 and is not judged.
+
+The later commits changed ``floorplan.tcl`` and ``eco.tcl`` and the
+specification, which the release 1.2 spare plan reads. In the same build,
+the checkout was moved to commit e9d5af2 and ``make gds views eco-gds
+eco-views spares-gds spares-views spares-tables park-clip-gds
+park-clip-views THREADS=8`` ran in 648 s. Only the stages whose inputs had
+changed ran again: release 1.0's floorplan, its ECO stage (two rounds, as
+before) and the release 1.2 spare plan. Each gave the same output, so no
+later stage ran, and the netlists, DEFs, GDS files, LEF and Liberty models
+of all four releases (28 files) equal those of the build of 33ac8d5 byte
+for byte. The sign-off results above therefore stand for e9d5af2 too; the
+signoff command itself was not run again at that commit.
