@@ -466,6 +466,6 @@ park-clip-views THREADS=8`` ran in 648 s. Only the stages whose inputs had
 changed ran again: release 1.0's floorplan, its ECO stage (two rounds, as
 before) and the release 1.2 spare plan. Each gave the same output, so no
 later stage ran, and the netlists, DEFs, GDS files, LEF and Liberty models
-of all four releases (28 files) equal those of the build of 33ac8d5 byte
+of all four releases (27 files) equal those of the build of 33ac8d5 byte
 for byte. The sign-off results above therefore stand for e9d5af2 too; the
 signoff command itself was not run again at that commit.
