@@ -49,6 +49,7 @@ That second routing made a clock net much longer.
    FAIL skew core_clk slow: 1.384 ns over 5720 registers, from u_scaler.g_hold[14].sum[4]_reg/CLK 1.641 ns (register) to kload_data[0]_reg/CLK 3.024 ns (register), limit 0.6
 
 The loads of ``delaynet_67_core_clk`` lie within 350 um of its driver, so the net's length is a detour of the reroute, not of the placement.
+The repair's legalization had moved the leaf buffer ``clkbuf_leaf_7_core_clk`` by two rows, from (429.1, 850.5) to (430.1, 842.9) um, to make room for the new cells, so the net lost its wire and was routed again through the crowded rows.
 
 ECO on the second floorplan
 ---------------------------
@@ -77,6 +78,6 @@ The late step therefore belongs before the repair's reroute, or the reroute must
 
 The causes found point to these changes, none of them tried yet:
 
-* keep the clock tree's cells in place and their wires as routed during the repair after routing, so that its incremental routing takes only the data nets;
+* keep the clock tree's cells in place (locked around the repair's legalization) and their wires as routed during the repair after routing, so that its incremental routing takes only the data nets;
 * judge the trim of the buffers above the gates on global-route parasitics, or with a lower slew target, since the placement parasitics understate the long leaf wires in this outline;
 * route the clock nets first with their non-default rule, and look at the congestion where the repair's hold buffers go, before another ECO round.
