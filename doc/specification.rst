@@ -1037,8 +1037,7 @@ estimates. The row areas are those of the placed database of release 2.0
 
 The lanes and the kernel register alone need 322,531 um2, which is 69% of the
 centre's 467,120 um2 of rows, so the lane array spreads into the rows below
-the band buffers, next to the row sequencer. Clock tree buffers, hold delay
-cells and repair add about 15% to the cells before routing.
+the band buffers, next to the row sequencer.
 
 The channels keep release 1.0's contents and counting:
 
@@ -1092,9 +1091,11 @@ target is raised to it.
 
 The grid keeps release 1.0's figures. The drop inside the block is the via
 stack under a TopMetal1 strap and the Metal1 rail between two straps, and
-both scale with the local current density. The cells fill the rows about a
-third more densely than in release 1.0, so the 1 mV estimated in Power grid
-becomes about 1.4 mV against the 24 mV limit.
+both scale with the local current density. The cells fill the rows more
+densely than in release 1.0 (55% of the rows outside the halos at
+placement, against 49% for release 1.0's routed cells), by far less than
+half, so the 1 mV estimated in Power grid stays under 1.5 mV against the
+24 mV limit. Sign-off's ``ir`` check measures it on the final layout.
 
 The ``core_clk`` pin stays on the north edge just east of the code table,
 about 2,380 um from the farthest core corner against 2,600 um in release
