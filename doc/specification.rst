@@ -1091,10 +1091,10 @@ target is raised to it.
 
 The grid keeps release 1.0's figures. The drop inside the block is the via
 stack under a TopMetal1 strap and the Metal1 rail between two straps, and
-both scale with the local current density. The cells fill the rows more
-densely than in release 1.0 (55% of the rows outside the halos at
-placement, against 49% for release 1.0's routed cells), by far less than
-half, so the 1 mV estimated in Power grid stays under 1.5 mV against the
+both scale with the local current density. At placement the cells fill
+54.6% of the rows outside the halos, against 40.4% in release 1.0
+(``flow/compact/region_fill.tcl`` on both placed databases), about a third
+more, so the 1 mV estimated in Power grid becomes about 1.4 mV against the
 24 mV limit. Sign-off's ``ir`` check measures it on the final layout.
 
 The ``core_clk`` pin stays on the north edge just east of the code table,
