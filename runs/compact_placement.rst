@@ -21,15 +21,15 @@ The four ``core_clk`` chains hold 1,430 flops each and the ``hclk`` chain 90.
 
 Placed timing, ideal clocks and placement parasitics, slow corner:
 
-==========  ==============  ==============  ==============  ==============
-Group       Setup, 1.0 (ns) Setup, 2.0 (ns) Hold, 1.0 (ns)  Hold, 2.0 (ns)
-==========  ==============  ==============  ==============  ==============
-product     1.631           0.791           0.502           0.506
-accumulate  1.830           1.778           0.486           0.492
-macro_read  1.658           1.055           5.102           5.112
-core_clk    0.512           0.218           -0.504          -0.517
-hclk        6.979           6.924           0.305           0.324
-==========  ==============  ==============  ==============  ==============
+==========  ================  ================  ================  ================
+Group       Setup, 1.0 (ns)   Setup, 2.0 (ns)   Hold, 1.0 (ns)    Hold, 2.0 (ns)
+==========  ================  ================  ================  ================
+product     1.631             0.791             0.502             0.506
+accumulate  1.830             1.778             0.486             0.492
+macro_read  1.658             1.055             5.102             5.112
+core_clk    0.512             0.218             -0.504            -0.517
+hclk        6.979             6.924             0.305             0.324
+==========  ================  ================  ================  ================
 
 The product, accumulate and macro read groups keep positive setup slack, as the specification requires at placement.
 The product group lost most.
@@ -51,6 +51,8 @@ lower calibration      73,011      14,524       0.199  calibration capture
 upper calibration      24,337      5,657        0.232  calibration capture
 total                  1,214,287   663,412      0.546
 =====================  ==========  ===========  =====  ================================
+
+Release 1.0's placement, read by the same script, fills 40.4% of its rows (658,591 of 1,630,342 um2), with 0.444 in the centre and 0.487 below the band buffers.
 
 The channels' partial blockages held: the calibration channels are filled to a fifth, with the capture registers, and the ingress channel to a third.
 The kernel register is spread over the west and the centre, with 673 of its flops below the band buffers and 139 above them.
