@@ -467,5 +467,8 @@ changed ran again: release 1.0's floorplan, its ECO stage (two rounds, as
 before) and the release 1.2 spare plan. Each gave the same output, so no
 later stage ran, and the netlists, DEFs, GDS files, LEF and Liberty models
 of all four releases (27 files) equal those of the build of 33ac8d5 byte
-for byte. The sign-off results above therefore stand for e9d5af2 too; the
-signoff command itself was not run again at that commit.
+for byte. The same make at commit 0dbd299, after two more edits of the
+specification's Release 2.0 section, ran only the spare plan again (20 s),
+and the 27 files were again equal. The sign-off results above therefore
+stand for these commits too; the signoff command itself was not run again
+at them.
