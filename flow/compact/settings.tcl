@@ -26,3 +26,8 @@ set route_thread_count 7
 # a long leaf wire behind a small buffer read 0.16 ns later once routed
 # than the trim had estimated.
 set eco_late_branches 1
+
+# The repair after routing and the ECO keep the tree's cells in place
+# through legalization, since a leaf buffer moved by two rows was routed
+# again at 2.4 times its length.
+set lock_clock_tree 1

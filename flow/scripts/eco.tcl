@@ -12,6 +12,22 @@ foreach corner $corners {
 }
 file mkdir $report_dir
 
+# Clock tree cells unchanged since the state given, which a release can
+# keep in place through legalization (lock_clock_tree in its settings), so
+# that the tree's routed wires stay as they are.
+proc steady_clock_cells {before} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst getFirstOutput]
+    set state [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+        && [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} {
+      lappend found [list $inst [$inst getPlacementStatus]]
+    }
+  }
+  return $found
+}
+
 # One round of buffers and hold repair, after any early branches were given
 # smaller buffers, then the touched nets are routed again. A macro input, the clock pin too, gets a buffer beside it, and any
 # other net one beside its driver, which then sees a short wire.
@@ -37,7 +53,17 @@ proc eco_round {before macro_inputs driven {removed {}}} {
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
   set_placement_padding -global -left $pad_sites -right $pad_sites
+  set locked {}
+  if {[info exists ::lock_clock_tree] && $::lock_clock_tree} {
+    set locked [steady_clock_cells $before]
+    foreach cell $locked {
+      [lindex $cell 0] setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach cell $locked {
+    [lindex $cell 0] setPlacementStatus [lindex $cell 1]
+  }
   check_placement -verbose
 
   set rerouted [unroute_changed_cells $before]

@@ -13,6 +13,22 @@ file mkdir $report_dir
 write_timing_report $report_dir/5_repair_unrepaired.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_repair_drv_unrepaired.rpt
 
+# Clock tree cells unchanged since the state given, which a release can
+# keep in place through legalization (lock_clock_tree in its settings), so
+# that the tree's routed wires stay as they are.
+proc steady_clock_cells {before} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst getFirstOutput]
+    set state [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"
+        && [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} {
+      lappend found [list $inst [$inst getPlacementStatus]]
+    }
+  }
+  return $found
+}
+
 set before [cell_states]
 
 global_route -start_incremental
@@ -43,7 +59,17 @@ puts "route repair: [dict size $macro_inputs] macro inputs and [dict size $drive
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 set_placement_padding -global -left $pad_sites -right $pad_sites
+set locked {}
+if {[info exists ::lock_clock_tree] && $::lock_clock_tree} {
+  set locked [steady_clock_cells $before]
+  foreach cell $locked {
+    [lindex $cell 0] setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach cell $locked {
+  [lindex $cell 0] setPlacementStatus [lindex $cell 1]
+}
 check_placement -verbose
 
 set rerouted [unroute_changed_cells $before]
