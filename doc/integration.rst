@@ -1201,7 +1201,8 @@ spare listing, the candidate clock table and the scan chain listing are to
 be committed in ``views/compact``.
 
 Release 2.0 is not signed off yet: its routed clock tree misses the skew
-and insertion limits at the slow corner (Runs, record Release 2.0 routing
+and insertion limits at the slow corner (1.158 and 2.804 ns after the
+repair) (Runs, record Release 2.0 routing
 and the clock tree's late leaves), so its final layout and views have not
 been built. The figures below are those of its floorplan, which the later
 stages do not move.

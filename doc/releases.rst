@@ -243,14 +243,15 @@ the locked ``signoff/fpr_engine_compact.limits.toml``.
 
 Release 2.0 is not signed off. Its layout places, routes globally without
 overflow and routes in detail without a violation, but after the repair on
-the extracted parasitics its clock tree reads a skew of 1.384 ns and an
-insertion delay of 3.024 ns at the slow corner, against 0.6 and 2.7 ns. The
-repair's reroute made one clock net 2.4 times longer, and the tree's trim had
-left small buffers on long leaf wires. The ECO stage got a step that takes
+the extracted parasitics its clock tree reads a skew of 1.158 ns and an
+insertion delay of 2.804 ns at the slow corner, against 0.6 and 2.7 ns, with
+the tree's cells locked through the repair (1.384 and 3.024 ns without). The
+repair's detailed routes lengthen clock wires next to the new cells, and
+the tree's trim had left delay chains and small buffers that the routed
+wires make late. The ECO stage got a step that takes
 delay buffers from late branches and gives late branches larger buffers,
-which release 2.0 turns on. Its first round chose 25 delay buffers, but the
-round's incremental global route had not ended after 70 minutes and was
-stopped. The final layout, views, own checks and sign-off runs of release
+which release 2.0 turns on. Its first rounds chose 25 and 23 delay buffers,
+but their incremental global routes did not end within the session. The final layout, views, own checks and sign-off runs of release
 2.0 have not been built. The runs are recorded in
 ``../runs/compact_placement.rst``, ``../runs/compact_global_route.rst`` and
 ``../runs/compact_route.rst``, and the miss stands in ``signoff/pending``.

@@ -1117,6 +1117,10 @@ size. The tree's trim works on placement parasitics, which can understate
 a long leaf wire behind a small buffer, and only the routed layout shows
 it.
 
+The repair after routing and the ECO rounds of release 2.0 keep the tree's
+unchanged cells in place through legalization, so that no clock net loses
+its wire because one of its cells moved.
+
 The settings of release 2.0 are in ``flow/compact/settings.tcl``, which the
 stages read over the shared settings. The spare clusters are planned on the
 release 2.0 layout with the rules of Release 1.2, at the same coverage bound.

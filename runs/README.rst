@@ -49,6 +49,7 @@ compact_global_route, first     global route         0.032       0           0.0
 compact_global_route, second    global route         -0.115      -0.312      0.041       0         n/a    n/a
 compact_route, first            ECO, stopped         n/a         n/a         n/a         0         0      n/a
 compact_route, second           repair after route   n/a         n/a         n/a         0         0      n/a
+compact_route, locked           repair after route   n/a         n/a         n/a         0         0      n/a
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -63,4 +64,4 @@ The sign-off runs of the second and fourth ECO layouts were stopped once their f
 The spares layouts start from the final database of release 1.1. The first broke the antenna rule on one net, which the check round does not judge, and was not signed off.
 The release 1.3 layouts route only their changed nets with every other net held, so they have no global-route overflow of their own. The DRC column of their routes is the router's count in the held route, the worst of the rounds, and of the second layout sign-off's ``routing`` count, which found what the held route had missed.
 The release 2.0 runs are a new layout in the smaller outline, so their utilization counts against its core; the placement's figure is ``check_floorplan``'s placed utilization, and its hold miss is the macro inputs before the hold repair. The first global route ran on a floorplan whose scan output pins the placer had ordered differently from release 1.0; the layout was built again with release 1.0's pin order.
-The release 2.0 routed layouts are judged by their clock tree, which missed skew at the slow corner on both (0.884 ns on the first and 1.384 ns on the second, after the repair after routing), so their setup and hold after the repair were not tabled.
+The release 2.0 routed layouts are judged by their clock tree, which missed skew at the slow corner on both (0.884 ns on the first, 1.384 ns on the second and 1.158 ns on the second with the tree's cells locked, after the repair after routing), so their setup and hold after the repair were not tabled.

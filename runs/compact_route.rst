@@ -66,6 +66,33 @@ The late step found 25 delay buffers to take, five of them from the chain of the
 The round then put in 59 drive buffers and 365 hold buffers, and its incremental global route disabled the non-default rule of clock nets one after another to reduce congestion (GRT-0273, nine nets) and had not ended after 70 minutes.
 The run was stopped there, so no routed layout of release 2.0 has a tree within the limits.
 
+Clock cells kept in place through the repair
+--------------------------------------------
+
+The repair after routing and the ECO rounds now lock the tree's unchanged cells around their legalization when a release's settings ask for it (``lock_clock_tree``, set for release 2.0), so that no clock net loses its wire because a clock cell moved.
+The repair of the second layout ran again from its detailed route with it (16 nets buffered, 3,860 nets routed again, no router or antenna violation, 119 diodes).
+``delaynet_67_core_clk`` kept its length (0.289 pF, against 0.251 pF after detailed routing and 0.602 pF in the first repair), but another clock net grew although none of its cells moved, because the detailed router also rips up and routes again the wires next to the new cells:
+
+.. code-block:: text
+
+   clknet_4_8_0_u_kernel.active_clk: 0.265 pF after detailed routing, 0.465 pF after the repair
+   7    0.578    0.076    0.205    1.698 ^ clkbuf_4_8_0_u_kernel.active_clk/X (sg13g2_buf_16)
+   8    0.049    0.093    1.102    2.800 ^ clkbuf_leaf_11_u_kernel.active_clk/X (sg13g2_buf_16)
+   FAIL insertion_delay core_clk slow: 2.804 ns at u_kernel.active[1][51]_reg/CLK, limit 2.7
+   FAIL skew core_clk slow: 1.158 ns over 5720 registers, from u_scaler.g_hold[13].sum[21]_reg/CLK 1.647 ns (register) to u_kernel.active[1][51]_reg/CLK 2.804 ns (register), limit 0.6
+
+The first ECO round on it chose 23 delay buffers and put in 411 hold buffers, and its incremental global route again disabled the non-default rule of clock nets (GRT-0273).
+It was still running when the session's runs ended.
+
+==================================  ===============  ===============  ===============
+Slow corner, ``core_clk``           Detailed route   First repair     Repair, locked
+==================================  ===============  ===============  ===============
+Skew (limit 0.6 ns)                 0.933 ns         1.384 ns         1.158 ns
+Insertion delay (limit 2.7 ns)      2.560 ns         3.024 ns         2.804 ns
+==================================  ===============  ===============  ===============
+
+The releases 1.0 to 1.3 do not set ``lock_clock_tree``, and their repair and ECO stages gave the same outputs with the change (``runs/signoff_whole.rst``).
+
 What was not run
 ----------------
 
@@ -78,6 +105,6 @@ The late step therefore belongs before the repair's reroute, or the reroute must
 
 The causes found point to these changes, none of them tried yet:
 
-* keep the clock tree's cells in place (locked around the repair's legalization) and their wires as routed during the repair after routing, so that its incremental routing takes only the data nets;
+* hold the clock nets' wires during the detailed routes of the repair and the ECO rounds, as the release 1.3 stages hold every other net, since locking the clock cells alone still lets the router take their wires up;
 * judge the trim of the buffers above the gates on global-route parasitics, or with a lower slew target, since the placement parasitics understate the long leaf wires in this outline;
 * route the clock nets first with their non-default rule, and look at the congestion where the repair's hold buffers go, before another ECO round.

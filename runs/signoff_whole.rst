@@ -469,6 +469,9 @@ later stage ran, and the netlists, DEFs, GDS files, LEF and Liberty models
 of all four releases (27 files) equal those of the build of 33ac8d5 byte
 for byte. The same make at commit 0dbd299, after two more edits of the
 specification's Release 2.0 section, ran only the spare plan again (20 s),
-and the 27 files were again equal. The sign-off results above therefore
-stand for these commits too; the signoff command itself was not run again
-at them.
+and the 27 files were again equal. At commit 5dd935b, which lets a release
+lock the clock tree's cells in the repair after routing and the ECO, the
+same make ran release 1.0's repair and ECO stages again (1,136 s, two ECO
+rounds as before), and the 27 files were again equal. The sign-off results
+above therefore stand for these commits too; the signoff command itself
+was not run again at them.

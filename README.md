@@ -28,8 +28,8 @@ are those of its working-build sign-off, which a clean-checkout run repeated.
 | Port budgets | not measured on a final layout | met |
 | Latency, last beat to first pixel (80 cycles) | 76 cycles, release 1.3's RTL and bench | 76 cycles |
 | Band cycles at full load (4,032) | 4,032, release 1.3's RTL and bench | 4,032 |
-| Clock insertion delay, slow (2.7 ns) | **3.02 ns** after the repair on the routed layout, not met | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
-| Clock skew, slow (0.6 ns) | **1.38 ns** after the repair on the routed layout, not met | 0.535 ns, the same with the macro pins |
+| Clock insertion delay, slow (2.7 ns) | **2.80 ns** after the repair on the routed layout, not met | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
+| Clock skew, slow (0.6 ns) | **1.16 ns** after the repair on the routed layout, not met | 0.535 ns, the same with the macro pins |
 | Clock pin slew, typical (150 ps) | not measured on a final layout | 141 ps |
 | Flops behind clock gates (90%) | not measured on a final layout | 95.7%, the spare register in use counted as ungated |
 | Idle power against full load (15%) | not measured | 12.1% (3.73 of 30.88 mW) |
