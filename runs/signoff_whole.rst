@@ -472,6 +472,8 @@ specification's Release 2.0 section, ran only the spare plan again (20 s),
 and the 27 files were again equal. At commit 5dd935b, which lets a release
 lock the clock tree's cells in the repair after routing and the ECO, the
 same make ran release 1.0's repair and ECO stages again (1,136 s, two ECO
-rounds as before), and the 27 files were again equal. The sign-off results
+rounds as before), and the 27 files were again equal, as they were at
+commit 7605bfa after a last edit of the specification (only the spare plan
+ran, 20 s). The sign-off results
 above therefore stand for these commits too; the signoff command itself
 was not run again at them.
