@@ -967,7 +967,10 @@ CP_SETTINGS := flow/compact/settings.tcl
 CP_THREADS := 7
 CP_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) \
   THREADS=$(CP_THREADS) SYNTH_SRC=$(PC_DIR)/src/ SPARES_DIR=$(CP_DIR) SPARES_BASE=$(CP_BASE_DIR) \
-  SPARES_KEEP_OFF=flow/compact/keep_off.txt SPARES_BASE_CHECK="$(CP_BASE_CHECK)"
+  SPARES_KEEP_OFF=flow/compact/keep_off.txt SPARES_BASE_CHECK="$(CP_BASE_CHECK)" ECO_ROUNDS="$(CP_ECO_ROUNDS)"
+
+# the ECO rounds of flow/compact/settings.tcl (eco_rounds) and one that judges
+CP_ECO_ROUNDS := 1 2 3 4 5 6 7
 
 # the base is built in the same run, so there is no release run to compare
 CP_BASE_CHECK := echo base: the layout of $(CP_BASE_DIR), built in this run

@@ -31,3 +31,13 @@ set eco_late_branches 1
 # through legalization, since a leaf buffer moved by two rows was routed
 # again at 2.4 times its length.
 set lock_clock_tree 1
+
+# An ECO round that changes the tree changes nothing else, so that its
+# reroute takes up only the tree's nets, and hold is repaired in the rounds
+# after it, on the new tree's arrivals. The rounds are counted for that.
+set eco_clock_alone 1
+set eco_rounds 6
+
+# The early branches are brought up to no later than this (slow corner,
+# with the 5% late derate), 0.13 ns inside the insertion target of 2.7 ns.
+set eco_insertion_ceiling 2.7

@@ -31,7 +31,7 @@ proc steady_clock_cells {before} {
 # One round of buffers and hold repair, after any early branches were given
 # smaller buffers, then the touched nets are routed again. A macro input, the clock pin too, gets a buffer beside it, and any
 # other net one beside its driver, which then sees a short wire.
-proc eco_round {before macro_inputs driven {removed {}}} {
+proc eco_round {before macro_inputs driven {removed {}} {hold 1}} {
   global block drive_buffer pad_sites fill_masters route_thread_count hold_margin setup_margin
 
   remove_fillers
@@ -51,7 +51,9 @@ proc eco_round {before macro_inputs driven {removed {}}} {
       }
     }
   }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
+  if {$hold} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
+  }
   set_placement_padding -global -left $pad_sites -right $pad_sites
   set locked {}
   if {[info exists ::lock_clock_tree] && $::lock_clock_tree} {
@@ -187,6 +189,12 @@ proc delay_early_branches {round apply} {
   dict for {clock by_corner} [register_arrivals] {
     set times [slow_times $by_corner]
     set latest [tcl::mathfunc::max {*}[dict values $times]]
+    # A release can cap the latest register that the early branches are
+    # brought up to (eco_insertion_ceiling in its settings), so that a late
+    # leaf past the insertion target does not delay the whole tree.
+    if {[info exists ::eco_insertion_ceiling]} {
+      set latest [expr {min($latest, $::eco_insertion_ceiling)}]
+    }
     set floor [expr {$latest - $eco_skew_target}]
 
     set branches [tree_branches $times [lrange $cts_buffers 1 end]]
@@ -391,8 +399,9 @@ if {$eco_late_branches} {
 }
 
 # the early branches are judged once the late ones have their delay buffers
+# and sizes
 set early_branches 0
-if {[llength $late_delays] == 0} {
+if {[llength $late_delays] == 0 && $late_branches == 0} {
   set early_branches [delay_early_branches $round [expr {$round <= $eco_rounds}]]
 }
 
@@ -424,6 +433,16 @@ if {$misses == 0 || $round > $eco_rounds} {
     puts "eco: round $round, [llength $late_delays] delay buffers taken from late branches ($late_delays),\
  $late_branches late branches given larger buffers"
   }
-  eco_round $before $macro_inputs $driven $late_delays
+  # A release whose settings ask for it (eco_clock_alone) changes only the
+  # tree in a round that changes the tree, so that the reroute takes up only
+  # the tree's nets, and repairs hold in the rounds after it, on the
+  # arrivals of the new tree.
+  set clock_changes [expr {$early_branches + $late_branches + [llength $late_delays]}]
+  if {[info exists eco_clock_alone] && $eco_clock_alone && $clock_changes > 0} {
+    puts "eco: round $round changes only the clock tree"
+    eco_round $before {} {} $late_delays 0
+  } else {
+    eco_round $before $macro_inputs $driven $late_delays
+  }
 }
 write_db $build_dir/5_4_eco.odb
