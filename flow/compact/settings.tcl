@@ -41,3 +41,19 @@ set eco_rounds 6
 # The early branches are brought up to no later than this (slow corner,
 # with the 5% late derate), 0.13 ns inside the insertion target of 2.7 ns.
 set eco_insertion_ceiling 2.7
+
+# Clock wire estimate. The platform's figures (2.49 ohm and 0.145 fF per um)
+# put the registers 0.165 ns later on average than the extracted parasitics
+# of the routed layout, most of it on the long wires of the strong buffers,
+# so the tree builder padded the branches of short wires with delay buffers
+# that routing then made late. 1.0 ohm and 0.17 fF per um leave 0.042 ns on
+# average (flow/compact/clock_rc.tcl, runs/compact_clock.rst). The stages
+# read it after the shared loading.
+set clock_wire_rc {1.0e-3 1.7e-4}
+if {[info procs shared_load_stage] eq ""} {
+  rename load_stage shared_load_stage
+  proc load_stage {odb_file} {
+    shared_load_stage $odb_file
+    set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+  }
+}

@@ -40,7 +40,7 @@ proc eco_round {before macro_inputs driven {removed {}} {hold 1}} {
     remove_delay_buffer [$block findInst $name]
   }
   dict for {name iterm} $macro_inputs {
-    insert_buffer -buffer_cell $drive_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+    insert_buffer -buffer_cell $drive_buffer -load_pins [sta_pin $name] \
       -location [beside $iterm] -buffer_name eco_macro -net_name eco_macro
   }
   dict for {name net} $driven {

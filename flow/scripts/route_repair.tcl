@@ -41,7 +41,13 @@ global_route -start_incremental
 # short wire. insert_buffer crashes when it has to name the buffer itself.
 lassign [drv_misses 0] macro_inputs driven
 dict for {name iterm} $macro_inputs {
-  insert_buffer -buffer_cell $macro_pin_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]] \
+  # a macro's bus pin is found by its plain name, a register's by the
+  # escaped one
+  set load [get_pins -quiet $name]
+  if {$load eq ""} {
+    set load [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  insert_buffer -buffer_cell $macro_pin_buffer -load_pins $load \
     -location [beside $iterm] -buffer_name macro_input -net_name macro_input
 }
 dict for {name net} $driven {
