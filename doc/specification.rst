@@ -1121,6 +1121,23 @@ The repair after routing and the ECO rounds of release 2.0 keep the tree's
 unchanged cells in place through legalization, so that no clock net loses
 its wire because one of its cells moved.
 
+The tree of release 2.0 is built, trimmed and judged on a clock wire
+estimate of 1.0 ohm and 0.17 fF per um, in place of the platform's 2.49 ohm
+and 0.145 fF. The platform's figures make the long wires of the strong
+buffers slow, so the tree builder balanced the branches of short wires with
+delay buffers that the routed layout then made late. Compared with the
+extracted parasitics of a routed release 2.0 layout, the calibrated figures
+put the registers 0.042 ns late on average against 0.165 ns (the run record
+Release 2.0 clock tree).
+
+An ECO round of release 2.0 that changes the tree changes nothing else, so
+that its reroute takes up only the tree's nets, and the buffers and hold
+repair come in the rounds after it, on the new tree's arrivals. Early
+branches are judged only once the late ones have their delay buffers and
+sizes, and are brought up to no later than 2.7 ns with the derate, 0.13 ns
+inside the insertion target, so that one late leaf does not delay the whole
+tree.
+
 The settings of release 2.0 are in ``flow/compact/settings.tcl``, which the
 stages read over the shared settings. The spare clusters are planned on the
 release 2.0 layout with the rules of Release 1.2, at the same coverage bound.

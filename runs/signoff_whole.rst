@@ -477,6 +477,9 @@ commit 7605bfa after a last edit of the specification (only the spare plan
 ran, 20 s). At commit d2e758f, which lets a release change the clock tree
 alone in an ECO round and cap the early branches' target, the same make ran
 release 1.0's ECO stage again (663 s in all, two rounds as before), and the
-27 files were again equal. The sign-off results
+27 files were again equal. At commit f083f7b, whose repair after routing
+and ECO find a macro's bus pin by its plain name, the same make ran release
+1.0's repair and ECO stages again (1,216 s in all), and the 27 files were
+again equal. The sign-off results
 above therefore stand for these commits too; the signoff command itself
 was not run again at them.
