@@ -57,3 +57,8 @@ if {[info procs shared_load_stage] eq ""} {
     set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
   }
 }
+
+# The tree-only rounds move register clocks by up to 0.4 ns after the
+# repair after routing has met setup, so the ECO's later rounds repair
+# setup before hold.
+set eco_setup_repair 1

@@ -52,6 +52,11 @@ proc eco_round {before macro_inputs driven {removed {}} {hold 1}} {
     }
   }
   if {$hold} {
+    # A release whose rounds change the tree repairs the setup that the new
+    # arrivals take (eco_setup_repair in its settings).
+    if {[info exists ::eco_setup_repair] && $::eco_setup_repair} {
+      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    }
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
   }
   set_placement_padding -global -left $pad_sites -right $pad_sites
@@ -415,6 +420,15 @@ set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 10
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
   > $report_dir/5_eco_hold_round$round.rpt
 
+# setup misses, for a release that repairs them here
+set setup_misses 0
+if {[info exists eco_setup_repair] && $eco_setup_repair} {
+  set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+    > $report_dir/5_eco_setup_round$round.rpt
+}
+
 dict for {clock by_corner} [register_arrivals] {
   set times [dict values [dict get $by_corner slow]]
   puts [format "eco: %s registers from %.3f to %.3f ns at the slow corner, with the 5%% late derate" $clock \
@@ -422,13 +436,16 @@ dict for {clock by_corner} [register_arrivals] {
 }
 
 set misses [expr {[dict size $macro_inputs] + [dict size $driven] + $hold_misses + $early_branches + $late_branches
-  + [llength $late_delays]}]
+  + [llength $late_delays] + $setup_misses}]
 if {$misses == 0 || $round > $eco_rounds} {
-  puts "eco: done after [expr {$round - 1}] rounds, $misses pins, nets, hold endpoints or early branches left"
+  puts "eco: done after [expr {$round - 1}] rounds, $misses pins, nets, hold or setup endpoints or early branches left"
   write_route_summary 5_eco
 } else {
   puts "eco: round $round, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit,\
  $hold_misses endpoints under $eco_hold_target ns of hold slack, $early_branches early branches given smaller buffers"
+  if {[info exists eco_setup_repair] && $eco_setup_repair} {
+    puts "eco: round $round, $setup_misses endpoints under 0 ns of setup slack"
+  }
   if {$eco_late_branches} {
     puts "eco: round $round, [llength $late_delays] delay buffers taken from late branches ($late_delays),\
  $late_branches late branches given larger buffers"
