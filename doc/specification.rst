@@ -1136,7 +1136,8 @@ repair come in the rounds after it, on the new tree's arrivals. Early
 branches are judged only once the late ones have their delay buffers and
 sizes, and are brought up to no later than 2.7 ns with the derate, 0.13 ns
 inside the insertion target, so that one late leaf does not delay the whole
-tree.
+tree. The rounds after a tree-only round repair setup before hold, since the
+tree's moves reach setup paths that the repair after routing had met.
 
 The settings of release 2.0 are in ``flow/compact/settings.tcl``, which the
 stages read over the shared settings. The spare clusters are planned on the
