@@ -480,6 +480,9 @@ release 1.0's ECO stage again (663 s in all, two rounds as before), and the
 27 files were again equal. At commit f083f7b, whose repair after routing
 and ECO find a macro's bus pin by its plain name, the same make ran release
 1.0's repair and ECO stages again (1,216 s in all), and the 27 files were
-again equal. The sign-off results
+again equal. At commit 01d14e5, whose ECO stage can also repair setup
+(release 2.0 only) and whose specification gained two paragraphs, the same
+make ran release 1.0's ECO stage and the release 1.2 spare plan again
+(789 s), and the 27 files were again equal. The sign-off results
 above therefore stand for these commits too; the signoff command itself
 was not run again at them.
