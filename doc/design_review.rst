@@ -508,8 +508,9 @@ the specification, the settings and the scripts carry each fix.
      - global route overflow and congestion map at the upper channel mouth
        (``runs/compact_global_route.rst``), ``make check-floorplan`` with
        the 2.0 settings
-     - passes at global route; the routed layout is not closed (its clock
-       tree misses skew, ``runs/compact_route.rst``)
+     - passes at global route; on the final layout of the base the clock
+       tree meets its limits but setup misses by 0.038 ns
+       (``runs/compact_clock.rst``), so the routed layout is not closed
    * - w
      - high
      - Starting utilization becomes 63.9% against the 54% of the original

@@ -1200,11 +1200,12 @@ release 1.3. Its views are built by ``make compact-views`` into
 spare listing, the candidate clock table and the scan chain listing are to
 be committed in ``views/compact``.
 
-Release 2.0 is not signed off yet: its routed clock tree misses the skew
-and insertion limits at the slow corner (1.158 and 2.804 ns after the
-repair) (Runs, record Release 2.0 routing
-and the clock tree's late leaves), so its final layout and views have not
-been built. The figures below are those of its floorplan, which the later
+Release 2.0 is not signed off yet. Its routed clock tree now meets the skew
+and insertion limits (0.464 and 2.175 ns at the slow corner on the final
+layout of its base), but that layout misses setup by up to 0.038 ns at the
+slow corner and its spares are not placed (Runs, record Release 2.0 clock
+tree: the clock wire estimate and tree-only ECO rounds), so its views have
+not been built. The figures below are those of its floorplan, which the later
 stages do not move.
 
 .. list-table:: Outline of release 2.0, from its settings and the routed database

@@ -194,7 +194,8 @@ Release 2.0
 
 Release 2.0 runs release 1.3's bench, so its power ratios are to be
 measured with the same runs and windows on the netlist and the typical
-parasitics of its own layout. That layout is routed but its clock tree is
-not closed yet, so ``make check-power`` has not run on it and release 2.0
-has no power figures. The tree above the gates, which draws most of the
+parasitics of its own layout. Its routed tree now meets its limits, but the
+layout with its spares, on which the figures are to be read, has not been
+built, so ``make check-power`` has not run on it and release 2.0 has no
+power figures. The tree above the gates, which draws most of the
 idle power, is the part that the new layout changes most.

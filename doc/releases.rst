@@ -241,20 +241,22 @@ settings are ``flow/compact/settings.tcl``, its make targets ``compact-*``
 and its configuration ``signoff/fpr_engine_compact.toml``, which includes
 the locked ``signoff/fpr_engine_compact.limits.toml``.
 
-Release 2.0 is not signed off. Its layout places, routes globally without
-overflow and routes in detail without a violation, but after the repair on
-the extracted parasitics its clock tree reads a skew of 1.158 ns and an
-insertion delay of 2.804 ns at the slow corner, against 0.6 and 2.7 ns, with
-the tree's cells locked through the repair (1.384 and 3.024 ns without). The
-repair's detailed routes lengthen clock wires next to the new cells, and
-the tree's trim had left delay chains and small buffers that the routed
-wires make late. The ECO stage got a step that takes
-delay buffers from late branches and gives late branches larger buffers,
-which release 2.0 turns on. Its first rounds chose 25 and 23 delay buffers,
-but their incremental global routes did not end within the session. The final layout, views, own checks and sign-off runs of release
-2.0 have not been built. The runs are recorded in
-``../runs/compact_placement.rst``, ``../runs/compact_global_route.rst`` and
-``../runs/compact_route.rst``, and the miss stands in ``signoff/pending``.
+Release 2.0 is not signed off. Its tree is now built, trimmed and judged
+on a clock wire estimate calibrated on a routed release 2.0 layout (1.0 ohm
+and 0.17 fF per um), and the ECO stage changes the tree alone in its first
+rounds, then repairs setup and hold. On the final layout of its base (the
+layout before the spares) the tree reads a skew of 0.464 ns and an
+insertion delay of 2.175 ns at the slow corner, against 0.6 and 2.7 ns
+(1.158 and 2.804 ns in the best earlier layout), and hold is met (+0.059 ns
+at the fast corner), but setup misses by 0.030 ns on two endpoints in func
+and 0.038 ns on one in shift at the slow corner, behind a long net that
+setup repair cannot buffer. The spare plan on that layout leaves a row
+point 438.5 um from a spare of its kind, against the bound of 200 um. The
+spares, views, own checks, power figures and sign-off of release 2.0 have
+not run to the end. The runs are recorded in
+``../runs/compact_placement.rst``, ``../runs/compact_global_route.rst``,
+``../runs/compact_route.rst`` and ``../runs/compact_clock.rst``, and the
+misses stand in ``signoff/pending``.
 
 CI runs release 2.0's lock and design checks, its flow through placement,
 ``make compact-check-floorplan`` and ``signoff run --early`` on its placed

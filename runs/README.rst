@@ -50,6 +50,8 @@ compact_global_route, second    global route         -0.115      -0.312      0.0
 compact_route, first            ECO, stopped         n/a         n/a         n/a         0         0      n/a
 compact_route, second           repair after route   n/a         n/a         n/a         0         0      n/a
 compact_route, locked           repair after route   n/a         n/a         n/a         0         0      n/a
+compact_clock, first ECO        final                -0.733      -24.596     0.062       0         0      73.3%
+compact_clock, setup repair     final                -0.038      -0.092      0.059       0         0      73.3%
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -65,3 +67,4 @@ The spares layouts start from the final database of release 1.1. The first broke
 The release 1.3 layouts route only their changed nets with every other net held, so they have no global-route overflow of their own. The DRC column of their routes is the router's count in the held route, the worst of the rounds, and of the second layout sign-off's ``routing`` count, which found what the held route had missed.
 The release 2.0 runs are a new layout in the smaller outline, so their utilization counts against its core; the placement's figure is ``check_floorplan``'s placed utilization, and its hold miss is the macro inputs before the hold repair. The first global route ran on a floorplan whose scan output pins the placer had ordered differently from release 1.0; the layout was built again with release 1.0's pin order.
 The release 2.0 routed layouts are judged by their clock tree, which missed skew at the slow corner on both (0.884 ns on the first, 1.384 ns on the second and 1.158 ns on the second with the tree's cells locked, after the repair after routing), so their setup and hold after the repair were not tabled.
+The release 2.0 layouts with the calibrated clock wire estimate (``compact_clock``) met the tree's limits after the ECO; their final figures are the flow's final reports on the base layout before the spares, their TNS the sum over both modes, and their DRC the router's count, since sign-off has not run on them.

@@ -133,6 +133,60 @@ The ECO rounds repaired hold only, with setup as a margin, so the tree-only roun
 A release can now have the later rounds repair setup before hold and count setup misses (``eco_setup_repair``, set for release 2.0), and the ECO stage ran again from the same repaired layout.
 The spares stage that had started on the first ECO database was stopped.
 
+ECO with setup repair
+---------------------
+
+The ECO stage ran again on the same repaired layout with ``eco_setup_repair`` (commit 01d14e5).
+The three tree-only rounds gave the same arrivals as before, and from round 2 on the rounds counted the setup misses that the tree's moves had made:
+
+.. code-block:: text
+
+   eco: round 2, 46 endpoints under 0 ns of setup slack
+   eco: round 4, 1 macro pins and 21 nets over a limit, 9 endpoints under 0.055 ns of hold slack, 0 early branches given smaller buffers
+   eco: round 4, 46 endpoints under 0 ns of setup slack
+   eco: 1396 nets rerouted
+   eco: core_clk registers from 1.796 to 2.284 ns at the slow corner, with the 5% late derate
+   eco: round 5, 0 macro pins and 2 nets over a limit, 6 endpoints under 0.055 ns of hold slack, 0 early branches given smaller buffers
+   eco: round 5, 7 endpoints under 0 ns of setup slack
+   eco: 981 nets rerouted
+   eco: round 6, 0 macro pins and 1 nets over a limit, 0 endpoints under 0.055 ns of hold slack, 0 early branches given smaller buffers
+   eco: round 6, 26 endpoints under 0 ns of setup slack
+   eco: 297 nets rerouted
+   eco: core_clk registers from 1.796 to 2.284 ns at the slow corner, with the 5% late derate
+   eco: done after 6 rounds, 2 pins, nets, hold or setup endpoints or early branches left
+
+Round 4's setup repair went from -5.199 ns (a clock gate enable behind one of the slow nets that the same round buffered) to -0.025 ns on the round's own parasitics, but each reroute moved some endpoints back under zero, and the six rounds ended with two misses.
+The final stage of this ECO database (``build/fpr_engine_compact_base``, the base of release 2.0 without its spares) read:
+
+.. code-block:: text
+
+   func   slow  setup  -0.030 ns  TNS -0.054 ns  2 endpoints
+   func   fast  hold   +0.059 ns
+   shift  slow  setup  -0.038 ns  TNS -0.038 ns  1 endpoint
+   cells 40,091, utilization 73.3%, 166 diodes, 0 router and 0 antenna violations
+
+Both functional misses end at ``afe_row_drive[21]_reg`` and its neighbour, behind the row sequencer's timer, through a chain of 25 small gates that ends in ``_42289_`` (``sg13g2_nand2_2``), which drives 0.29 pF with a slew of 0.94 ns; setup repair could not buffer that net in any round (RSZ-0075, ``makeBufferedNet failed for driver _42289_/Y``).
+
+The tree on the final layout, ``scripts/check_clock_tree.tcl`` on its extracted parasitics:
+
+.. code-block:: text
+
+   PASS insertion_delay core_clk slow: 2.175 ns at sequence_bits[46]_reg/CLK, limit 2.7
+   PASS skew core_clk slow: 0.464 ns over 5720 registers, from g_lane[6].u_lane.product[11]_reg/CLK 1.711 ns (register) to sequence_bits[46]_reg/CLK 2.175 ns (register), limit 0.6
+   INFO macro_lead core_clk slow u_band_ram0.u_macro/A_CLK: 0.271 ns before the registers' mean arrival of 1.949 ns
+   INFO macro_lead core_clk slow u_band_ram1.u_macro/A_CLK: 0.352 ns before the registers' mean arrival of 1.949 ns
+   INFO macro_lead core_clk slow u_cal_ram0.u_macro/A_CLK: 0.582 ns before the registers' mean arrival of 1.949 ns
+   INFO macro_lead core_clk slow u_cal_ram1.u_macro/A_CLK: 0.573 ns before the registers' mean arrival of 1.949 ns
+   INFO macro_lead core_clk slow u_cal_ram2.u_macro/A_CLK: 0.421 ns before the registers' mean arrival of 1.949 ns
+   INFO macro_lead core_clk slow u_table_ram.u_macro/A_CLK: 0.486 ns before the registers' mean arrival of 1.949 ns
+   PASS skew_with_macros core_clk slow: 0.467 ns over 5720 registers and 6 macro pins counted 0.500 ns later, from g_lane[6].u_lane.product[11]_reg/CLK 1.711 ns (register) to u_band_ram0.u_macro/A_CLK 2.178 ns (macro), limit 0.6
+   PASS skew core_clk fast: 0.247 ns over 5720 registers, from u_scaler.g_hold[14].sum[4]_reg/CLK 0.752 ns (register) to u_kernel.active[1][76]_reg/CLK 0.999 ns (register), limit 0.6
+   PASS insertion_delay hclk slow: 1.080 ns at u_ahb_port.u_ack_sync.stage1_reg/CLK, limit 2.7
+   PASS skew hclk slow: 0.150 ns over 90 registers, from h_addr[3]_reg/CLK 0.930 ns (register) to u_ahb_port.u_ack_sync.stage1_reg/CLK 1.080 ns (register), limit 0.6
+
+The layout of this base is ``doc/images/compact_final.png``.
+The spare stage started on it; its check round stops the build on a timing miss, so the spares, the views and the sign-off of release 2.0 wait for the setup fix.
+
 Weakness seen in these runs: the extraction names some internal nodes of a net after the net, and where a buffer instance of the same name exists (``eco_drive14460``), the parasitics reader takes the node for a pin of that instance and drops the entry with STA-1652 (98 warnings in each of the first four ECO rounds, on the repair's extraction and those of the tree-only rounds, and 376 in the last round). The repair's and the ECO's buffer and net names come from one prefix each; they are kept, since release 1.0's repair uses them too. Eight entries sampled from the warnings were all coupling capacitances to such nodes; the rest were not read one by one. The final stage's extraction and sign-off's own judge the layout.
 
 Clock nets on Metal4 and Metal5

@@ -108,3 +108,5 @@ The causes found point to these changes, none of them tried yet:
 * hold the clock nets' wires during the detailed routes of the repair and the ECO rounds, as the release 1.3 stages hold every other net, since locking the clock cells alone still lets the router take their wires up;
 * judge the trim of the buffers above the gates on global-route parasitics, or with a lower slew target, since the placement parasitics understate the long leaf wires in this outline;
 * route the clock nets first with their non-default rule, and look at the congestion where the repair's hold buffers go, before another ECO round.
+
+The first and second of these causes are taken up in ``runs/compact_clock.rst``: the tree is now built on a calibrated clock wire estimate, and the ECO's first rounds change the tree alone.

@@ -13,23 +13,26 @@ at 50 MHz, with six kit SRAMs and about 32,000 cells.
 ## Targets and results
 
 Release 2.0 is release 1.3's function in a new layout with a die of 85% of
-the earlier releases' area. It is routed but **not signed off**: its routed
-clock tree misses the skew and insertion limits at the slow corner, so its
-final layout, views and sign-off runs have not been built (see
-`signoff/pending` and [runs/compact_route.rst](runs/compact_route.rst)).
-Release 1.3, at the earlier outline, is the signed-off layout; its figures
-are those of its working-build sign-off, which a clean-checkout run repeated.
+the earlier releases' area. It is routed but **not signed off**: its clock
+tree now meets the skew and insertion limits, but the final layout of its
+base misses setup by 0.038 ns on three endpoints, and its spares, views and
+sign-off runs have not been built (see `signoff/pending` and
+[runs/compact_clock.rst](runs/compact_clock.rst)). Release 1.3, at the
+earlier outline, is the signed-off layout; its figures are those of its
+working-build sign-off, which a clean-checkout run repeated. The release 2.0
+figures are the flow's own reports and checks on the final layout of its
+base (the layout before the spares, `build/fpr_engine_compact_base`).
 
 | Target (limit) | Release 2.0 | Release 1.3 |
 |---|---|---|
-| `core_clk` setup, slow corner, func (0 ns) | -0.115 ns at global route, repaired after detailed routing; final figure not measured | +0.468 ns |
-| Hold, slow, typical and fast, both modes (0 ns) | not measured on a final layout | +0.058 ns (fast corner) |
-| `hclk` and shift mode (25 MHz) | not measured on a final layout | met |
+| `core_clk` setup, slow corner, func (0 ns) | **-0.030 ns** on 2 endpoints (shift: -0.038 ns on 1), not met | +0.468 ns |
+| Hold, slow, typical and fast, both modes (0 ns) | +0.059 ns (fast corner, flow report; typical not read) | +0.058 ns (fast corner) |
+| `hclk` and shift mode (25 MHz) | shift misses setup by 0.038 ns on 1 endpoint (flow report, slow corner) | met |
 | Port budgets | not measured on a final layout | met |
 | Latency, last beat to first pixel (80 cycles) | 76 cycles, release 1.3's RTL and bench | 76 cycles |
 | Band cycles at full load (4,032) | 4,032, release 1.3's RTL and bench | 4,032 |
-| Clock insertion delay, slow (2.7 ns) | **2.80 ns** after the repair on the routed layout, not met | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
-| Clock skew, slow (0.6 ns) | **1.16 ns** after the repair on the routed layout, not met | 0.535 ns, the same with the macro pins |
+| Clock insertion delay, slow (2.7 ns) | 2.18 ns (`core_clk`), 1.08 ns (`hclk`) | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
+| Clock skew, slow (0.6 ns) | 0.464 ns, 0.467 ns with the macro pins | 0.535 ns, the same with the macro pins |
 | Clock pin slew, typical (150 ps) | not measured on a final layout | 141 ps |
 | Flops behind clock gates (90%) | not measured on a final layout | 95.7%, the spare register in use counted as ungated |
 | Idle power against full load (15%) | not measured | 12.1% (3.73 of 30.88 mW) |
@@ -40,8 +43,8 @@ are those of its working-build sign-off, which a clean-checkout run repeated.
 | Outline aspect (about 1.6:1) | 1.603 | 1.601 |
 | Pins | same edges and order as release 1.0 (`check_floorplan`) | the same |
 | Layers | Metal2 to Metal5 routed, nothing on TopMetal2 at placement | as required, and only Metal1 to Metal5 and Via1 to Via4 changed |
-| DRC and LVS | router: 0 violations after detailed routing and repair; sign-off not run | clean |
-| Cells (64,000) | 40,019 after detailed routing | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
+| DRC and LVS | router: 0 violations after every routing stage of the base; sign-off not run | clean |
+| Cells (64,000) | 40,091 on the final layout of the base, without spares | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
 | Macros placed | 6, 1,013,212 um2, legal at placement (CI) | the same |
 | Scan | 4 x 1,430 and 90 flops stitched at placement (`check_floorplan`) | as release 1.1, chain 1 with 1,428 flops, the spare register among them |
 | Control outputs after reset | known from the end of reset, release 1.3's RTL | known from the end of reset |
