@@ -185,7 +185,9 @@ The tree on the final layout, ``scripts/check_clock_tree.tcl`` on its extracted 
    PASS skew hclk slow: 0.150 ns over 90 registers, from h_addr[3]_reg/CLK 0.930 ns (register) to u_ahb_port.u_ack_sync.stage1_reg/CLK 1.080 ns (register), limit 0.6
 
 The layout of this base is ``doc/images/compact_final.png``.
-The spare stage started on it; its check round stops the build on a timing miss, so the spares, the views and the sign-off of release 2.0 wait for the setup fix.
+The spare stage started on it. Its plan (``make compact-gds``, ``build/fpr_engine_compact/reports/9_0_plan.rpt``) put 2,002 cells in 91 clusters and left a row point at (1130.2, 1234.2) um, in the narrow rows between the code table and the calibration column at the north edge, 438.5 um from a spare of its kind, against the coverage bound of 200 um. The spares' check round stops the build on a timing miss, and the stage had not ended when the session's runs stopped, so the spares, the views and the sign-off of release 2.0 wait for the setup fix and a spare plan that covers those rows.
+
+A probe on the final database put a ``sg13g2_buf_4`` beside ``_42289_`` and timed it on placement estimates: the two functional misses left the three worst ``core_clk`` endpoints. The probe is not part of the flow, and its estimate is not the extracted timing that the ECO judges on.
 
 Weakness seen in these runs: the extraction names some internal nodes of a net after the net, and where a buffer instance of the same name exists (``eco_drive14460``), the parasitics reader takes the node for a pin of that instance and drops the entry with STA-1652 (98 warnings in each of the first four ECO rounds, on the repair's extraction and those of the tree-only rounds, and 376 in the last round). The repair's and the ECO's buffer and net names come from one prefix each; they are kept, since release 1.0's repair uses them too. Eight entries sampled from the warnings were all coupling capacitances to such nodes; the rest were not read one by one. The final stage's extraction and sign-off's own judge the layout.
 
