@@ -251,7 +251,9 @@ insertion delay of 2.175 ns at the slow corner, against 0.6 and 2.7 ns
 at the fast corner), but setup misses by 0.030 ns on two endpoints in func
 and 0.038 ns on one in shift at the slow corner, behind a long net that
 setup repair cannot buffer. The spare plan on that layout leaves a row
-point 438.5 um from a spare of its kind, against the bound of 200 um. The
+point 438.5 um from a spare of its kind, against the bound of 200 um, and
+the spares layout's check round read setup -0.080 ns on five endpoints and
+a clock pin slew of 233.8 ps at the typical corner, against 150 ps. The
 spares, views, own checks, power figures and sign-off of release 2.0 have
 not run to the end. The runs are recorded in
 ``../runs/compact_placement.rst``, ``../runs/compact_global_route.rst``,

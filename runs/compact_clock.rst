@@ -185,7 +185,19 @@ The tree on the final layout, ``scripts/check_clock_tree.tcl`` on its extracted 
    PASS skew hclk slow: 0.150 ns over 90 registers, from h_addr[3]_reg/CLK 0.930 ns (register) to u_ahb_port.u_ack_sync.stage1_reg/CLK 1.080 ns (register), limit 0.6
 
 The layout of this base is ``doc/images/compact_final.png``.
-The spare stage started on it. Its plan (``make compact-gds``, ``build/fpr_engine_compact/reports/9_0_plan.rpt``) put 2,002 cells in 91 clusters and left a row point at (1130.2, 1234.2) um, in the narrow rows between the code table and the calibration column at the north edge, 438.5 um from a spare of its kind, against the coverage bound of 200 um. The spares' check round stops the build on a timing miss, and the stage had not ended when the session's runs stopped, so the spares, the views and the sign-off of release 2.0 wait for the setup fix and a spare plan that covers those rows.
+The spare stage started on it. Its plan (``make compact-gds``, ``build/fpr_engine_compact/reports/9_0_plan.rpt``) put 2,002 cells in 91 clusters and left a row point at (1130.2, 1234.2) um, in the narrow rows between the code table and the calibration column at the north edge, 438.5 um from a spare of its kind, against the coverage bound of 200 um. The spares were placed and their 546 tie nets routed with no router violation, but with 3 antenna violations that the jumper-only repair left. The check round on the extracted parasitics of the spares layout then stopped the build:
+
+.. code-block:: text
+
+   FAIL slew_capacitance: 0 macro pins and 1 nets over a limit
+   PASS hold: 0 endpoints under 0.055 ns, worst 0.058 ns
+   FAIL setup: 5 endpoints under 0 ns, worst -0.080 ns
+   PASS skew core_clk slow: 0.488 ns over 5720 registers, limit 0.6
+   PASS skew core_clk fast: 0.260 ns over 5720 registers, limit 0.6
+   PASS skew hclk slow: 0.159 ns over 90 registers, limit 0.6
+   FAIL clock_pin_slew: 233.8 ps at afe_row_band_start_reg/CLK, typical corner, limit 150 ps
+
+The clock pin slew limit of 150 ps at the typical corner was not judged by the ECO stage, whose late-branch step bounds slew only by the sizes it tries; the leaf of the ungated registers, which lost delay buffers above it, is the one that breaks it. The setup misses grew from 0.038 to 0.080 ns with the spares' routing. So the spares, the views and the sign-off of release 2.0 wait for the setup fix, the clock pin slew at the typical corner in the ECO's tree rounds, and a spare plan that covers those rows.
 
 A probe on the final database put a ``sg13g2_buf_4`` beside ``_42289_`` and timed it on placement estimates: the two functional misses left the three worst ``core_clk`` endpoints. The probe is not part of the flow, and its estimate is not the extracted timing that the ECO judges on.
 

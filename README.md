@@ -15,8 +15,9 @@ at 50 MHz, with six kit SRAMs and about 32,000 cells.
 Release 2.0 is release 1.3's function in a new layout with a die of 85% of
 the earlier releases' area. It is routed but **not signed off**: its clock
 tree now meets the skew and insertion limits, but the final layout of its
-base misses setup by 0.038 ns on three endpoints, and its spares, views and
-sign-off runs have not been built (see `signoff/pending` and
+base misses setup by 0.038 ns on three endpoints, a clock pin breaks the
+slew limit at the typical corner, and its spares, views and sign-off runs
+have not been built (see `signoff/pending` and
 [runs/compact_clock.rst](runs/compact_clock.rst)). Release 1.3, at the
 earlier outline, is the signed-off layout; its figures are those of its
 working-build sign-off, which a clean-checkout run repeated. The release 2.0
@@ -33,7 +34,7 @@ base (the layout before the spares, `build/fpr_engine_compact_base`).
 | Band cycles at full load (4,032) | 4,032, release 1.3's RTL and bench | 4,032 |
 | Clock insertion delay, slow (2.7 ns) | 2.18 ns (`core_clk`), 1.08 ns (`hclk`) | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
 | Clock skew, slow (0.6 ns) | 0.464 ns, 0.467 ns with the macro pins | 0.535 ns, the same with the macro pins |
-| Clock pin slew, typical (150 ps) | not measured on a final layout | 141 ps |
+| Clock pin slew, typical (150 ps) | **233.8 ps** at `afe_row_band_start_reg/CLK` in the spares layout's check round, not met | 141 ps |
 | Flops behind clock gates (90%) | not measured on a final layout | 95.7%, the spare register in use counted as ungated |
 | Idle power against full load (15%) | not measured | 12.1% (3.73 of 30.88 mW) |
 | Partial-load power against full load (35%) | not measured | 26.9% (8.30 of 30.88 mW) |
