@@ -38,7 +38,8 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=golden", "+test=hop", "+test=malformed",
-                 "+test=host", "+test=reset_core", "+test=reset_host", "+test=reset_both"]
+                 "+test=host", "+test=reset_core", "+test=reset_host", "+test=reset_both",
+                 "+test=holdoff", "+test=park_clip"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fpr_model.py",

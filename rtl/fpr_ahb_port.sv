@@ -72,7 +72,7 @@ module fpr_ahb_port (
   always_comb begin
     case (ahb_haddr[15:12])
       4'h0:
-        mapped = (ahb_haddr[11:7] == 5'd0) & (ahb_haddr[6:2] <= 5'd23);
+        mapped = (ahb_haddr[11:7] == 5'd0) & (ahb_haddr[6:2] <= 5'd24);
       4'h1, 4'h8, 4'h9, 4'ha, 4'hb, 4'hc, 4'hd:
         mapped = 1'b1;
       default:

@@ -30,7 +30,8 @@ module fpr_correct #(
   output logic        px_valid,
   output logic [11:0] px_data,
   output logic [3:0]  px_band,
-  output logic        px_band_start
+  output logic        px_band_start,
+  output logic        ev_clip
 );
 
   // words that the rows of one pass can span
@@ -309,6 +310,8 @@ module fpr_correct #(
       pixel = quotient[11:0];
     end
   end
+
+  assign ev_clip = gain_valid & ((quotient < 18'sd0) | (quotient > 18'sd4095));
 
   fpr_clock_gate u_pixel_gate (
     .clk     (clk),

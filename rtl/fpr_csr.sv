@@ -20,6 +20,7 @@ module fpr_csr (
   output logic [11:0] cfg_frame_gap,
   output logic [3:0]  cfg_shift,
   output logic [9:0]  cfg_hysteresis,
+  output logic [3:0]  cfg_holdoff,
   output logic [7:0]  cfg_set_valid,
   output logic        force_req,
   output logic [2:0]  force_set,
@@ -37,6 +38,8 @@ module fpr_csr (
   input  logic        ev_listen_short,
   input  logic        ev_force_reject,
   input  logic        ev_hop,
+  input  logic        ev_hop_held,
+  input  logic        ev_clip,
   input  logic        ev_band,
   input  logic        ev_frame,
   input  logic        tbl_req,
@@ -85,9 +88,10 @@ module fpr_csr (
   logic        reg_write;
   logic [31:0] read_value;
   logic [31:0] result;
-  logic [6:0]  flags;
-  logic [6:0]  flag_events;
-  logic [6:0]  flag_clear;
+  logic [7:0]  flags;
+  logic [7:0]  flag_events;
+  logic [7:0]  flag_clear;
+  logic        clipped;
   logic [15:0] counts [COUNTERS];
   logic [COUNTERS-1:0] count_events;
   logic [COUNTERS-1:0] count_clear;
@@ -99,6 +103,7 @@ module fpr_csr (
   logic gap_clk;
   logic shift_clk;
   logic hysteresis_clk;
+  logic holdoff_clk;
   logic valid_clk;
   logic force_clk;
   logic flags_clk;
@@ -237,7 +242,7 @@ module fpr_csr (
       5'd5: read_value[7:0] = cfg_set_valid;
       5'd6: read_value[8:0] = {force_req, 5'd0, force_set};
       5'd7: read_value[7:0] = {decode_busy, frame_busy, kernel_loaded, seq_loaded, 1'b0, active_set};
-      5'd8: read_value[6:0] = flags;
+      5'd8: read_value[8:0] = {clipped, flags};
       5'd9: read_value[15:0] = counts[0];
       5'd10: read_value[15:0] = counts[1];
       5'd11: read_value[15:0] = counts[2];
@@ -245,6 +250,7 @@ module fpr_csr (
       5'd13: read_value[15:0] = counts[4];
       5'd14: read_value[15:0] = counts[5];
       5'd15: read_value[15:0] = counts[6];
+      5'd24: read_value[3:0] = cfg_holdoff;
       default: read_value[9:0] = scores[index[2:0]*10 +: 10];
     endcase
   end
@@ -256,6 +262,7 @@ module fpr_csr (
       5'd1: field_ok = (wdata[11:0] >= 12'd48);
       5'd2: field_ok = (wdata[11:0] >= 12'd80);
       5'd7: field_ok = 1'b0;
+      5'd24: field_ok = 1'b1;
       default: field_ok = (index <= 5'd15);
     endcase
   end
@@ -345,6 +352,21 @@ module fpr_csr (
     end
   end
 
+  fpr_clock_gate u_holdoff_gate (
+    .clk     (clk),
+    .enable  (reg_write & (index == 5'd24) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (holdoff_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_holdoff <= '0;
+    end else begin
+      cfg_holdoff <= wdata[3:0];
+    end
+  end
+
   fpr_clock_gate u_valid_gate (
     .clk     (clk),
     .enable  (reg_write & (index == 5'd5) | ~rst_n),
@@ -388,8 +410,8 @@ module fpr_csr (
   end
 
   // flags, an event beats a clear
-  assign flag_events = {ev_hop, ev_force_reject, ev_listen_short, ev_overrun, ev_unmarked, ev_long, ev_short};
-  assign flag_clear = (reg_write & (index == 5'd8)) ? wdata[6:0] : 7'd0;
+  assign flag_events = {ev_hop_held, ev_hop, ev_force_reject, ev_listen_short, ev_overrun, ev_unmarked, ev_long, ev_short};
+  assign flag_clear = (reg_write & (index == 5'd8)) ? wdata[7:0] : 8'd0;
 
   fpr_clock_gate u_flags_gate (
     .clk     (clk),
@@ -403,6 +425,17 @@ module fpr_csr (
       flags <= '0;
     end else begin
       flags <= (flags & ~flag_clear) | flag_events;
+    end
+  end
+
+  // CLIPPED stays off the flags gate, so that gate keeps its enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+    end else if (ev_clip) begin
+      clipped <= 1'b1;
+    end else if (reg_write & (index == 5'd8) & wdata[8]) begin
+      clipped <= 1'b0;
     end
   end
 

@@ -110,6 +110,7 @@ module fpr_engine #(
   logic [11:0] cfg_frame_gap;
   logic [3:0]  cfg_shift;
   logic [9:0]  cfg_hysteresis;
+  logic [3:0]  cfg_holdoff;
   logic [7:0]  cfg_set_valid;
   logic        force_req;
   logic        mon_take;
@@ -127,6 +128,8 @@ module fpr_engine #(
   logic        ev_listen_short;
   logic        ev_force_reject;
   logic        ev_hop;
+  logic        ev_hop_held;
+  logic        ev_clip;
   logic        ev_band;
   logic        ev_frame;
 
@@ -174,6 +177,7 @@ module fpr_engine #(
     .cfg_frame_gap   (cfg_frame_gap),
     .cfg_shift       (cfg_shift),
     .cfg_hysteresis  (cfg_hysteresis),
+    .cfg_holdoff     (cfg_holdoff),
     .cfg_set_valid   (cfg_set_valid),
     .force_req       (force_req),
     .force_set       (force_set),
@@ -191,6 +195,8 @@ module fpr_engine #(
     .ev_listen_short (ev_listen_short),
     .ev_force_reject (ev_force_reject),
     .ev_hop          (ev_hop),
+    .ev_hop_held     (ev_hop_held),
+    .ev_clip         (ev_clip),
     .ev_band         (ev_band),
     .ev_frame        (ev_frame),
     .tbl_req         (tbl_req),
@@ -274,6 +280,7 @@ module fpr_engine #(
     .frame_new_kernel (frame_new_kernel),
     .cfg_freeze       (cfg_freeze),
     .cfg_hysteresis   (cfg_hysteresis),
+    .cfg_holdoff      (cfg_holdoff),
     .cfg_set_valid    (cfg_set_valid),
     .force_req        (force_req),
     .force_set        (force_set),
@@ -299,7 +306,8 @@ module fpr_engine #(
     .seq_loaded       (seq_loaded),
     .kernel_loaded    (kernel_loaded),
     .ev_hop           (ev_hop),
-    .ev_force_reject  (ev_force_reject)
+    .ev_force_reject  (ev_force_reject),
+    .ev_hop_held      (ev_hop_held)
   );
 
   // ingress and band buffers
@@ -547,7 +555,8 @@ module fpr_engine #(
     .px_valid       (px_valid),
     .px_data        (px_data),
     .px_band        (px_band),
-    .px_band_start  (px_band_start)
+    .px_band_start  (px_band_start),
+    .ev_clip        (ev_clip)
   );
 
   fpr_cal_ram u_cal_ram0 (

@@ -8,6 +8,7 @@ module fpr_hop (
   output logic        frame_new_kernel,
   input  logic        cfg_freeze,
   input  logic [9:0]  cfg_hysteresis,
+  input  logic [3:0]  cfg_holdoff,
   input  logic [7:0]  cfg_set_valid,
   input  logic        force_req,
   input  logic [2:0]  force_set,
@@ -33,7 +34,8 @@ module fpr_hop (
   output logic        seq_loaded,
   output logic        kernel_loaded,
   output logic        ev_hop,
-  output logic        ev_force_reject
+  output logic        ev_force_reject,
+  output logic        ev_hop_held
 );
 
   typedef enum logic [2:0] {
@@ -74,6 +76,9 @@ module fpr_hop (
   logic        better;
   logic        force_ok;
   logic        quieter;
+  logic        rule_change;
+  logic [4:0]  hold_count;
+  logic        held;
   logic        change;
   logic [2:0]  new_set;
   logic        start_burst;
@@ -107,6 +112,8 @@ module fpr_hop (
   assign scan_score = scores[scan_index*10 +: 10];
   assign better = scan_mask[scan_index] & (~found | (scan_score < best_score));
   assign quieter = ({1'b0, best_score} + {1'b0, cfg_hysteresis}) < {1'b0, active_score};
+  assign rule_change = found & (best_set != active_set) & quieter;
+  assign held = (hold_count <= {1'b0, cfg_holdoff});
 
   always_comb begin
     change = 1'b0;
@@ -114,7 +121,7 @@ module fpr_hop (
     if ((state == DECIDE) & force_ok) begin
       change = (force_set != active_set);
     end else if (state == COMPARE) begin
-      change = found & (best_set != active_set) & quieter;
+      change = rule_change & ~held;
       new_set = best_set;
     end
   end
@@ -129,10 +136,12 @@ module fpr_hop (
       mon_take <= 1'b0;
       ev_hop <= 1'b0;
       ev_force_reject <= 1'b0;
+      ev_hop_held <= 1'b0;
     end else begin
       mon_take <= 1'b0;
       ev_hop <= change;
       ev_force_reject <= 1'b0;
+      ev_hop_held <= (state == COMPARE) & rule_change & held;
       case (state)
         IDLE: begin
           if (boundary) begin
@@ -194,6 +203,19 @@ module fpr_hop (
     end else if (host_dirty) begin
       seq_loaded <= 1'b0;
       kernel_loaded <= 1'b0;
+    end
+  end
+
+  // boundaries since the last change of the active set
+  // the count steps at DECIDE, ahead of the compare of the same boundary, so a
+  // compare reads 1 to 15 while a hold is possible and the count stops at 16
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_count <= 5'd16;
+    end else if (change) begin
+      hold_count <= '0;
+    end else if ((state == DECIDE) & ~hold_count[4]) begin
+      hold_count <= hold_count + 5'd1;
     end
   end
 

@@ -149,6 +149,7 @@ module fpr_row_seq (
     end else if ((state == START) & frame_ready) begin
       band <= '0;
       chip <= '0;
+      afe_row_park <= 1'b0;
       afe_row_drive <= first_chip;
     end else if ((state == CHIPS) & timer_done & !last_chip) begin
       chip <= chip + 6'd1;
@@ -162,8 +163,10 @@ module fpr_row_seq (
       afe_row_park <= 1'b1;
       afe_row_drive <= '0;
     end else if ((state == CHIPS) & timer_done) begin
-      afe_row_park <= 1'b0;
+      afe_row_park <= 1'b1;
       afe_row_drive <= '0;
+    end else if (state != CHIPS) begin
+      afe_row_park <= 1'b1;
     end
   end
 

@@ -21,6 +21,7 @@ module fpr_engine_tb;
   localparam logic [15:0] FLAGS = 16'h0020;
   localparam logic [15:0] COUNTER_BASE = 16'h0024;
   localparam logic [15:0] SCORE_BASE = 16'h0040;
+  localparam logic [15:0] HOP_HOLDOFF = 16'h0060;
   localparam logic [15:0] CODE_BASE = 16'h1000;
   localparam logic [15:0] CAL_BASE = 16'h8000;
 
@@ -33,6 +34,8 @@ module fpr_engine_tb;
   localparam int C_FRAME = 6;
   localparam int FLAG_FORCE_REJECT = 5;
   localparam int FLAG_HOPPED = 6;
+  localparam int FLAG_HOP_HELD = 7;
+  localparam int FLAG_CLIPPED = 8;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -58,6 +61,7 @@ module fpr_engine_tb;
   localparam int CAL_MARGIN = 160;
   localparam int OVERRUN_MARGIN = 24;
   localparam int WATCHDOG_US = 3000;
+  localparam int HOLDOFF_WATCHDOG_US = 4000;
 
   // loop bounds held in variables, so the compiler keeps the loops rolled
   int chip_total = CHIPS;
@@ -171,6 +175,7 @@ module fpr_engine_tb;
   int cfg_valid = 0;
   int cfg_force_set = 0;
   int cfg_force_pending = 0;
+  int cfg_holdoff = 0;
   longint run_clear_cycle = -100000;
 
   // counters and flags, with a short history for reads that overlap events
@@ -183,6 +188,7 @@ module fpr_engine_tb;
   longint flag_time[HISTORY];
   int flag_value[HISTORY];
   int flag_entries = 0;
+  int clipped_pixels = 0;
 
   // hop model
   int active_set = 0;
@@ -196,6 +202,8 @@ module fpr_engine_tb;
   bit fetch_known[8] = '{default: 1'b0};
   int fetch_valid = 0;
   int slot_sums[8][16];
+  // stops at 16, above any FRAMES, so a reset or a long quiet spell holds nothing
+  int boundaries_since_change = 16;
 
   // row monitor
   int reset_cycles = 0;
@@ -219,6 +227,16 @@ module fpr_engine_tb;
   logic [2:0] chip_column_band = '0;
   int boundary_delay_max = 0;
   bit boundary_loaded = 1'b0;
+
+  // core reset as its two-stage synchronizer takes it
+  int reset_high_edges = 0;
+  int reset_low_edges = 0;
+  bit core_down = 1'b0;
+  bit core_reset_seen = 1'b0;
+  int edges_up = 0;
+  realtime reset_change_time = -1.0;
+  realtime core_edge_time = 0.0;
+  longint reset_unsure_until = 0;
 
   // afe model
   int afe_latency = 6;
@@ -287,6 +305,9 @@ module fpr_engine_tb;
 
   // host side
   int host_resets = 0;
+  longint main_resumes_after = 0;
+  bit main_waits_pixels = 1'b0;
+  int band_flag_checks = 0;
   int address_phases = 0;
   longint issue_cycle = 0;
   longint done_cycle = 0;
@@ -364,7 +385,7 @@ module fpr_engine_tb;
     int held;
     bit seen;
     int mask;
-    mask = 32'h7F & ~flags_unknown;
+    mask = 32'h1FF & ~flags_unknown;
     first = flag_entries > HISTORY ? flag_entries - HISTORY : 0;
     held = -1;
     seen = 1'b0;
@@ -483,6 +504,7 @@ module fpr_engine_tb;
     cfg_valid = 0;
     cfg_force_set = 0;
     cfg_force_pending = 0;
+    cfg_holdoff = 0;
     history_reset();
     active_set = 0;
     code_loaded = 1'b0;
@@ -494,6 +516,7 @@ module fpr_engine_tb;
       fetch_known[set_index] = 1'b0;
     end
     slot_done = 1'b0;
+    boundaries_since_change = 16;
     fetch_valid = 0;
     frame_open = 1'b0;
     chip_open = 1'b0;
@@ -515,7 +538,7 @@ module fpr_engine_tb;
 
   // hop decision and loads at a frame boundary
 
-  function automatic void hop_rule();
+  function automatic int hop_rule();
     int candidates;
     int best;
     candidates = cfg_valid & fetch_valid;
@@ -531,15 +554,19 @@ module fpr_engine_tb;
       if (!score_known[active_set])
         fail("bench: hop decision needs the unknown score of the active set");
       if (score_model[best] + cfg_hysteresis < score_model[active_set])
-        active_set = best;
+        return best;
     end
+    return active_set;
   endfunction
 
   function automatic void frame_boundary();
     int previous;
+    int wanted;
     bit forced;
     previous = active_set;
     forced = 1'b0;
+    if (boundaries_since_change < 16)
+      boundaries_since_change++;
     if (ingress_kind == K_SLOT && ingress_count < BAND_WORDS) begin
       count_event(C_LISTEN_SHORT);
       ingress_kind = K_NONE;
@@ -553,10 +580,16 @@ module fpr_engine_tb;
         set_flag(FLAG_FORCE_REJECT);
       end
     end
-    if (!forced && slot_done && cfg_freeze == 0)
-      hop_rule();
+    if (!forced && slot_done && cfg_freeze == 0) begin
+      wanted = hop_rule();
+      if (wanted != active_set && boundaries_since_change <= cfg_holdoff)
+        set_flag(FLAG_HOP_HELD);
+      else
+        active_set = wanted;
+    end
     slot_done = 1'b0;
     if (active_set != previous) begin
+      boundaries_since_change = 0;
       code_loaded = 1'b0;
       kernel_loaded = 1'b0;
       if (forced)
@@ -844,6 +877,60 @@ module fpr_engine_tb;
     end
   endfunction
 
+  // parked rows
+
+  always @(core_rst_n)
+    reset_change_time = $realtime;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    if (core_rst_n === 1'b1) begin
+      reset_low_edges = 0;
+      if (reset_high_edges < 3)
+        reset_high_edges++;
+    end else begin
+      reset_high_edges = 0;
+      if (reset_low_edges < 3)
+        reset_low_edges++;
+    end
+    if (reset_low_edges == 2) begin
+      core_down = 1'b1;
+      core_reset_seen = 1'b1;
+    end else if (core_down && reset_high_edges == 2) begin
+      core_down = 1'b0;
+      edges_up = 0;
+    end else if (edges_up < 2) begin
+      edges_up++;
+    end
+  end
+
+  // from the edge after the one at which the core leaves reset, while core_rst_n stays high
+  function automatic bit park_due();
+    return core_reset_seen && !core_down && edges_up >= 1 && reset_low_edges == 0 && core_cycle >= reset_unsure_until;
+  endfunction
+
+  function automatic string sequencer_phase();
+    if (!frame_open)
+      return cfg_run != 0 ? "first frame boundary" : "stopped";
+    if (core_cycle - strobe_cycle < frame_chip + frame_gap)
+      return "frame gap";
+    return cfg_run != 0 ? "frame boundary" : "stopped";
+  endfunction
+
+  function automatic void park_reset_check();
+    // a reset edge on a clock edge may be taken at that edge or the next
+    if (reset_change_time == core_edge_time)
+      reset_unsure_until = core_cycle + 4;
+    if (!core_reset_seen || core_cycle < reset_unsure_until)
+      return;
+    if (core_down && (afe_row_park !== 1'b0 || afe_row_drive !== '0))
+      fail("afe_row_park or afe_row_drive not 0 while the core is in reset");
+    if (!core_down && edges_up == 0 && (afe_row_park !== 1'b0 || afe_row_drive !== '0))
+      fail("afe_row_park or afe_row_drive not 0 at the edge at which the core leaves reset");
+    if (afe_row_park === 1'b1 && afe_row_drive !== '0)
+      fail($sformatf("afe_row_drive %h while the rows are parked", afe_row_drive));
+  endfunction
+
   // row port monitor
 
   function automatic void row_monitor();
@@ -856,6 +943,8 @@ module fpr_engine_tb;
           fail("afe_row_drive or afe_row_park changed inside a chip");
         if (!chip_park && (afe_row_group !== chip_group || afe_col_band !== chip_column_band))
           fail("afe_row_group or afe_col_band changed inside a chip");
+      end else if (park_due() && afe_row_park !== 1'b1) begin
+        fail($sformatf("afe_row_park low with no band chip driven (%s)", sequencer_phase()));
       end
       return;
     end
@@ -872,6 +961,9 @@ module fpr_engine_tb;
         if (spacing < frame_chip + frame_gap)
           fail($sformatf("frame started %0d cycles after the last chip, CHIP_PERIOD + FRAME_GAP is %0d",
                          spacing, frame_chip + frame_gap));
+      end
+      // a frame after a stop starts whenever RUN is set again
+      if (frame_open && run_clear_cycle < frame_start_cycle) begin
         if (spacing - frame_chip - frame_gap > boundary_delay_max)
           boundary_delay_max = int'(spacing - frame_chip - frame_gap);
         // the monitor's 32-word fetch follows the frame start, so only the 67-word load may delay it
@@ -987,6 +1079,8 @@ module fpr_engine_tb;
     int d;
     int expected;
     int earlier;
+    bit clip;
+    bit clip_before;
     logic [15:0] entry;
     if (pix_valid !== 1'b1)
       return;
@@ -1007,16 +1101,26 @@ module fpr_engine_tb;
       fail($sformatf("bench: pixel uses calibration word %0d, which the bench never wrote", word));
     entry = cal_now[word][16 * (row % 4) +: 16];
     expected = correct(d, signed10({{2{entry[7]}}, entry[7:0]}), int'(entry[15:8]));
+    clip = clips(d, signed10({{2{entry[7]}}, entry[7:0]}), int'(entry[15:8]));
+    earlier = -1;
+    if (core_cycle < cal_until[word]) begin
+      entry = cal_before[word][16 * (row % 4) +: 16];
+      earlier = correct(d, signed10({{2{entry[7]}}, entry[7:0]}), int'(entry[15:8]));
+      clip_before = clips(d, signed10({{2{entry[7]}}, entry[7:0]}), int'(entry[15:8]));
+    end
     if (int'(pix_data) != expected) begin
-      earlier = -1;
-      if (core_cycle < cal_until[word]) begin
-        entry = cal_before[word][16 * (row % 4) +: 16];
-        earlier = correct(d, signed10({{2{entry[7]}}, entry[7:0]}), int'(entry[15:8]));
-      end
       if (int'(pix_data) != earlier)
         fail($sformatf("band %0d frame %0d column %0d row %0d: pixel %0d, expected %0d (sum %0d, SHIFT %0d, d %0d, set %0d)",
                        expect_band[slot], expect_frame[slot], column, row, pix_data, expected,
                        expect_sum[slot][expect_position], expect_shift[slot], d, version_set[expect_version[slot]]));
+      clip = clip_before;
+    end else if (int'(pix_data) == earlier && clip_before != clip) begin
+      // a calibration write in flight leaves the saturation open
+      flags_unknown[FLAG_CLIPPED] = 1'b1;
+    end
+    if (clip) begin
+      clipped_pixels++;
+      set_flag(FLAG_CLIPPED);
     end
     if (expect_golden[slot] >= 0 && pix_data !== golden_pixels[expect_golden[slot] + expect_position])
       fail($sformatf("band %0d column %0d row %0d: pixel %0d, golden vector %0d", expect_band[slot], column, row, pix_data,
@@ -1035,6 +1139,7 @@ module fpr_engine_tb;
   endfunction
 
   always @(negedge core_clk) begin
+    park_reset_check();
     if (core_rst_n !== 1'b1) begin
       reset_cycles++;
       if (reset_cycles == 1)
@@ -1084,10 +1189,16 @@ module fpr_engine_tb;
     issue_time = $realtime;
     address_phases++;
     @(negedge hclk);
-    ahb_hsel = 1'($urandom);
+    if (op_quiet) begin
+      ahb_hsel = 1'b0;
+      ahb_haddr = '0;
+      ahb_hwrite = 1'b0;
+    end else begin
+      ahb_hsel = 1'($urandom);
+      ahb_haddr = 16'($urandom);
+      ahb_hwrite = 1'($urandom);
+    end
     ahb_htrans = 2'b00;
-    ahb_haddr = 16'($urandom);
-    ahb_hwrite = 1'($urandom);
     ahb_hsize = 3'd2;
     ahb_hwdata = wdata;
     waits = 0;
@@ -1127,7 +1238,7 @@ module fpr_engine_tb;
   endtask
 
   function automatic bit register_address(logic [15:0] address);
-    return address <= 16'h005C;
+    return address <= HOP_HOLDOFF;
   endfunction
 
   function automatic bit mapped(logic [15:0] address);
@@ -1184,10 +1295,11 @@ module fpr_engine_tb;
             cfg_force_pending = 1;
         end
         FLAGS: begin
-          flags_model &= ~int'(data[6:0]);
-          flags_unknown &= ~int'(data[6:0]);
+          flags_model &= ~int'(data[8:0]);
+          flags_unknown &= ~int'(data[8:0]);
           flag_record();
         end
+        HOP_HOLDOFF: cfg_holdoff = int'(data[3:0]);
         default: begin
           index = (int'(address) - int'(COUNTER_BASE)) / 4;
           counter[index] = 0;
@@ -1229,13 +1341,19 @@ module fpr_engine_tb;
   bit op_write = 1'b0;
   bit op_align = 1'b1;
   int op_expected = OKAY;
+  bit op_quiet = 1'b0;
+  bit bus_taken = 1'b0;
   int op_posted = 0;
   int op_done = 0;
   logic [31:0] op_rdata = '0;
   int op_resp = OKAY;
 
   task automatic host_op(int kind, logic [15:0] address, logic [31:0] data, int expected, logic [2:0] size, bit align,
-                         bit write_bit);
+                         bit write_bit, bit quiet = 1'b0);
+    while (bus_taken)
+      @(negedge hclk);
+    bus_taken = 1'b1;
+    op_quiet = quiet;
     op_kind = kind;
     op_address = address;
     op_data = data;
@@ -1245,6 +1363,7 @@ module fpr_engine_tb;
     op_write = write_bit;
     op_posted++;
     wait (op_done == op_posted);
+    bus_taken = 1'b0;
   endtask
 
   task automatic transfer(input logic [15:0] address, input bit write_bit, input logic [2:0] size, input logic [31:0] data,
@@ -1269,6 +1388,11 @@ module fpr_engine_tb;
 
   task automatic check(logic [15:0] address);
     host_op(OP_CHECK, address, 32'h0, OKAY, 3'd2, 1'b1, 1'b0);
+  endtask
+
+  // a check that draws no random numbers for the idle bus
+  task automatic check_quiet(logic [15:0] address);
+    host_op(OP_CHECK, address, 32'h0, OKAY, 3'd2, 1'b1, 1'b0, 1'b1);
   endtask
 
   function automatic logic [31:0] status_model();
@@ -1299,13 +1423,14 @@ module fpr_engine_tb;
         HYSTERESIS: expected = 32'(cfg_hysteresis);
         SET_VALID: expected = 32'(cfg_valid);
         FORCE: expected = {23'h0, 1'(cfg_force_pending), 5'h0, 3'(cfg_force_set)};
+        HOP_HOLDOFF: expected = 32'(cfg_holdoff);
         STATUS: begin
           if (value[31:8] != 0 || value[3] || value[2:0] != 3'(active_set))
             fail($sformatf("STATUS reads %h, active set %0d expected", value, active_set));
           return;
         end
         FLAGS: begin
-          if (value[31:7] != 0 || !flags_held(int'(value), from, to))
+          if (value[31:9] != 0 || !flags_held(int'(value), from, to))
             fail($sformatf("FLAGS reads %h, expected %h (bits %h not judged)", value, flags_model, flags_unknown));
           return;
         end
@@ -1443,6 +1568,8 @@ module fpr_engine_tb;
   task automatic wait_frame(int frames = 1);
     int target;
     longint limit;
+    main_resumes_after = frame_open ? frame_start_cycle + longint'(frame_bands + frame_listen) * CHIPS * frame_chip +
+                                      frame_gap : core_cycle;
     target = frame_no + frames;
     limit = core_cycle + longint'(frames) * frame_estimate();
     while (frame_no < target) begin
@@ -1450,11 +1577,13 @@ module fpr_engine_tb;
       if (core_cycle > limit)
         fail($sformatf("no frame start within %0d cycles", limit));
     end
+    main_resumes_after = core_cycle;
   endtask
 
   task automatic wait_quiet();
     longint limit;
     limit = core_cycle + frame_estimate() + 4 * BAND_CYCLES;
+    main_waits_pixels = 1'b1;
     forever begin
       @(negedge core_clk);
       if (expect_count == 0 && queue_time.size() == 0 && cfg_run == 0 &&
@@ -1463,7 +1592,30 @@ module fpr_engine_tb;
       if (core_cycle > limit)
         fail("the engine does not go quiet");
     end
+    main_waits_pixels = 1'b0;
     check_status(-1, -1, 0, 0);
+  endtask
+
+  task automatic pause(int cycles);
+    main_resumes_after = core_cycle + cycles;
+    wait_core(cycles);
+  endtask
+
+  // FLAGS after each band, read only while the run's own thread cannot want the bus, so that its transfers and
+  // the random numbers they draw stay where they were
+  task automatic watch_band_flags();
+    int seen;
+    seen = bands_decoded;
+    forever begin
+      @(negedge core_clk);
+      if (bands_decoded != seen) begin
+        seen = bands_decoded;
+        if (main_resumes_after > core_cycle + 100 || (main_waits_pixels && expect_count > 0)) begin
+          check_quiet(FLAGS);
+          band_flag_checks++;
+        end
+      end
+    end
   endtask
 
   task automatic wait_pixels(int position);
@@ -1549,12 +1701,15 @@ module fpr_engine_tb;
     write(SET_VALID, 1);
     $display("full load at %0d lanes: chip period %0d cycles, band %0d cycles", LANES_EXPECTED, FULL_CHIP, BAND_CYCLES);
     exact_band_cycles = 1'b1;
+    fork
+      watch_band_flags();
+    join_none
     set_ctrl(1, 0, 0, 12);
     wait_frame(1);
     frame = frame_no;
     $display("FIGURE power_start_ns %0d", $time);
     set_ctrl(1, 0, 0, 3);
-    wait_core(2 * CHIPS * FULL_CHIP + 400);
+    pause(2 * CHIPS * FULL_CHIP + 400);
     check_status(0, 1, 1, 1);
     wait_frame(1);
     set_ctrl(0, 0, 0, 3);
@@ -1562,7 +1717,8 @@ module fpr_engine_tb;
     $display("FIGURE power_end_ns %0d", $time);
     check_counters();
     check_status(0, 1, 0, 0);
-    if (counter[C_OVERRUN] != 0 || flags_model != 0 || counter[C_BAND] != 15 || counter[C_FRAME] != 2)
+    if (counter[C_OVERRUN] != 0 || (flags_model & ~(1 << FLAG_CLIPPED)) != 0 || counter[C_BAND] != 15 ||
+        counter[C_FRAME] != 2)
       fail("bench: workload model counts are off");
     if (bands_decoded != 15)
       fail($sformatf("%0d of 15 bands decoded", bands_decoded));
@@ -1572,6 +1728,8 @@ module fpr_engine_tb;
       fail("band 0 of a frame did not meet an idle decoder");
     $display("FIGURE band_cycles %0d", max_band_cycles);
     $display("FIGURE latency_cycles %0d", max_latency);
+    $display("workload: %0d pixels clipped, FLAGS compared after %0d of 15 bands and at the end", clipped_pixels,
+             band_flag_checks);
   endtask
 
   task automatic test_idle();
@@ -1607,6 +1765,9 @@ module fpr_engine_tb;
     write(FRAME_GAP, 80);
     write(SHIFT, 0);
     write(SET_VALID, 1);
+    fork
+      watch_band_flags();
+    join_none
     set_ctrl(1, 1, 0, 1);
     wait_frame(1);
     $display("FIGURE power_start_ns %0d", $time);
@@ -1618,8 +1779,10 @@ module fpr_engine_tb;
     check(SCORE_BASE);
     check_counters();
     check_status(0, 1, 0, 0);
-    if (bands_decoded != 2 || counter[C_FRAME] != 2 || flags_model != 0)
+    if (bands_decoded != 2 || counter[C_FRAME] != 2 || (flags_model & ~(1 << FLAG_CLIPPED)) != 0)
       fail($sformatf("%0d of 2 bands decoded", bands_decoded));
+    $display("partial: %0d pixels clipped, FLAGS compared after %0d of 2 bands and at the end", clipped_pixels,
+             band_flag_checks);
   endtask
 
   task automatic test_golden();
@@ -1808,6 +1971,306 @@ module fpr_engine_tb;
              boundary_delay_max);
   endtask
 
+  // one frame boundary of the holdoff run; the listen noise then follows the new active set, so the hop rule
+  // wants another set at every boundary
+  task automatic holdoff_boundary(bit hop, bit held);
+    int previous;
+    write(FLAGS, 32'hFF);
+    previous = active_set;
+    wait_frame(1);
+    noise_target = active_set;
+    bench_expect((active_set != previous) == hop,
+                 $sformatf("frame %0d %s set %0d", frame_no, hop ? "leaves" : "keeps", previous));
+    bench_expect(flags_model[FLAG_HOP_HELD] == held,
+                 $sformatf("HOP_HELD %0d expected at frame %0d", held, frame_no));
+    check_status(active_set, 1, 1, -1);
+    check(FLAGS);
+  endtask
+
+  task automatic test_holdoff();
+    int version;
+    int forced;
+    afe_latency = 9;
+    afe_jitter = 4;
+    sample_amplitude = 200;
+    noise_mode = NOISE_FOLLOW;
+    noise_target = 0;
+    power_on();
+    for (int set_index = 0; set_index < 4; set_index++) begin
+      version = new_version(set_index, -1);
+      write_set(set_index, version);
+    end
+    write_cal_band(0);
+    write(CHIP_PERIOD, 48);
+    write(FRAME_GAP, 80);
+    write(SHIFT, 9);
+    write(SET_VALID, 8'h0F);
+    set_ctrl(1, 1, 0, 1);
+    holdoff_boundary(1'b0, 1'b0);
+
+    // FRAMES 0 after reset, hops at consecutive boundaries
+    holdoff_boundary(1'b1, 1'b0);
+    holdoff_boundary(1'b1, 1'b0);
+
+    // FRAMES 1
+    write(HOP_HOLDOFF, 1);
+    holdoff_boundary(1'b0, 1'b1);
+    holdoff_boundary(1'b1, 1'b0);
+
+    // FRAMES 15, with a frozen boundary, a short listen slot, a rejected force and a force of the active set inside
+    write(HOP_HOLDOFF, 15);
+    holdoff_boundary(1'b0, 1'b1);
+    set_ctrl(1, 1, 1, 1);
+    holdoff_boundary(1'b0, 1'b0);
+    set_ctrl(1, 1, 0, 1);
+    add_fault(frame_no, 1, 30, 2, FAULT_DROP);
+    holdoff_boundary(1'b0, 1'b0);
+    bench_expect(counter[C_LISTEN_SHORT] == 1, "short listen slot");
+    write(FORCE, 32'h106);
+    holdoff_boundary(1'b0, 1'b1);
+    bench_expect(flags_model[FLAG_FORCE_REJECT] == 1'b1, "rejected force");
+    check(FORCE);
+    write(FORCE, 32'(256 | active_set));
+    holdoff_boundary(1'b0, 1'b0);
+    check(FORCE);
+    holdoff_boundary(1'b0, 1'b1);
+
+    // HOP_HELD is cleared by a one only
+    write(FLAGS, 32'h7F);
+    check(FLAGS);
+    for (int boundary = 7; boundary <= 15; boundary++)
+      holdoff_boundary(1'b0, 1'b1);
+    holdoff_boundary(1'b1, 1'b0);
+
+    // a forced change restarts the hold
+    write(HOP_HOLDOFF, 2);
+    holdoff_boundary(1'b0, 1'b1);
+    forced = (active_set + 1) % 4;
+    write(FORCE, 32'(256 | forced));
+    holdoff_boundary(1'b1, 1'b0);
+    bench_expect(active_set == forced, "force during a hold");
+    holdoff_boundary(1'b0, 1'b1);
+    holdoff_boundary(1'b0, 1'b1);
+    holdoff_boundary(1'b1, 1'b0);
+
+    // FRAMES lowered and raised during a hold
+    write(HOP_HOLDOFF, 6);
+    holdoff_boundary(1'b0, 1'b1);
+    write(HOP_HOLDOFF, 1);
+    holdoff_boundary(1'b1, 1'b0);
+    holdoff_boundary(1'b0, 1'b1);
+    write(HOP_HOLDOFF, 3);
+    holdoff_boundary(1'b0, 1'b1);
+    holdoff_boundary(1'b0, 1'b1);
+    holdoff_boundary(1'b1, 1'b0);
+
+    // hop 40 boundaries after the last change
+    // the listen slot is off for 38 of them, because frames without it are half as long. a hold count that
+    // wraps instead of stopping would hold this hop.
+    write(HOP_HOLDOFF, 15);
+    set_ctrl(1, 0, 0, 1);
+    holdoff_boundary(1'b0, 1'b1);
+    for (int boundary = 2; boundary <= 38; boundary++)
+      holdoff_boundary(1'b0, 1'b0);
+    set_ctrl(1, 1, 0, 1);
+    holdoff_boundary(1'b0, 1'b0);
+    holdoff_boundary(1'b1, 1'b0);
+
+    // core reset inside a hold
+    write(HOP_HOLDOFF, 15);
+    holdoff_boundary(1'b0, 1'b1);
+    wait_core(random_range(500, 3000));
+    core_rst_n = 1'b0;
+    #80;
+    core_rst_n = 1'b1;
+    wait_host_ready();
+    check_reset_values();
+    check(HOP_HOLDOFF);
+
+    // HOP_HOLDOFF keeps bits 3 to 0, and every FRAMES value is legal
+    write_expect(HOP_HOLDOFF, 32'hFFFF_FFF7, OKAY);
+    check(HOP_HOLDOFF);
+    for (int frames = 0; frames < 16; frames++) begin
+      write_expect(HOP_HOLDOFF, {28'($urandom), 4'(frames)}, OKAY);
+      check(HOP_HOLDOFF);
+    end
+
+    // nothing held after the reset, the first hop starts a new hold
+    noise_target = 0;
+    write(CHIP_PERIOD, 48);
+    write(SHIFT, 9);
+    write(SET_VALID, 8'h0F);
+    set_ctrl(1, 1, 0, 1);
+    holdoff_boundary(1'b0, 1'b0);
+    holdoff_boundary(1'b1, 1'b0);
+    holdoff_boundary(1'b0, 1'b1);
+    set_ctrl(0, 1, 0, 1);
+    wait_quiet();
+    check_counters();
+    if (counter[C_OVERRUN] != 0 || counter[C_SHORT] != 0)
+      fail("bench: band dropped in the holdoff run");
+    $display("holdoff: %0d frames, %0d code set versions", frame_no, version_count);
+  endtask
+
+  // calibration entries {gain, offset} with a decoder output of 0; the quotients are 1280, 0, 4095, -1, 4096,
+  // -16192 and 16320
+  localparam logic [15:0] CAL_PLAIN = {8'd128, 8'hEC};
+  localparam logic [15:0] CAL_ZERO = {8'd1, 8'h01};
+  localparam logic [15:0] CAL_FULL = {8'd65, 8'h82};
+  localparam logic [15:0] CAL_BELOW = {8'd2, 8'h01};
+  localparam logic [15:0] CAL_ABOVE = {8'd64, 8'h80};
+  localparam logic [15:0] CAL_FLOOR = {8'd255, 8'h7F};
+  localparam logic [15:0] CAL_CEILING = {8'd255, 8'h80};
+
+  // band 0 clips every pixel, band 1 none, band 2 one below 0 and band 3 one above 4095 in its last pixel
+  function automatic logic [15:0] clip_case(int band, int column, int row);
+    case (band)
+      0: return row % 4 == 0 ? CAL_CEILING : row % 4 == 1 ? CAL_FLOOR : row % 4 == 2 ? CAL_ABOVE : CAL_BELOW;
+      1: return row % 3 == 0 ? CAL_ZERO : row % 3 == 1 ? CAL_FULL : CAL_PLAIN;
+      2: return column == 7 && row == 30 ? CAL_BELOW : CAL_ZERO;
+      default: return column == 15 && row == 62 ? CAL_ABOVE : CAL_FULL;
+    endcase
+  endfunction
+
+  task automatic write_clip_cases(int band);
+    logic [63:0] value;
+    for (int word = 0; word < 256; word++) begin
+      for (int field = 0; field < 4; field++)
+        value[16 * field +: 16] = clip_case(band, word / 16, 4 * (word % 16) + field);
+      write_cal_word(256 * band + word, value);
+    end
+  endtask
+
+  task automatic wait_bands(int bands);
+    longint limit;
+    limit = core_cycle + frame_estimate() + BAND_CYCLES;
+    while (bands_decoded < bands) begin
+      @(negedge core_clk);
+      if (core_cycle > limit)
+        fail($sformatf("%0d of %0d bands decoded", bands_decoded, bands));
+    end
+  endtask
+
+  // core reset between clock edges, then FLAGS from the first hclk cycle after the release
+  task automatic reset_core_flags();
+    logic [31:0] value;
+    int resp;
+    int attempts;
+    @(negedge core_clk);
+    #2.5;
+    core_rst_n = 1'b0;
+    #95;
+    core_rst_n = 1'b1;
+    transfer(FLAGS, 1'b0, 3'd2, 32'h0, 1'b0, value, resp);
+    if (resp != ERROR)
+      fail($sformatf("FLAGS read in the first hclk cycle after a core reset answered %0d with %h", resp, value));
+    attempts = 0;
+    do begin
+      transfer(FLAGS, 1'b0, 3'd2, 32'h0, 1'b1, value, resp);
+      attempts++;
+      if (attempts > 20)
+        fail("the host port answers ERROR long after a core reset");
+    end while (resp != OKAY);
+    if (value !== 32'h0)
+      fail($sformatf("FLAGS reads %h in the first transfer after a core reset", value));
+  endtask
+
+  task automatic test_park_clip();
+    int version;
+    afe_latency = 6;
+    afe_jitter = 3;
+    sample_amplitude = 0;
+    sample_extremes = 1'b0;
+    noise_mode = NOISE_RANDOM;
+    power_on();
+    check(FLAGS);
+    version = new_version(0, -1);
+    write_set(0, version);
+    for (int band = 0; band < 4; band++)
+      write_clip_cases(band);
+    write(CHIP_PERIOD, 128);
+    write(FRAME_GAP, 300);
+    write(SHIFT, 6);
+    write(SET_VALID, 1);
+    pause(200);
+
+    // clears among the clipped pixels of band 0
+    set_ctrl(1, 1, 0, 4);
+    wait_pixels(1);
+    while (bands_decoded == 0) begin
+      write(FLAGS, 32'h100);
+      check(FLAGS);
+    end
+    check(FLAGS);
+    bench_expect(clipped_pixels == BAND_PIXELS, "every pixel of band 0 clipped");
+    write(FLAGS, 32'h100);
+    check(FLAGS);
+    bench_expect(!flags_model[FLAG_CLIPPED], "CLIPPED cleared after band 0");
+
+    // exactly 0 and exactly 4095 are not clipped
+    wait_bands(2);
+    check(FLAGS);
+    bench_expect(!flags_model[FLAG_CLIPPED] && clipped_pixels == BAND_PIXELS, "band 1 without clipped pixels");
+
+    // one pixel below 0, kept by writes of 0 and of the other bits
+    wait_bands(3);
+    check(FLAGS);
+    bench_expect(flags_model[FLAG_CLIPPED] && clipped_pixels == BAND_PIXELS + 1, "one pixel of band 2 clipped");
+    write(FLAGS, 32'h0);
+    check(FLAGS);
+    write(FLAGS, 32'hFFFF_FEFF);
+    check(FLAGS);
+    bench_expect(flags_model == (1 << FLAG_CLIPPED), "CLIPPED kept alone");
+    write(FLAGS, 32'h100);
+    check(FLAGS);
+    set_ctrl(0, 1, 0, 4);
+
+    // one pixel above 4095, the last of band 3, then stopped
+    wait_bands(4);
+    check(FLAGS);
+    bench_expect(flags_model[FLAG_CLIPPED] && clipped_pixels == BAND_PIXELS + 2, "last pixel of band 3 clipped");
+    write(FLAGS, 32'h100);
+    check(FLAGS);
+    wait_quiet();
+    pause(300);
+
+    // core reset in the frame gap, while band 0 clips
+    write(CHIP_PERIOD, 48);
+    write(FRAME_GAP, 600);
+    set_ctrl(1, 0, 0, 1);
+    wait_frame(1);
+    wait_core(CHIPS * 48 + 250);
+    bench_expect(flags_model[FLAG_CLIPPED] && core_cycle - strobe_cycle > frame_chip &&
+                 core_cycle - strobe_cycle < frame_chip + frame_gap, "reset in the frame gap");
+    reset_core_flags();
+    check(FLAGS);
+
+    // core reset in mid-band, after a frame that clipped
+    write(CHIP_PERIOD, 48);
+    write(FRAME_GAP, 600);
+    write(SHIFT, 6);
+    write(SET_VALID, 1);
+    set_ctrl(1, 0, 0, 1);
+    wait_frame(2);
+    wait_core(30 * 48 + 20);
+    bench_expect(flags_model[FLAG_CLIPPED] && frame_index == 0 && chip_index == 30, "reset in mid-band");
+    reset_core_flags();
+    check(FLAGS);
+
+    // running again after the reset
+    write(CHIP_PERIOD, 48);
+    write(FRAME_GAP, 80);
+    write(SET_VALID, 1);
+    set_ctrl(1, 1, 0, 1);
+    wait_frame(1);
+    set_ctrl(0, 1, 0, 1);
+    wait_quiet();
+    pause(300);
+    check_counters();
+    bench_expect(flags_model == (1 << FLAG_CLIPPED) && counter[C_BAND] == 1, "band after the resets");
+    $display("park_clip: %0d pixels clipped", clipped_pixels);
+  endtask
+
   task automatic test_malformed();
     int versions[2];
     int start;
@@ -1991,8 +2454,7 @@ module fpr_engine_tb;
   task automatic register_rules();
     logic [31:0] value;
     int resp;
-    logic [15:0] unmapped[9] = '{16'h0060, 16'h007C, 16'h0100, 16'h0FFC, 16'h2000, 16'h4000, 16'h7FFC, 16'hE000,
-                                 16'hFFFC};
+    logic [15:0] unmapped[8] = '{16'h007C, 16'h0100, 16'h0FFC, 16'h2000, 16'h4000, 16'h7FFC, 16'hE000, 16'hFFFC};
     check_reset_values();
     write(CHIP_PERIOD, 32'hFFFF_F030);
     write(FRAME_GAP, 32'hABCD_E0FF);
@@ -2070,7 +2532,7 @@ module fpr_engine_tb;
 
     // counter and flag reads while beats with no frame mark arrive
     write(CTRL, 32'hC0);
-    write(FLAGS, 32'h7F);
+    write(FLAGS, 32'hFF);
     write(COUNTER_BASE + 16'(4 * C_UNMARKED), 0);
     from = core_cycle + 20;
     for (int beat = 0; beat < 700; beat++) begin
@@ -2119,7 +2581,7 @@ module fpr_engine_tb;
     write(SHIFT, 9);
     write(HYSTERESIS, 1023);
     write(SET_VALID, 7);
-    write(FLAGS, 32'h7F);
+    write(FLAGS, 32'hFF);
     for (int index = 0; index < 7; index++)
       write(COUNTER_BASE + 16'(4 * index), 0);
     set_ctrl(1, 1, 0, 2);
@@ -2526,8 +2988,14 @@ module fpr_engine_tb;
   endtask
 
   initial begin
+    int limit_us;
+    limit_us = WATCHDOG_US;
     #(WATCHDOG_US * 1000.0);
-    fail($sformatf("watchdog: the run took more than %0d us", WATCHDOG_US));
+    if (test_name == "holdoff") begin
+      limit_us = HOLDOFF_WATCHDOG_US;
+      #((HOLDOFF_WATCHDOG_US - WATCHDOG_US) * 1000.0);
+    end
+    fail($sformatf("watchdog: the run took more than %0d us", limit_us));
   end
 
   initial begin
@@ -2553,6 +3021,8 @@ module fpr_engine_tb;
       "partial": test_partial();
       "golden": test_golden();
       "hop": test_hop();
+      "holdoff": test_holdoff();
+      "park_clip": test_park_clip();
       "malformed": test_malformed();
       "host": test_host();
       "reset_core": test_reset_core();

@@ -34,9 +34,20 @@ package fpr_tb_ref;
     return int'(value);
   endfunction
 
+  // corrected pixel before saturation
+  function automatic longint quotient(int d, int offset, int gain);
+    return ((longint'(d) - 64 * longint'(offset)) * longint'(gain) + 64) >>> 7;
+  endfunction
+
+  function automatic bit clips(int d, int offset, int gain);
+    longint value;
+    value = quotient(d, offset, gain);
+    return value < 0 || value > 4095;
+  endfunction
+
   function automatic int correct(int d, int offset, int gain);
     longint value;
-    value = ((longint'(d) - 64 * longint'(offset)) * longint'(gain) + 64) >>> 7;
+    value = quotient(d, offset, gain);
     if (value > 4095)
       value = 4095;
     else if (value < 0)
