@@ -25,8 +25,12 @@ module fpr_ahb_port (
 
   logic ack_sync;
   logic core_ready;
+  logic ready_last;
+  logic ready_fell;
   logic link_ready;
   logic issued;
+  logic issue;
+  logic [1:0] up_delay;
   logic transfer;
   logic legal;
   logic mapped;
@@ -41,9 +45,12 @@ module fpr_ahb_port (
     .q     (ack_sync)
   );
 
+  // core ready runs through hresetn, so a core reset that comes while a
+  // transfer waits for the link after hresetn is still seen. it is known two
+  // hclk cycles after the core reset has cleared c_ready at power-up.
   fpr_sync u_ready_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     (c_ready),
     .q     (core_ready)
   );
@@ -80,10 +87,23 @@ module fpr_ahb_port (
     endcase
   end
 
-  // a core in reset is only seen through a live link, so a transfer that
-  // arrives before the link is up waits and lets the core answer it
+  // a transfer that arrives before the link is up waits for it and lets the
+  // core answer it, unless core ready falls before it is issued
   assign reject = ~legal | ~mapped | (link_ready & ~core_ready);
+  assign ready_fell = ready_last & ~core_ready;
   assign acknowledged = issued & (ack_sync == h_req);
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ready_last <= 1'b0;
+    end else begin
+      ready_last <= core_ready;
+    end
+  end
+
+  // a read is issued in its address phase, a write in its data phase
+  assign issue = ahb_hreadyout ? transfer & ~reject & ~ahb_hwrite & link_ready
+                               : ~ahb_hresp & ~issued & ~ready_fell & link_ready;
 
   // hreadyout and hresp encode the state: idle 1/0, wait 0/0, error 0/1 then 1/1
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -91,7 +111,6 @@ module fpr_ahb_port (
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       issued <= 1'b0;
-      h_req <= 1'b0;
     end else if (ahb_hreadyout) begin
       if (transfer & reject) begin
         ahb_hreadyout <= 1'b0;
@@ -99,16 +118,16 @@ module fpr_ahb_port (
       end else if (transfer) begin
         ahb_hreadyout <= 1'b0;
         ahb_hresp <= 1'b0;
-        issued <= ~ahb_hwrite & link_ready;
-        h_req <= h_req ^ (~ahb_hwrite & link_ready);
+        issued <= issue;
       end else begin
         ahb_hresp <= 1'b0;
       end
     end else if (ahb_hresp) begin
       ahb_hreadyout <= 1'b1;
+    end else if (!issued & ready_fell) begin
+      ahb_hresp <= 1'b1;
     end else if (!issued) begin
-      issued <= link_ready;
-      h_req <= h_req ^ link_ready;
+      issued <= issue;
     end else if (acknowledged) begin
       ahb_hreadyout <= ~c_error;
       ahb_hresp <= c_error;
@@ -116,22 +135,33 @@ module fpr_ahb_port (
     end
   end
 
-  // held request data
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      h_addr <= '0;
-      h_write <= 1'b0;
-    end else if (transfer & ~reject) begin
+  // h_req has no reset of its own. it clears at the third or fourth hclk
+  // edge after hresetn asserts, when the core side of the link is already in
+  // reset, so the core never takes the fall for a new request.
+  always_ff @(posedge hclk) begin
+    up_delay <= {up_delay[0], h_up};
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!up_delay[1]) begin
+      h_req <= 1'b0;
+    end else if (issue) begin
+      h_req <= ~h_req;
+    end
+  end
+
+  // held request data, which hresetn leaves alone because the core may be
+  // copying it when the reset asserts
+  always_ff @(posedge hclk) begin
+    if (transfer & ~reject) begin
       h_addr <= ahb_haddr[15:2];
       h_write <= ahb_hwrite;
     end
   end
 
   // write data is taken in the data phase, when the request is issued
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      h_wdata <= '0;
-    end else if (~ahb_hreadyout & ~ahb_hresp & ~issued & link_ready & h_write) begin
+  always_ff @(posedge hclk) begin
+    if (~ahb_hreadyout & ~ahb_hresp & ~issued & ~ready_fell & link_ready & h_write) begin
       h_wdata <= ahb_hwdata;
     end
   end

@@ -166,7 +166,11 @@ module fpr_csr (
   // access in progress
   assign table_go = busy & is_table & ~started & ~tbl_req;
   assign done_register = busy & is_register;
-  assign done_table = table_go & write | busy & is_table & started & host_reads[2];
+
+  // a table write completes at the edge that writes the macro, so a core
+  // reset that clears the registered write enable also ends it with ERROR
+  assign done_table = busy & is_table & started & (write ? table_wr : host_reads[2]);
+
   assign done_cal = busy & is_cal & cal_host_req & cal_host_ack;
   assign done = rst_n & (done_register | done_table | done_cal);
 

@@ -82,6 +82,8 @@ module fpr_hop (
   logic        change;
   logic [2:0]  new_set;
   logic        start_burst;
+  logic        load_sequence;
+  logic        load_kernel;
   logic        rx_frame_ready;
   logic        host_dirty;
 
@@ -129,6 +131,8 @@ module fpr_hop (
   assign start_burst = (state == LOAD) & cfg_set_valid[active_set] & (kernel_loaded | ~swap_queued);
   assign start_phase = ~seq_loaded ? SEQUENCE : (~kernel_loaded ? KERNEL : MONITOR);
   assign host_dirty = host_tbl_wr & (host_tbl_set == active_set);
+  assign load_sequence = start_burst & ~seq_loaded;
+  assign load_kernel = start_burst & ~kernel_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,8 +190,10 @@ module fpr_hop (
     end
   end
 
-  // active set and loaded flags, a load that starts beats a host write
-  // because its reads reach the macro after that write
+  // active set and loaded flags
+  // a burst sets the flag of a copy only when it reads that copy, since its
+  // reads reach the macro after a host write of the same cycle. such a write
+  // still clears the flag of every copy that the burst does not read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_set <= '0;
@@ -197,12 +203,9 @@ module fpr_hop (
       active_set <= new_set;
       seq_loaded <= 1'b0;
       kernel_loaded <= 1'b0;
-    end else if (start_burst) begin
-      seq_loaded <= 1'b1;
-      kernel_loaded <= 1'b1;
-    end else if (host_dirty) begin
-      seq_loaded <= 1'b0;
-      kernel_loaded <= 1'b0;
+    end else begin
+      seq_loaded <= load_sequence | seq_loaded & ~host_dirty;
+      kernel_loaded <= load_kernel | kernel_loaded & ~host_dirty;
     end
   end
 

@@ -20,6 +20,8 @@ module fpr_kernel #(
 
   // shadow, written one tap per table word
   // h[j] goes to tap (63 - j) mod 63, which is its place at step 0 of a pass
+  // every gate is open while reset is asserted, so gated flops also take
+  // their reset at a clock edge when the reset has been low from power-up
   for (genvar i = 0; i < TAPS; i++) begin : g_shadow
     localparam logic [5:0] INDEX = 6'((TAPS - i) % TAPS);
 
@@ -28,13 +30,17 @@ module fpr_kernel #(
 
     fpr_clock_gate u_gate (
       .clk     (clk),
-      .enable  (kload_valid && kload_tap == INDEX),
+      .enable  ((kload_valid && kload_tap == INDEX) || !rst_n),
       .scan_en (scan_en),
       .gclk    (shadow_clk)
     );
 
-    always_ff @(posedge shadow_clk) begin
-      tap <= kload_data;
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap <= '0;
+      end else begin
+        tap <= kload_data;
+      end
     end
 
     assign shadow[i] = tap;
@@ -43,14 +49,18 @@ module fpr_kernel #(
   // rotating register
   fpr_clock_gate u_active_gate (
     .clk     (clk),
-    .enable  (rotate | swap),
+    .enable  (rotate | swap | ~rst_n),
     .scan_en (scan_en),
     .gclk    (active_clk)
   );
 
   for (genvar i = 0; i < TAPS; i++) begin : g_active
-    always_ff @(posedge active_clk) begin
-      active[i] <= swap ? shadow[i] : active[(i + TAPS - 1) % TAPS];
+    always_ff @(posedge active_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active[i] <= '0;
+      end else begin
+        active[i] <= swap ? shadow[i] : active[(i + TAPS - 1) % TAPS];
+      end
     end
   end
 

@@ -62,7 +62,7 @@ reason = "request and acknowledge toggles and the two ready levels, each through
 [[crossing]]
 scheme = "qualified"
 from = ["h_addr", "h_write", "h_wdata", "c_rdata", "c_error"]
-reason = "held stable while the toggles differ, so the core copies the request only when its synchronized h_req differs from c_ack, and the host port takes read data and status only once c_ack has crossed"
+reason = "hresetn does not clear them, and the host port loads address and write bit only in an accepted address phase and write data only in the cycle that toggles h_req, so they are stable while the toggles differ and the core copies a whole issued request when its synchronized h_req differs from c_ack; the host port takes read data and status only once c_ack has crossed"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

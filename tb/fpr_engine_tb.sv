@@ -177,6 +177,7 @@ module fpr_engine_tb;
   int cfg_force_pending = 0;
   int cfg_holdoff = 0;
   longint run_clear_cycle = -100000;
+  bit run_write_open = 1'b0;
 
   // counters and flags, with a short history for reads that overlap events
   int counter[7] = '{default: 0};
@@ -204,6 +205,10 @@ module fpr_engine_tb;
   int slot_sums[8][16];
   // stops at 16, above any FRAMES, so a reset or a long quiet spell holds nothing
   int boundaries_since_change = 16;
+  // a write into the active set whose address phase lies close to the next decision
+  bit meet_open = 1'b0;
+  int meet_version = -1;
+  bit meet_loaded = 1'b0;
 
   // row monitor
   int reset_cycles = 0;
@@ -219,6 +224,7 @@ module fpr_engine_tb;
   int frame_version = -1;
   logic [62:0] frame_code = '0;
   longint frame_start_cycle = 0;
+  realtime frame_start_time = 0.0;
   longint strobe_cycle = 0;
   bit chip_open = 1'b0;
   logic [62:0] chip_drive = '0;
@@ -310,6 +316,7 @@ module fpr_engine_tb;
   int band_flag_checks = 0;
   int address_phases = 0;
   longint issue_cycle = 0;
+  realtime hclk_edge_time = 0.0;
   longint done_cycle = 0;
   realtime issue_time = 0;
   realtime done_time = 0;
@@ -437,6 +444,23 @@ module fpr_engine_tb;
     return version;
   endfunction
 
+  // the sequence and kernel copies as a core reset leaves them
+  function automatic int cleared_version();
+    int version;
+    version = find_version('0);
+    if (version >= 0)
+      return version;
+    if (version_count == MAX_VERSIONS)
+      fail("bench: too many code set versions");
+    version = version_count;
+    version_code[version] = '0;
+    for (int tap = 0; tap < chip_total; tap++)
+      version_kernel[version][tap] = 0;
+    version_set[version] = -1;
+    version_count++;
+    return version;
+  endfunction
+
   function automatic logic [15:0] code_word(logic [62:0] code, int word);
     logic [15:0] value;
     value = '0;
@@ -509,7 +533,8 @@ module fpr_engine_tb;
     active_set = 0;
     code_loaded = 1'b0;
     kernel_loaded = 1'b0;
-    loaded_version = -1;
+    loaded_version = cleared_version();
+    meet_open = 1'b0;
     for (int set_index = 0; set_index < set_total; set_index++) begin
       score_model[set_index] = 0;
       score_known[set_index] = 1'b1;
@@ -952,9 +977,22 @@ module fpr_engine_tb;
     if (afe_row_frame_start === 1'b1) begin
       if (afe_row_band_start !== 1'b1)
         fail("afe_row_frame_start without afe_row_band_start");
-      if (cfg_run == 0 && core_cycle - run_clear_cycle > 400)
+      if (cfg_run == 0 && !run_write_open && core_cycle - run_clear_cycle > 400)
         fail("a frame started with RUN clear");
       frame_boundary();
+      frame_code = code_of_drive(afe_row_drive);
+      frame_version = find_version(frame_code);
+      // the written version loaded here shows that the write came before the decision
+      if (meet_open) begin
+        meet_open = 1'b0;
+        meet_loaded = frame_version == meet_version && frame_version != loaded_version;
+        if (meet_loaded) begin
+          loaded_version = meet_version;
+          code_loaded = 1'b1;
+          kernel_loaded = 1'b1;
+          boundary_loaded = 1'b1;
+        end
+      end
       if (frame_open) begin
         if (frame_index != frame_bands - 1 + frame_listen || chip_index != 62)
           fail($sformatf("frame %0d ended at band %0d chip %0d", frame_no, frame_index, chip_index));
@@ -978,6 +1016,7 @@ module fpr_engine_tb;
       frame_open = 1'b1;
       frame_no++;
       frame_start_cycle = core_cycle;
+      frame_start_time = core_edge_time;
       frame_strobes.push_back(core_cycle);
       frame_bands = cfg_bands;
       frame_listen = cfg_listen;
@@ -986,8 +1025,6 @@ module fpr_engine_tb;
       frame_index = 0;
       chip_index = 0;
       count_event(C_FRAME);
-      frame_code = code_of_drive(afe_row_drive);
-      frame_version = find_version(frame_code);
       if (frame_version < 0)
         fail($sformatf("frame %0d drives a code that no code set written holds (loaded version %0d)", frame_no,
                        loaded_version));
@@ -1082,6 +1119,7 @@ module fpr_engine_tb;
     bit clip;
     bit clip_before;
     logic [15:0] entry;
+    string kernel;
     if (pix_valid !== 1'b1)
       return;
     if (expect_count == 0)
@@ -1109,10 +1147,13 @@ module fpr_engine_tb;
       clip_before = clips(d, signed10({{2{entry[7]}}, entry[7:0]}), int'(entry[15:8]));
     end
     if (int'(pix_data) != expected) begin
-      if (int'(pix_data) != earlier)
-        fail($sformatf("band %0d frame %0d column %0d row %0d: pixel %0d, expected %0d (sum %0d, SHIFT %0d, d %0d, set %0d)",
+      if (int'(pix_data) != earlier) begin
+        kernel = version_set[expect_version[slot]] < 0 ? "kernel cleared by the core reset" :
+                 $sformatf("set %0d", version_set[expect_version[slot]]);
+        fail($sformatf("band %0d frame %0d column %0d row %0d: pixel %0d, expected %0d (sum %0d, SHIFT %0d, d %0d, %s)",
                        expect_band[slot], expect_frame[slot], column, row, pix_data, expected,
-                       expect_sum[slot][expect_position], expect_shift[slot], d, version_set[expect_version[slot]]));
+                       expect_sum[slot][expect_position], expect_shift[slot], d, kernel));
+      end
       clip = clip_before;
     end else if (int'(pix_data) == earlier && clip_before != clip) begin
       // a calibration write in flight leaves the saturation open
@@ -1160,6 +1201,9 @@ module fpr_engine_tb;
     end
   end
 
+  always @(posedge hclk)
+    hclk_edge_time = $realtime;
+
   // the slave is idle at once in its reset
   always @(negedge hclk)
     if (armed && hresetn !== 1'b1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
@@ -1188,6 +1232,8 @@ module fpr_engine_tb;
     issue_cycle = core_cycle;
     issue_time = $realtime;
     address_phases++;
+    // with nothing to load, the frame can start before the OKAY of the write that sets RUN is back
+    run_write_open = write && address == CTRL && size == 3'd2 && wdata[0] && wdata[7:4] >= 1 && wdata[7:4] <= 12;
     @(negedge hclk);
     if (op_quiet) begin
       ahb_hsel = 1'b0;
@@ -1478,6 +1524,7 @@ module fpr_engine_tb;
         end
         default: ;
       endcase
+      run_write_open = 1'b0;
       op_done = op_posted;
     end
   end
@@ -1834,6 +1881,198 @@ module fpr_engine_tb;
              golden_config[1], pixels_checked);
   endtask
 
+  localparam int MEET_FIRST = -12;
+  localparam int MEET_CYCLES = 17;
+  localparam int MEET_FRAMES = 36;
+
+  bit meet_covered[MEET_CYCLES];
+
+  // set 0 with one sequence word inverted under mask, kernel unchanged
+  function automatic int sequence_variant(int base, int word, logic [15:0] mask);
+    logic [62:0] code;
+    int version;
+    code = version_code[base];
+    for (int position = 0; position < column_total; position++)
+      if (16 * word + position < CHIPS && mask[position])
+        code[16 * word + position] = ~code[16 * word + position];
+    version = find_version(code);
+    if (version >= 0) begin
+      for (int tap = 0; tap < chip_total; tap++)
+        if (version_kernel[version][tap] != version_kernel[base][tap])
+          fail("bench: a sequence variant repeats the code of another set");
+      return version;
+    end
+    if (version_count == MAX_VERSIONS)
+      fail("bench: too many code set versions");
+    version = version_count;
+    version_code[version] = code;
+    for (int tap = 0; tap < chip_total; tap++)
+      version_kernel[version][tap] = version_kernel[base][tap];
+    version_set[version] = version_set[base];
+    version_count++;
+    return version;
+  endfunction
+
+  // first hclk edge that puts an address phase in an uncovered core cycle around the end of a frame gap, 0 if none
+  function automatic realtime meet_edge(realtime gap_end, int skip, output int reachable);
+    realtime period;
+    realtime host_period;
+    realtime chosen;
+    int cycle;
+    period = 2.0 * core_half_ns;
+    host_period = 2.0 * host_half_ns;
+    chosen = 0.0;
+    reachable = 0;
+    for (realtime candidate = hclk_edge_time + host_period * $ceil((gap_end + MEET_FIRST * period - hclk_edge_time) /
+                                                                   host_period);
+         candidate < gap_end + (MEET_FIRST + MEET_CYCLES) * period; candidate += host_period) begin
+      cycle = int'($floor((candidate - gap_end) / period)) - MEET_FIRST;
+      if (cycle >= 0 && cycle < MEET_CYCLES && !meet_covered[cycle] && cycle != skip) begin
+        reachable++;
+        if (chosen == 0.0)
+          chosen = candidate;
+      end
+    end
+    return chosen;
+  endfunction
+
+  // sequence writes into the active set at boundaries with nothing to load, until an address phase has fallen in
+  // each core cycle from 12 before to 4 after the end of the frame gap
+  task automatic boundary_writes();
+    logic [15:0] masks[4];
+    int left;
+    int frames;
+    int samples;
+    int loads;
+    int word;
+    int cycle;
+    int skip;
+    int resp;
+    int frame;
+    int reachable;
+    int most;
+    int next_gap;
+    int delay;
+    int delay_plain;
+    int delay_load;
+    longint limit;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] status;
+    realtime period;
+    realtime host_period;
+    realtime gap_end;
+    realtime chosen;
+    realtime offset;
+    period = 2.0 * core_half_ns;
+    host_period = 2.0 * host_half_ns;
+    for (int index = 0; index < 4; index++)
+      masks[index] = 16'(random_range(1, index == 3 ? 32'h7FFF : 32'hFFFF));
+    for (int index = 0; index < MEET_CYCLES; index++)
+      meet_covered[index] = 1'b0;
+    left = MEET_CYCLES;
+    frames = 0;
+    samples = 0;
+    loads = 0;
+    delay_plain = 0;
+    delay_load = 84;
+    write(CHIP_PERIOD, 48);
+    write(FRAME_GAP, 1100);
+    write(SET_VALID, 8'hFF);
+    frame = frame_no;
+    set_ctrl(1, 0, 0, 1);
+    if (frame_no == frame)
+      wait_frame(1);
+    bench_expect(active_set == 0 && code_loaded && kernel_loaded, "set 0 loaded ahead of the boundary writes");
+    gap_end = 0.0;
+    while (left > 0) begin
+      frames++;
+      if (frames > MEET_FRAMES)
+        fail($sformatf("bench: address phases in %0d of %0d core cycles around the end of the gap after %0d frames",
+                       MEET_CYCLES - left, MEET_CYCLES, MEET_FRAMES));
+      frame = frame_no;
+      if (gap_end > 0.0) begin
+        delay = int'($floor((frame_start_time - gap_end) / period + 0.5));
+        if (boundary_loaded)
+          delay_load = delay;
+        else
+          delay_plain = delay;
+      end
+      gap_end = frame_start_time + real'(CHIPS * frame_chip * (frame_bands + frame_listen) + frame_gap) * period;
+      chosen = 0.0;
+      skip = -1;
+      if (code_loaded && kernel_loaded)
+        chosen = meet_edge(gap_end, -1, reachable);
+      if (chosen != 0.0)
+        skip = int'($floor((chosen - gap_end) / period)) - MEET_FIRST;
+
+      // the next gap's parity moves the next frame's end by half an hclk cycle against the hclk edges
+      delay = chosen != 0.0 || !code_loaded ? delay_load : delay_plain;
+      next_gap = 1100;
+      most = -1;
+      for (int gap = 1100; gap <= 1101; gap++) begin
+        void'(meet_edge(gap_end + real'(delay + CHIPS * cfg_chip * cfg_bands + gap) * period, skip, reachable));
+        if (reachable > most) begin
+          most = reachable;
+          next_gap = gap;
+        end
+      end
+      write(FRAME_GAP, next_gap);
+      if (chosen == 0.0) begin
+        wait_frame(1);
+        continue;
+      end
+
+      // one write, resolved by the drive of the frame that starts at the boundary
+      word = samples % 4;
+      address = CODE_BASE + 16'(4 * (64 + word));
+      value = {16'h0, code_mirror[64 + word] ^ masks[word]};
+      meet_version = sequence_variant(current_version[0], word, masks[word]);
+      meet_open = 1'b1;
+      #(chosen - host_period + 1.0 - $realtime);
+      transfer(address, 1'b1, 3'd2, value, 1'b1, status, resp);
+      offset = issue_time - gap_end;
+      if (issue_time > chosen + 0.01 || issue_time < chosen - 0.01)
+        fail($sformatf("bench: address phase at %0.3f ns, planned for %0.3f ns", issue_time, chosen));
+      if (resp != OKAY)
+        fail($sformatf("write of %h to %h answered ERROR", value, address));
+      limit = core_cycle + 400;
+      while (frame_no == frame) begin
+        @(negedge core_clk);
+        if (core_cycle > limit)
+          fail("no frame start after the boundary that the write met");
+      end
+      bench_expect(!meet_open, "the write resolved at the boundary it met");
+      code_mirror[64 + word] = value[15:0];
+      current_version[0] = meet_version;
+      if (meet_loaded) begin
+        loads++;
+      end else begin
+        code_loaded = 1'b0;
+        kernel_loaded = 1'b0;
+      end
+      read(STATUS, status);
+      if (status[4] != meet_loaded || status[5] != meet_loaded)
+        fail($sformatf("write of %h to %h, address phase %0.2f ns from the end of the frame gap: %s, expected %0d (%s)",
+                       value, address, offset, $sformatf("STATUS SEQ_LOADED %0d KERNEL_LOADED %0d", status[4], status[5]),
+                       meet_loaded, meet_loaded ? "loaded at that boundary" : "to load at the next boundary"));
+      meet_covered[skip] = 1'b1;
+      left--;
+      samples++;
+    end
+
+    // the last write's sequence is driven from the next boundary
+    wait_frame(1);
+    set_ctrl(0, 0, 0, 1);
+    wait_quiet();
+    check_counters();
+    check_status(0, 1, 0, 0);
+    if (counter[C_OVERRUN] != 0)
+      fail("bench: overrun predicted in the boundary writes");
+    $display("hop: %0d sequence writes at boundaries with nothing to load in %0d frames, %0d loaded at the boundary",
+             samples, frames, loads);
+  endtask
+
   task automatic test_hop();
     int ones[8] = '{40, 36, 44, 33, 38, 30, 34, 42};
     int version[8];
@@ -1969,6 +2208,7 @@ module fpr_engine_tb;
       fail("the first frame after the core reset was not decoded");
     $display("hop: latency after the forced change %0d cycles, largest boundary delay %0d cycles", latency,
              boundary_delay_max);
+    boundary_writes();
   endtask
 
   // one frame boundary of the holdoff run; the listen noise then follows the new active set, so the hop rule
@@ -2718,6 +2958,49 @@ module fpr_engine_tb;
     set_ctrl(1, 0, 0, bands);
   endtask
 
+  // the kernel of a forced set, then a core reset and a frame of a set that is not valid
+  task automatic reset_core_kernel();
+    int decoded;
+    int checked;
+    int frames;
+    for (int set_index = 1; set_index < 8; set_index++)
+      write_set(set_index, new_version(set_index, -1));
+    write(CHIP_PERIOD, 60);
+    write(SHIFT, 15);
+    write(SET_VALID, 8'hFF);
+    write(FORCE, 32'h102);
+    set_ctrl(1, 0, 0, 1);
+    wait_frame(2);
+    bench_expect(active_set == 2 && loaded_version == current_version[2], "set 2 forced and loaded");
+    set_ctrl(0, 0, 0, 1);
+    wait_quiet();
+    core_rst_n = 1'b0;
+    #100;
+    core_rst_n = 1'b1;
+    wait_host_ready();
+    check_reset_values();
+
+    // with every copy cleared, each pixel is the correction of d = 0
+    write(CHIP_PERIOD, 60);
+    write(SHIFT, 15);
+    write(SET_VALID, 0);
+    set_ctrl(0, 0, 0, 1);
+    decoded = bands_decoded;
+    checked = pixels_checked;
+    frames = frame_no;
+
+    // nothing to load, so the frame can start before the OKAY of the RUN write
+    set_ctrl(1, 0, 0, 1);
+    if (frame_no == frames)
+      wait_frame(1);
+    set_ctrl(0, 0, 0, 1);
+    wait_quiet();
+    check_status(0, 0, 0, 0);
+    check_counters();
+    bench_expect(bands_decoded == decoded + 1 && pixels_checked == checked + BAND_PIXELS &&
+                 loaded_version == cleared_version(), "one band with the cleared kernel");
+  endtask
+
   task automatic test_reset_core();
     real delays[12] = '{0.0, 6.0, 13.0, 21.0, 30.0, 40.0, 52.0, 66.0, 82.0, 100.0, 125.0, 160.0};
     logic [31:0] value;
@@ -2825,6 +3108,7 @@ module fpr_engine_tb;
     check_counters();
     if (counter[C_BAND] != 4)
       fail("bench: reset_core final frames");
+    reset_core_kernel();
     $display("reset_core: transfers cut by the reset ended OKAY %0d, ERROR %0d; cut writes performed %0d, not performed %0d",
              cut_answers[OKAY], cut_answers[ERROR], cut_writes_performed, cut_writes_dropped);
     $display("reset_core: %0d accesses in the first hclk cycle after a reset answered ERROR", first_cycle_checks);
@@ -2918,6 +3202,45 @@ module fpr_engine_tb;
     endcase
   endtask
 
+  // a write held for link ready after hresetn, and a core reset 0 to 18.75 ns after its address phase
+  task automatic held_write_core_reset();
+    logic [31:0] value;
+    int resp;
+    for (int step = 0; step < 16; step++) begin
+      @(negedge hclk);
+      host_resets++;
+      hresetn = 1'b0;
+      #80;
+
+      // released just after a rising edge, as by a register, so the port first sees it at the next edge, which
+      // is the address phase
+      @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      fork
+        transfer(SHIFT, 1'b1, 3'd2, 32'hC, 1'b0, value, resp);
+        begin
+          int phases;
+          phases = address_phases;
+          wait (address_phases != phases);
+          #(1.25 * step);
+          core_rst_n = 1'b0;
+          #80;
+          core_rst_n = 1'b1;
+        end
+      join
+      if (resp != ERROR)
+        fail($sformatf("write of C to SHIFT held after hresetn, core_rst_n asserted %0.2f ns after its address phase: %s",
+                       1.25 * step, resp == OKAY ? "answered OKAY, expected ERROR" : "aborted, expected ERROR"));
+      wait_host_ready();
+      read(SHIFT, value);
+      if (value !== 32'h0)
+        fail($sformatf("SHIFT reads %h after a write to it was cut by a core reset, %0.2f ns after its address phase",
+                       value, 1.25 * step));
+    end
+    check_reset_values();
+  endtask
+
   task automatic test_reset_both();
     logic [31:0] value;
     int resp;
@@ -2983,6 +3306,7 @@ module fpr_engine_tb;
     set_ctrl(0, listen, 0, 1);
     wait_quiet();
     check_counters();
+    held_write_core_reset();
     $display("reset_both: first transfers after release answered OKAY %0d, ERROR %0d", first_answers[OKAY],
              first_answers[ERROR]);
   endtask
