@@ -1,7 +1,6 @@
 include = ["signoff/fpr_engine_compact.limits.toml", "signoff/fpr_engine.common.toml"]
-design = "build/fpr_engine_park_clip/design.json"
+design = "design.json"
 
-# release 1.3's function, synthesized afresh from its patched copies
 [files]
 synth = "build/fpr_engine_compact_base/1_synth.v"
 odb = "build/fpr_engine_compact/6_final.odb"

@@ -1,19 +1,19 @@
 include = ["signoff/fpr_engine.limits.toml", "signoff/fpr_engine.common.toml"]
-design = "build/fpr_engine_holdoff/design.json"
+design = "design.json"
 
-# the function is release 1.1's, so its netlist is the reference
+# the function is that of the layout without spares, so its netlist is the reference
 [files]
-synth = "build/fpr_engine_holdoff/1_synth.v"
+synth = "build/fpr_engine/1_synth.v"
 odb = "build/fpr_engine_spares/6_final.odb"
 gds = "build/fpr_engine_spares/6_final.gds"
 
 [frozen]
-start = "build/fpr_engine_holdoff/6_final.odb"
+start = "build/fpr_engine/6_final.odb"
 keep = ["netlist", "logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
-reason = "the spare cells and their tie nets are the only additions; their inputs are tied, their outputs open, and their clock pins tied low, so they join no net of release 1.1"
+reason = "the spare cells and their tie nets are the only additions; their inputs are tied, their outputs open, and their clock pins tied low, so they join no net of the layout without them"
 
-# Spares are added and nothing of release 1.1 moves, goes or changes size.
+# Spares are added and nothing of the layout without them moves, goes or changes size.
 # cells_added is the length of the committed spare listing.
 [[goal]]
 figure = "cells_moved"
@@ -34,7 +34,7 @@ max = 2200
 [[goal]]
 figure = "nets_rerouted"
 
-# pins and outline are frozen, so the abstract is release 1.0's
+# pins and outline are frozen, so the abstract is that of the layout without spares
 [[rebuilt]]
 committed = "views/fpr_engine.lef"
 built = "build/fpr_engine_spares/views/fpr_engine.lef"
