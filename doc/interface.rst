@@ -62,7 +62,7 @@ driven from registers.
    * - ``afe_row_group``
      - out
      - core
-     - Row group of the current band (band mod 2)
+     - Row group of the current band (band mod 2). Outside band chips (listen slot, gap, wait at a boundary, stopped) it keeps the value of the frame's last band, and it is 0 after a core reset
    * - ``afe_row_park``
      - out
      - core
@@ -70,7 +70,7 @@ driven from registers.
    * - ``afe_col_band[2:0]``
      - out
      - core
-     - Column band of the current band (band / 2)
+     - Column band of the current band (band / 2), kept outside band chips as ``afe_row_group`` is
    * - ``afe_row_band_start``
      - out
      - core
@@ -209,17 +209,17 @@ and changes nothing. Reset values apply after ``core_rst_n``.
      - FORCE
      - RW
      - 0
-     - [2:0] SET, [8] PENDING. Writing PENDING = 1 requests SET at the next frame boundary; PENDING reads 1 until that boundary
+     - [2:0] SET, [8] PENDING. Writing PENDING = 1 requests SET at the next frame boundary, and PENDING reads 1 until that boundary. Writing PENDING = 0 cancels a pending request
    * - 0x01C
      - STATUS
      - RO
      - 0
-     - [2:0] ACTIVE_SET, [4] SEQ_LOADED, [5] KERNEL_LOADED, [6] FRAME_BUSY, [7] DECODE_BUSY
+     - [2:0] ACTIVE_SET, [4] SEQ_LOADED, [5] KERNEL_LOADED, [6] FRAME_BUSY, [7] DECODE_BUSY. FRAME_BUSY is 1 from the boundary that RUN starts until the sequencer stops after a gap. DECODE_BUSY is 1 from a band's completion until its last accumulate, which comes before its last pixels leave
    * - 0x020
      - FLAGS
      - RW1C
      - 0
-     - [0] SHORT, [1] LONG, [2] UNMARKED, [3] OVERRUN, [4] LISTEN_SHORT, [5] FORCE_REJECT, [6] HOPPED
+     - [0] SHORT, [1] LONG, [2] UNMARKED, [3] OVERRUN, [4] LISTEN_SHORT, [5] FORCE_REJECT, [6] HOPPED. HOPPED is set when the active set changes, by the hop rule or by FORCE
    * - 0x024
      - SHORT_COUNT
      - RO, write clears
@@ -268,9 +268,16 @@ Timing of register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 BANDS, LISTEN_EN, CHIP_PERIOD and FRAME_GAP are sampled at each frame start.
-SHIFT is sampled when the decoder starts a band. HYSTERESIS, HOP_FREEZE,
-SET_VALID and FORCE are read at each frame boundary. Clearing RUN lets the
-frame in progress finish, gap included, and then stops the row sequencer.
+SHIFT is sampled when the decoder starts a band. HYSTERESIS, HOP_HOLDOFF,
+HOP_FREEZE, SET_VALID and FORCE are read within 30 core cycles after the end
+of the gap, or after the core performs the write that sets RUN. While a
+boundary waits for the decoder, the active set's SET_VALID bit is read again
+until its load starts.
+
+RUN is read while the sequencer is stopped and at the end of each gap. A frame
+whose boundary has begun runs in full, even if RUN is cleared before its first
+chip. Clearing RUN during a frame lets it finish, gap included, and then stops
+the row sequencer.
 
 Requests that meet
 ------------------
@@ -303,11 +310,11 @@ below.
    * - Any transfer while the core is in reset
      - ERROR, with no effect, until the core has left reset and the port has seen it.
    * - Transfer in flight when ``core_rst_n`` asserts
-     - Ends with ERROR. A write that the core had already performed stays performed; one that it had not is never performed.
+     - A transfer that the core performed before it entered reset (the second ``core_clk`` edge at which ``core_rst_n`` is seen low) completes normally. A code table write counts as performed at the edge that writes the memory. Any other transfer ends with ERROR and is never performed, a transfer that waits for link ready after ``hresetn`` among them, which ends with ERROR once the port sees core ready fall.
    * - Transfer in flight when ``hresetn`` asserts
-     - The AHB-Lite side returns to idle at once. An access that the core had not performed yet is cancelled and never performed.
+     - The AHB-Lite side returns to idle at once, and the core side of the link is reset within 40 ns. An access that the core copied before then is performed whole, unless it still waits for the code table or calibration memory, and is then cancelled. Any other access is cancelled and never performed. No access that the host did not issue is performed. The master must drive IDLE while ``hresetn`` is asserted, as AHB-Lite requires, since the held address and write data load with any transfer that the port accepts.
    * - First transfer after ``hresetn`` ends
-     - Accepted in its address phase. It takes wait states until the core side of the link has left its reset, then completes normally.
+     - Accepted in its address phase. It takes wait states until the core side of the link has left its reset, then completes normally, unless ``core_rst_n`` asserts during the wait.
    * - First transfer after both resets end together
      - Accepted and held in wait states until the core side of the link has left its reset. It is then performed if the core has left reset too, and answered ERROR otherwise.
 

@@ -44,15 +44,20 @@ Ingress and band buffers
 Beats are registered at the port. A beat with the band mark starts a band or
 the listen slot. A beat that also carries the frame mark starts band 0; any
 other band mark starts the band after the previous one. After a core reset,
-beats are ignored until the first frame mark. With BANDS = B, band indices 0 to
-B - 1 are bands and index B is the listen slot when LISTEN_EN is 1. Beats of a
-higher index belong to no band and are discarded.
+beats are ignored until the first frame mark. The first beat taken after a
+core reset is the one at the third rising ``core_clk`` edge at which
+``core_rst_n`` is seen high, the edge at which ``afe_row_park`` rises. With
+BANDS = B, band indices 0 to B - 1 are bands and index B is the listen slot
+when LISTEN_EN is 1. Beats of a higher index belong to no band and are
+discarded.
 
 Beat j of chip k of a band is written to word 4k + j of one of two 256 x 48 band
 buffers, so a band fills words 0 to 251. A band is complete with its 252nd
 beat, and the buffer is then handed to the decoder. The buffers alternate: a
 band takes a buffer that is neither being written, waiting for the decoder nor
-being read by it.
+being read by it. A buffer is free again from the cycle after the decoder's
+last read of it, 1,008 x ceil(63 / P) - 74 cycles after the edge that puts its
+band's first pixel on the port.
 
 Listen-slot beats go to the monitor and are never stored.
 
@@ -78,7 +83,8 @@ Each case below sets its bit in FLAGS and counts in its counter.
    * - The listen slot is closed before its 252nd beat, by a mark or by the slot timeout
      - Scores discarded, active set kept (LISTEN_SHORT).
 
-No other band is dropped.
+A band dropped for OVERRUN counts nowhere else, even when a mark cuts it
+short. No other band is dropped.
 
 Decoder
 -------
@@ -151,8 +157,9 @@ taken, the score of set s is the sum of the 16 absolute column sums (0 to
 1,008), written to SCORE s.
 
 The slot closes incomplete when a band mark arrives before its 252nd beat, or
-at the next frame boundary (the end of the gap) if it is still open then. Its
-scores are discarded and LISTEN_SHORT is set.
+at the next frame boundary if it is still open then. Its scores are discarded
+and LISTEN_SHORT is set. When RUN is 0 at the end of the gap, an open slot
+closes at the boundary of the next start.
 
 At a frame boundary that follows a complete slot, with HOP_FREEZE at 0, let q
 be the set with the lowest score among the sets whose SET_VALID bit is 1 both
@@ -161,6 +168,9 @@ active set becomes q when q differs from it and score(q) + HYSTERESIS <
 score(active). The active set's own score is used even when its SET_VALID bit
 is 0, and with no valid candidate the active set stays. A forced set (FORCE) replaces this decision when its SET_VALID
 bit is 1; otherwise the force is rejected and the rule above applies.
+
+A restart after a stop is a frame boundary like any other, so it decides on
+the last frame's slot if that slot was complete.
 
 Code sets
 ---------
@@ -176,8 +186,7 @@ decoder uses its own kernel register, loaded through a shadow register. Each
 copy has a loaded flag. Both flags are cleared by a core reset, by a change of
 the active set and by any host write into the active set's 128 words.
 
-At each frame boundary, after the decision, and only if the active set's
-SET_VALID bit is 1:
+At each frame boundary, after the decision:
 
 1. the sequence is read (4 words) if its flag is clear,
 2. the kernel is read into the shadow (63 words) if its flag is clear, once no
@@ -187,7 +196,13 @@ SET_VALID bit is 1:
 4. the monitor reads the sequences of all eight sets (32 words) and notes which
    sets are valid.
 
-The table port is shared in this order of priority, the host last. A kernel
+Steps 1, 2 and 4 are taken only if the active set's SET_VALID bit is 1. The
+frame starts in any case, with the copies loaded before, and the monitor keeps
+the sequences and valid bits of its last fetch. Until a set has been loaded
+after a core reset, frames run with the copies that the reset cleared, so the
+drive word is 0.
+
+The table port is shared in the order of the steps, the host last. A kernel
 loaded at a boundary is used from the first band of that frame that is stored:
 the decoder moves the shadow into the rotating register when it starts that
 band. Bands stored before keep the previous kernel. A frame therefore always
@@ -196,6 +211,9 @@ SET_VALID bit is 0 is never loaded and never hopped to.
 
 The loads follow the gap, so a frame boundary that loads a set stretches the
 gap by at most 84 cycles (67 reads with the read latency and the decision).
+This holds when CHIP_PERIOD is at least the full-load chip (Latency and
+throughput). With shorter chips the boundary also waits until the decoder has
+started the stored band that takes the shadow's present contents.
 Nothing is added to the latency from a band's last beat to its first pixel,
 and the first pixels of the bands of one frame stay 1,008 x ceil(63 / P)
 cycles apart.
@@ -206,11 +224,14 @@ Clocks, resets and modes
 ``core_clk`` and ``hclk`` are asynchronous. The only crossing is the host
 handshake: a request toggle from ``hclk`` and an acknowledge toggle from
 ``core_clk``, each through a two-flop synchronizer, with address, write data,
-read data and the error bit held stable while they cross. The core copies the
-address and write data into its own registers as soon as it sees a new
-request, and the host side holds the read data from the acknowledge until its
-next request. Two levels also cross to ``hclk``: core ready (the core domain
-is out of reset) and link ready (the core side of the link is out of reset).
+read data and the error bit held stable while they cross. ``hresetn`` does
+not clear the held address and write data, so they change only with the next
+request. The core copies the address and write data into its own registers as
+soon as it sees a new request, and the host side holds the read data from the
+acknowledge until its next request. Two levels also cross to ``hclk``: core
+ready (the core domain is out of reset) and link ready (the core side of the
+link is out of reset). Core ready is synchronized while ``hresetn`` is
+asserted too.
 
 Resets
 ~~~~~~
@@ -222,16 +243,16 @@ Resets
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Synchronized to ``core_clk`` in both edges, so no macro input or register changes between clock edges when it asserts. Every core register is cleared: configuration, counters, flags, scores, active set (0), loaded flags, buffers and pipelines. Macros are deselected; their contents are kept. Row outputs and ``pix_valid`` go low. The host port answers ERROR until it has seen core ready again. A transfer in flight ends with ERROR. Ingress ignores beats until the first frame mark.
+     - Synchronized to ``core_clk`` in both edges, so no macro input or register changes between clock edges when it asserts. Every core register that can reach an output is cleared: configuration, counters, flags, scores, active set (0), loaded flags, the kernel's shadow and rotating register, buffers and pipelines. Data registers behind a valid bit keep their contents but are written again before they are used. Macros are deselected; their contents are kept. Row outputs and ``pix_valid`` go low. The host port answers ERROR until it has seen core ready again. A transfer in flight ends as the interface manual gives it (Requests that meet). Ingress ignores beats until the first frame mark.
    * - ``hresetn``
-     - The AHB-Lite side is reset at once: ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY. The core side of the link is reset on ``core_clk`` through its own synchronizer and cancels an access it has not performed yet. The rest of the core runs on. After the reset, a transfer is accepted and waits until link ready is seen.
+     - The AHB-Lite side is reset at once: ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY. The core side of the link is reset on ``core_clk`` through its own synchronizer within 40 ns. The held address and write data are not cleared, and the request toggle clears at the third or fourth ``hclk`` edge, after the link reset, so its fall is never taken as a request. The rest of the core runs on. After the reset, a transfer is accepted and waits until link ready is seen.
    * - both
      - Both of the above.
 
 Each reset must be held for at least 80 ns with both clocks running, which is
 four ``hclk`` cycles and eight ``core_clk`` cycles. That covers the two-flop
-synchronizers, one cycle to clear, and the two ``hclk`` cycles that the host
-port needs to see core ready fall. ``hresetn`` must be released on a rising
+synchronizers, one cycle to clear, the two ``hclk`` cycles that the host
+port needs to see core ready fall and the clear of the request toggle. ``hresetn`` must be released on a rising
 edge of ``hclk``, as AHB-Lite requires; its release is timed as recovery and
 removal.
 
@@ -657,17 +678,23 @@ toggle was launched, at least 20 ns, so the 10 ns bound leaves it 10 ns ahead
 of its use.
 
 ``core_rst_n`` reaches only the first stage of its synchronizer and is bounded
-at 10 ns. ``hresetn`` enters the ``core_clk`` domain only through the link
-reset synchronizer and is bounded at 20 ns, its 10 ns outside budget and one
-``core_clk`` period.
+at 10 ns. The release of ``hresetn`` is timed on ``hclk`` (Port budgets). In
+``func`` mode it reaches the ``core_clk`` domain as the link-up level, an
+``hclk`` register that it clears, which crosses to the link reset synchronizer
+under the 10 ns bound like the other levels.
 
 Modes and uncertainty
 ~~~~~~~~~~~~~~~~~~~~~
 
 In ``shift`` mode both clocks run at 25 MHz (40 ns), ``scan_mode`` and
 ``scan_en`` are held at 1, and every port has 10 ns outside. In ``func`` mode
-both are held at 0. The crossing bounds are the same in both modes, because
-the same wires carry them.
+both are held at 0. The bounds between the clocks are the same in both
+modes, because the same wires carry them. The resets are the exception. In
+``shift`` mode ``scan_mode`` bypasses the reset synchronizers, so both reset
+ports reach registers of both clocks directly. The tester holds them inactive
+while it shifts and changes them only with the clocks stopped, so each of
+these paths is bounded at 20 ns, half the shift period, with no hold or
+removal check.
 
 .. list-table::
    :header-rows: 1
