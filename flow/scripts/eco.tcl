@@ -2,6 +2,11 @@ source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
 source flow/scripts/drv_misses.tcl
 set ::clock_tree_built 1
+
+# the early branches are brought up to no later than the insertion target
+# (slow corner, with the 5% late derate)
+set eco_insertion_ceiling 2.7
+
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
 load_stage $build_dir/$input.odb
@@ -52,11 +57,9 @@ proc eco_round {before macro_inputs driven {removed {}} {hold 1}} {
     }
   }
   if {$hold} {
-    # A release whose rounds change the tree repairs the setup that the new
-    # arrivals take (eco_setup_repair in its settings).
-    if {[info exists ::eco_setup_repair] && $::eco_setup_repair} {
-      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
-    }
+    # setup first, since the tree's changes and the moved clock gates move
+    # register clocks after the repair stage has met it
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
   }
   set_placement_padding -global -left $pad_sites -right $pad_sites
@@ -194,12 +197,8 @@ proc delay_early_branches {round apply} {
   dict for {clock by_corner} [register_arrivals] {
     set times [slow_times $by_corner]
     set latest [tcl::mathfunc::max {*}[dict values $times]]
-    # A release can cap the latest register that the early branches are
-    # brought up to (eco_insertion_ceiling in its settings), so that a late
-    # leaf past the insertion target does not delay the whole tree.
-    if {[info exists ::eco_insertion_ceiling]} {
-      set latest [expr {min($latest, $::eco_insertion_ceiling)}]
-    }
+    # a late leaf past the insertion target does not delay the whole tree
+    set latest [expr {min($latest, $::eco_insertion_ceiling)}]
     set floor [expr {$latest - $eco_skew_target}]
 
     set branches [tree_branches $times [lrange $cts_buffers 1 end]]
@@ -393,6 +392,54 @@ proc sta_cell {name} {
 set before [cell_states]
 lassign [drv_misses 1] macro_inputs driven
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_round$round.rpt
+# Clock gates. A gate that placement left far from the root buffer of its
+# subtree drives a long wire from its small output, and routed around a
+# macro such a wire read 0.62 ns where the tree had estimated 0.30 ns. Each
+# gate farther than 60 um from the tree buffer that it alone drives is
+# moved beside that buffer, which then drives the long wire instead. Its
+# enable net is routed again and then repaired for setup with the rest. A
+# macro's gate is left where it is, since it drives the macro pin.
+set eco_gate_distance 60
+
+proc move_far_gates {round apply} {
+  global block cts_buffers eco_gate_distance report_dir
+  set log [open $report_dir/5_eco_gates_round$round.rpt w]
+  puts $log [format "%-44s %-44s %11s" gate root distance_um]
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {
+      expr {[$iterm getInst] eq $inst ? [continue] : [$iterm getInst]}
+    }]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [lindex $loads 0]
+    if {[lsearch -exact $cts_buffers [[$root getMaster] getName]] < 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($units)}]
+    if {$distance <= $eco_gate_distance} {
+      continue
+    }
+    incr moved
+    puts $log [format "%-44s %-44s %11.1f" [$inst getName] [$root getName] $distance]
+    if {$apply} {
+      $inst setLocation $root_x [expr {$root_y + [[$root getMaster] getHeight]}]
+    }
+  }
+  close $log
+  return $moved
+}
+
+set gates_moved [move_far_gates $round [expr {$round <= $eco_rounds}]]
+
 set late_branches 0
 set late_delays {}
 set eco_late_branches [expr {[info exists eco_late_branches] && $eco_late_branches}]
@@ -403,10 +450,10 @@ if {$eco_late_branches} {
   }
 }
 
-# the early branches are judged once the late ones have their delay buffers
-# and sizes
+# the early branches are judged once the gates are beside their roots and
+# the late branches have their delay buffers and sizes
 set early_branches 0
-if {[llength $late_delays] == 0 && $late_branches == 0} {
+if {$gates_moved == 0 && [llength $late_delays] == 0 && $late_branches == 0} {
   set early_branches [delay_early_branches $round [expr {$round <= $eco_rounds}]]
 }
 
@@ -420,14 +467,10 @@ set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 10
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
   > $report_dir/5_eco_hold_round$round.rpt
 
-# setup misses, for a release that repairs them here
-set setup_misses 0
-if {[info exists eco_setup_repair] && $eco_setup_repair} {
-  set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]]
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
-    > $report_dir/5_eco_setup_round$round.rpt
-}
+set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0]]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $report_dir/5_eco_setup_round$round.rpt
 
 dict for {clock by_corner} [register_arrivals] {
   set times [dict values [dict get $by_corner slow]]
@@ -436,16 +479,17 @@ dict for {clock by_corner} [register_arrivals] {
 }
 
 set misses [expr {[dict size $macro_inputs] + [dict size $driven] + $hold_misses + $early_branches + $late_branches
-  + [llength $late_delays] + $setup_misses}]
+  + [llength $late_delays] + $setup_misses + $gates_moved}]
 if {$misses == 0 || $round > $eco_rounds} {
   puts "eco: done after [expr {$round - 1}] rounds, $misses pins, nets, hold or setup endpoints or early branches left"
   write_route_summary 5_eco
 } else {
   puts "eco: round $round, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit,\
  $hold_misses endpoints under $eco_hold_target ns of hold slack, $early_branches early branches given smaller buffers"
-  if {[info exists eco_setup_repair] && $eco_setup_repair} {
-    puts "eco: round $round, $setup_misses endpoints under 0 ns of setup slack"
+  if {$gates_moved > 0} {
+    puts "eco: round $round, $gates_moved clock gates moved beside the root buffer of their subtree"
   }
+  puts "eco: round $round, $setup_misses endpoints under 0 ns of setup slack"
   if {$eco_late_branches} {
     puts "eco: round $round, [llength $late_delays] delay buffers taken from late branches ($late_delays),\
  $late_branches late branches given larger buffers"
@@ -454,7 +498,7 @@ if {$misses == 0 || $round > $eco_rounds} {
   # tree in a round that changes the tree, so that the reroute takes up only
   # the tree's nets, and repairs hold in the rounds after it, on the
   # arrivals of the new tree.
-  set clock_changes [expr {$early_branches + $late_branches + [llength $late_delays]}]
+  set clock_changes [expr {$early_branches + $late_branches + [llength $late_delays] + $gates_moved}]
   if {[info exists eco_clock_alone] && $eco_clock_alone && $clock_changes > 0} {
     puts "eco: round $round changes only the clock tree"
     eco_round $before {} {} $late_delays 0
