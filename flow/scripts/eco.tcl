@@ -394,14 +394,15 @@ lassign [drv_misses 1] macro_inputs driven
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_drv_round$round.rpt
 # Clock gates. A gate that placement left far from the root buffer of its
 # subtree drives a long wire from its small output, and routed around a
-# macro such a wire read 0.62 ns where the tree had estimated 0.30 ns. Each
-# gate farther than 60 um from the tree buffer that it alone drives is
-# moved beside that buffer, which then drives the long wire instead. Its
-# enable net is routed again and then repaired for setup with the rest. A
-# macro's gate is left where it is, since it drives the macro pin.
+# macro such a wire read 0.62 ns where the tree had estimated 0.30 ns. A
+# tree buffer that a gate alone drives from more than 60 um away is moved
+# beside the gate, so that the buffer drives the long wire. The gate stays
+# by its enable logic, since moving it took its enable net across a macro
+# where the router left shorts. A macro's gate drives the macro pin and is
+# left as it is.
 set eco_gate_distance 60
 
-proc move_far_gates {round apply} {
+proc move_far_roots {round apply} {
   global block cts_buffers eco_gate_distance report_dir
   set log [open $report_dir/5_eco_gates_round$round.rpt w]
   puts $log [format "%-44s %-44s %11s" gate root distance_um]
@@ -431,14 +432,51 @@ proc move_far_gates {round apply} {
     incr moved
     puts $log [format "%-44s %-44s %11.1f" [$inst getName] [$root getName] $distance]
     if {$apply} {
-      $inst setLocation $root_x [expr {$root_y + [[$root getMaster] getHeight]}]
+      $root setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
     }
   }
   close $log
   return $moved
 }
 
-set gates_moved [move_far_gates $round [expr {$round <= $eco_rounds}]]
+# Early registers. A register still more than the skew target ahead of the
+# latest one once the branches are sized, on a leaf that also clocks later
+# registers, gets a small buffer in front of its clock pin, and a second one
+# when it is more than 0.1 ns short.
+proc delay_early_registers {round apply} {
+  global block eco_skew_target report_dir
+  set log [open $report_dir/5_eco_early_round$round.rpt w]
+  puts $log [format "%-60s %9s %9s %7s" pin arrival_ns floor_ns buffers]
+  set delayed 0
+  dict for {clock by_corner} [register_arrivals] {
+    set times [slow_times $by_corner]
+    set latest [expr {min([tcl::mathfunc::max {*}[dict values $times]], $::eco_insertion_ceiling)}]
+    set floor [expr {$latest - $eco_skew_target}]
+    dict for {name time} $times {
+      if {$time >= $floor} {
+        continue
+      }
+      set buffers [expr {$floor - $time > 0.1 ? 2 : 1}]
+      incr delayed
+      puts $log [format "%-60s %9.3f %9.3f %7d" $name $time $floor $buffers]
+      if {!$apply} {
+        continue
+      }
+      set instance_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $instance_name]]
+      set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+      for {set count 0} {$count < $buffers} {incr count} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [sta_pin $name] -location [beside $iterm] \
+          -buffer_name eco_skew -net_name eco_skew
+      }
+    }
+  }
+  close $log
+  sta::worst_slack_cmd max
+  return $delayed
+}
+
+set gates_moved [move_far_roots $round [expr {$round <= $eco_rounds}]]
 
 set late_branches 0
 set late_delays {}
@@ -450,11 +488,13 @@ if {$eco_late_branches} {
   }
 }
 
-# the early branches are judged once the gates are beside their roots and
-# the late branches have their delay buffers and sizes
+# the early branches and registers are judged once the roots are beside
+# their gates and the late branches have their delay buffers and sizes
 set early_branches 0
+set early_registers 0
 if {$gates_moved == 0 && [llength $late_delays] == 0 && $late_branches == 0} {
   set early_branches [delay_early_branches $round [expr {$round <= $eco_rounds}]]
+  set early_registers [delay_early_registers $round [expr {$round <= $eco_rounds}]]
 }
 
 # Hold at the fast corner is signed off at 0.05 ns, and the rerouting of
@@ -479,7 +519,7 @@ dict for {clock by_corner} [register_arrivals] {
 }
 
 set misses [expr {[dict size $macro_inputs] + [dict size $driven] + $hold_misses + $early_branches + $late_branches
-  + [llength $late_delays] + $setup_misses + $gates_moved}]
+  + [llength $late_delays] + $setup_misses + $gates_moved + $early_registers}]
 if {$misses == 0 || $round > $eco_rounds} {
   puts "eco: done after [expr {$round - 1}] rounds, $misses pins, nets, hold or setup endpoints or early branches left"
   write_route_summary 5_eco
@@ -487,7 +527,10 @@ if {$misses == 0 || $round > $eco_rounds} {
   puts "eco: round $round, [dict size $macro_inputs] macro pins and [dict size $driven] nets over a limit,\
  $hold_misses endpoints under $eco_hold_target ns of hold slack, $early_branches early branches given smaller buffers"
   if {$gates_moved > 0} {
-    puts "eco: round $round, $gates_moved clock gates moved beside the root buffer of their subtree"
+    puts "eco: round $round, $gates_moved root buffers moved beside the clock gate that drives them"
+  }
+  if {$early_registers > 0} {
+    puts "eco: round $round, $early_registers early registers given buffers in front of their clock pins"
   }
   puts "eco: round $round, $setup_misses endpoints under 0 ns of setup slack"
   if {$eco_late_branches} {
@@ -498,7 +541,7 @@ if {$misses == 0 || $round > $eco_rounds} {
   # tree in a round that changes the tree, so that the reroute takes up only
   # the tree's nets, and repairs hold in the rounds after it, on the
   # arrivals of the new tree.
-  set clock_changes [expr {$early_branches + $late_branches + [llength $late_delays] + $gates_moved}]
+  set clock_changes [expr {$early_branches + $late_branches + [llength $late_delays] + $gates_moved + $early_registers}]
   if {[info exists eco_clock_alone] && $eco_clock_alone && $clock_changes > 0} {
     puts "eco: round $round changes only the clock tree"
     eco_round $before {} {} $late_delays 0
