@@ -369,7 +369,7 @@ check-link-skew-bad:
 	@mkdir -p $(LOGS)
 	@WORK_DIR=$(OWN_DIR)/bad/link_skew PATCH=tests/cases/bad_link_clear.patch THREADS=3 \
 	  scripts/check_link_skew.sh rtl > $(LOGS)/check_link_skew_bad.log 2>&1 || true
-	$(call expect_failure,$(LOGS)/check_link_skew_bad.log,"^FAIL write 0x00000055 to 0x9abc, directed skew",check_link_skew)
+	$(call expect_failure,$(LOGS)/check_link_skew_bad.log,"^FAIL write 0x00000055 to 0x9abc. directed skew",check_link_skew)
 	@grep -c "^FAIL" $(LOGS)/check_link_skew_bad.log
 
 check-clock-tree-bad:
