@@ -5,6 +5,18 @@ load_stage $build_dir/5_4_eco.odb
 set block [ord::get_db_block]
 file mkdir $report_dir
 
+# insert_buffer can give a net the name of an instance, which a netlist
+# cannot hold and a parasitics file cannot map, so such a net is renamed
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 global_connect
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
