@@ -546,3 +546,76 @@ outline is the chip's (sign-off ``goals``). The calibration instances keep
 their order in the column, so that the floorplan script, the channel table
 and the pin tables agree (``make check-floorplan``). A lower aspect, down to
 1.57, stays open for more column height, and was not needed.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function, with the four faults below mended, in
+a new run of the flow at release 1.0's outline. The faults were shown by
+simulation of release 1.3 against the interface manual and the
+specification, each with the failing case below, and the RTL, the
+specification and the interface manual carry each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - y
+     - high
+     - A host write into a sequence word of the loaded active set, reaching
+       the table 2 to 4 cycles after the end of a gap with nothing to load,
+       meets the monitor-only burst. Both loaded flags stay at 1, and every
+       later frame drives the old sequence.
+     - A burst sets the flag of a copy only when it reads that copy. A host
+       write in the same cycle clears the flags of the others.
+     - hop run, ``boundary_writes``: 17 write spacings around boundaries
+       with nothing to load
+     - passes (bench, 12 runs)
+   * - z
+     - high
+     - Set 2 forced and run, then a core reset and a frame with SET_VALID 0.
+       The band is decoded with set 2's kernel from before the reset,
+       against finding 4's rule that the reset leaves an empty kernel.
+     - The kernel's shadow and rotating register are cleared by the core
+       reset. The other registers without a reset are used only under a
+       valid or select that the reset clears.
+     - reset_core run, ``reset_core_kernel``: every pixel of the band is the
+       correction of d = 0
+     - passes (bench, 12 runs)
+   * - aa
+     - high
+     - A write held in wait states after ``hresetn``, because the link is
+       not up yet, meets a core reset 0 to 20 ns after its address phase.
+       It is performed after the core has left reset and answered OKAY.
+     - Core ready is synchronized through ``hresetn``, and a waiting
+       transfer ends with ERROR when core ready falls, also in the cycle
+       that would issue it.
+     - reset_both run, ``held_write_core_reset``: 16 core reset times 1.25
+       ns apart
+     - passes (bench, 12 runs)
+   * - ab
+     - high
+     - ``hresetn`` asserts about 1 ns before the core copies a calibration
+       write of 0x55 to 0x9ABC. Its clears of the held address reach the
+       copy registers at different times, and the core writes 0x0055 to
+       code table word 0x1ABC, which the host never addressed. Finding 5's
+       fix cancelled the access only after the link reset.
+     - ``hresetn`` leaves the held address, write bit and data alone, and
+       the request toggle clears after the link reset has reached the core,
+       so the core copies only whole issued requests and never replays one.
+     - ``make check-link-skew``: 837 trials of a generic netlist with each
+       held bit cleared at its own time around the copy edge
+     - passes: 0 of 837 trials perform an access that was not issued, 93
+       before the fix
+
+One less serious point was carried into the RTL as well. A code table write
+was acknowledged at the edge that registers the memory's write enable, so a
+core reset entered at that edge cleared the enable after the OKAY was on its
+way. The write is now acknowledged at the edge that writes the memory
+(interface manual, Requests that meet).

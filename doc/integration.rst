@@ -1188,6 +1188,32 @@ The rule for a further fix is the one above, on the release 1.3 layout, with
 the spares of that listing and those set aside in
 ``flow/park_clip/avoid.txt`` left out.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function with four faults mended (Design
+review of fpr_engine, section Release 1.4), laid out afresh at release
+1.0's outline. Ports, pin edges and pin order, the LEF (byte for byte
+``views/fpr_engine.lef``), the SDC of both modes, the port budgets, the
+clocks, the supplies and the grid's figures are release 1.3's. ``make
+views`` builds its views into ``build/fpr_engine/views``, and both Liberty
+models in ``views/`` are those of its layout. It is not signed off
+(Releases of fpr_engine, section Release 1.4), so the signed-off hand-off
+is still release 1.3's, built at commit fe1e94e.
+
+For the chip, the mends change what is seen at the ports in three places:
+
+* After a core reset the decoder's kernel is zero until a set is loaded,
+  so a band decoded before any load gives the correction of d = 0 in every
+  pixel instead of the last set's deconvolution.
+* A transfer held in wait states after ``hresetn``, because the link is not
+  up yet, ends with ERROR if the core is reset during the wait.
+* A code table write is answered one ``core_clk`` cycle later than in
+  release 1.3, at the edge that writes the memory.
+
+The host must drive IDLE while ``hresetn`` is asserted, as AHB-Lite
+requires, because the held request no longer clears with the reset.
+
 Release 2.0
 -----------
 

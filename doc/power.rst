@@ -189,6 +189,45 @@ host reads to the full-load window and 1 to the partial-load one. The 40
 spares put into use switch with the parked row flag, the clip condition and
 the host reads, and every figure moved by 0.01 mW.
 
+Release 1.4
+-----------
+
+``make check-power`` on the final layout of release 1.4 (``make
+signoff-own`` on ``build/fpr_engine``, whose routing is not closed; see
+Releases of fpr_engine, section Release 1.4) printed the figures below. The
+power windows moved by about 1.3 us against release 1.3's, because a code
+table write now completes one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 26 18 18
+
+   * - Load
+     - Run
+     - Window (ns)
+     - Standard cells (mW)
+     - Macros (mW)
+   * - Full load
+     - ``+test=workload``
+     - 1,241,661 to 1,887,463
+     - 31.96
+     - 1.002
+   * - Idle
+     - ``+test=idle``
+     - 1,591 to 21,591
+     - 3.97
+     - 0.003
+   * - Partial load
+     - ``+test=partial``
+     - 114,981 to 624,849
+     - 8.68
+     - 0.021
+
+The idle ratio is 12.4% against 15% and the partial-load ratio 27.2%
+against 35%. At idle the standard cells take 0.24 mW more than release
+1.3's 3.73 mW, on a new layout with a new tree. The difference was not
+broken down.
+
 Release 2.0
 -----------
 

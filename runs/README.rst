@@ -52,6 +52,9 @@ compact_route, second           repair after route   n/a         n/a         n/a
 compact_route, locked           repair after route   n/a         n/a         n/a         0         0      n/a
 compact_clock, first ECO        final                -0.733      -24.596     0.062       0         0      73.3%
 compact_clock, setup repair     final                -0.038      -0.092      0.059       0         0      73.3%
+release_1_4, second ECO         final                0.263       0           0.061       0         19     62.0%
+release_1_4, third ECO          sign-off             0.510       0           0.061       0         9      62.0%
+release_1_4, release 2.0        repair after route   -1.787      -24.054     -0.159      0         0      n/a
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.

@@ -1,0 +1,136 @@
+Release 1.4 layout: a clock gate across a band buffer, and the ECO's gate and early-register steps
+=================================================================================================
+
+Release 1.4 is the first fresh run of the flow since release 1.0, on the
+RTL that now holds release 1.3's function and the four mends. Synthesis,
+placement, the clock tree, global and detailed routing and the repair after
+routing ran at 8 threads without a change of script or setting, and ended
+with setup met and a few hold misses for the ECO stage:
+
+.. code-block:: text
+
+   stage            slow setup  slow hold  fast hold   router
+   clock tree          +0.263     +0.068     +0.060
+   global route        +0.019     +0.005     +0.007
+   repair after route  +0.083     -0.082    -0.069    0 violations
+
+The tree stage's estimate put the ``core_clk`` registers from 2.062 to
+2.497 ns at the slow corner after the trim. On the extracted parasitics of
+the repaired layout they read 1.760 to 2.962 ns with the 5% late derate.
+
+First ECO: a late leaf behind one clock gate
+--------------------------------------------
+
+The first ECO run found its latest register 0.5 ns past the others and
+gave 961 tree buffers smaller sizes in round 1 to bring the whole tree up
+towards it, past the insertion target of 2.7 ns. The run was stopped in
+round 2.
+
+Every register later than 2.45 ns (74 of 5,721) sat behind one clock gate,
+``u_ingress.u_track_gate``, which clocks the band buffers' write address and
+data registers and the ingress counters. Placement had left the gate by its
+enable logic north of band buffer ``u_band_ram0``, while the tree builder
+put the root buffer of its subtree in the ingress channel south of that
+macro, 174 um away. The gate's small output drove the wire around the
+macro (capture clock path of ``buf_wr_addr[3]_reg``, slow corner):
+
+.. code-block:: text
+
+   stage                                   cap (pF)  slew (ns)  delay (ns)
+                                           est  ext   est  ext   est  ext
+   u_ingress.u_track_gate.u_cell/GCLK      0.04 0.10  0.27 0.65  0.30 0.62
+   clkbuf_0_u_ingress.track_clk/X          0.20 0.19  0.10 0.12  0.24 0.35
+   clkbuf_4_12__f_u_ingress.track_clk/X    0.06 0.21  0.04 0.10  0.11 0.15
+   buf_wr_addr[3]_reg/CLK arrival                               12.24 12.68
+
+Second ECO: the gate moved to its root
+--------------------------------------
+
+The ECO stage then moved every gate that lay more than 60 um from the tree
+buffer that it alone drives beside that buffer. Round 1 moved two gates
+(``u_ingress.u_track_gate`` and ``_46724_``, 171 um), and the latest
+register fell to 2.450 ns. Rounds 2 and 3 gave 57 and 8 early branches
+smaller buffers, and hold and setup were met (slow setup +0.531 ns, fast
+hold +0.061 ns on the final layout). Two faults were left:
+
+.. code-block:: text
+
+   eco: done after 3 rounds, 2 pins, nets, hold or setup endpoints or early branches left
+   router_violations 19
+
+   core_clk slow   5721 flops   1.774   2.121   2.450 ns   spread 0.677 ns
+
+The moved gate's enable net now had to cross ``u_band_ram0``, and the
+router left 19 shorts on Metal4 against the macro and the grid's straps. Seven
+scaler registers stayed 0.12 to 0.18 ns ahead of the early-branch floor,
+on leaves that also clock later registers, so no buffer size could delay
+them, and the register spread stayed over the skew limit of 0.6 ns.
+
+Third ECO: the root moved to its gate, and buffers at early clock pins
+----------------------------------------------------------------------
+
+The gate now stays by its enable logic and the root buffer moves beside it,
+so that the strong buffer drives the long wire and no enable net crosses a
+macro. Once the branches are sized, a register still more than the skew
+target (0.5 ns with the derate) ahead of the latest one gets a
+``sg13g2_buf_1`` in front of its clock pin, two when it is more than 0.1 ns
+short.
+
+The third ECO run, on the same repaired layout:
+
+.. code-block:: text
+
+   eco: round 1, 2 root buffers moved beside the clock gate that drives them
+   eco: core_clk registers from 1.946 to 2.450 ns at the slow corner, with the 5% late derate
+   eco: round 2, 0 macro pins and 0 nets over a limit, 15 endpoints under 0.055 ns of hold slack, 57 early branches given smaller buffers
+   eco: round 2, 58 early registers given buffers in front of their clock pins
+   eco: core_clk registers from 1.956 to 2.451 ns at the slow corner, with the 5% late derate
+   eco: round 3, 0 macro pins and 0 nets over a limit, 0 endpoints under 0.055 ns of hold slack, 6 early branches given smaller buffers
+   eco: round 3, 19 early registers given buffers in front of their clock pins
+   eco: done after 3 rounds, 0 pins, nets, hold or setup endpoints or early branches left
+   router_violations 9
+
+The moved root buffers' output nets now cross ``u_band_ram0`` in their
+place: the router left both
+(``clknet_0_u_ingress.track_clk`` and ``clknet_0__23114_``) with nine
+shorts on Metal4, against the macro's obstruction and its VDD and VSS
+pins, inside the macro's outline. A scratch run that routed the two nets
+again with the global router's Metal2 to Metal4 capacity closed over every
+macro still left six such shorts, so the incremental route of the ECO
+stage, not its guides alone, takes nets across the macro. Detailed routing
+of the whole layout had routed the same crossing (the gate's output net)
+around the macro without a violation. The early-register step also buffered
+registers that were only a few picoseconds under its floor; it should take
+a margin.
+
+The final stage renames 70 nets that ``insert_buffer`` had given the names
+of instances, which sign-off's Yosys could not read from the netlist.
+
+====================================  ===========  ===========  ===========
+Final layout of ``build/fpr_engine``  First ECO    Second ECO   Third ECO
+====================================  ===========  ===========  ===========
+``core_clk`` registers, slow (ns)     stopped      1.774-2.450  1.956-2.450
+Register spread, slow (ns)            1.0 and up   0.677        0.494
+Setup, slow, func / shift (ns)        n/a          +0.531 / +0.263  +0.533 / +0.510
+Hold, fast (ns)                       n/a          +0.061       +0.061
+Router violations after the ECO       n/a          19           9
+====================================  ===========  ===========  ===========
+
+The shorts are open. They are the next work: a crossing net must either
+keep the wire that detailed routing gave it, or be routed with the macro's
+layers closed to the detailed router as well, for example by routing
+blockages over the macros during the ECO's reroute.
+
+Release 2.0 on the mended RTL
+-----------------------------
+
+Release 2.0's stages ran again through the ECO on the same RTL at 7
+threads, beside this run and at a lower priority, so its ECO used the
+intermediate script of the second run for its first round. After the
+repair after routing, setup missed by 1.787 ns on 48 endpoints, all
+recovery checks of ``core_rst_n``'s clear at the lane registers
+(``g_lane[5].u_lane.product[5]_reg/RESET_B``), which the kernel's new
+clears load further. The ECO's tree-only rounds left 917 endpoints under
+0 ns of setup, since setup is repaired only in a round that does not change
+the tree, and every round did. Release 2.0 is therefore not rebuilt on the
+mended RTL, and its figures elsewhere are those of release 1.3's function.
