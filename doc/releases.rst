@@ -5,6 +5,12 @@ Each release of fpr_engine is listed below with its build commit, its
 change, its measured figures and the runs that made them, oldest first and
 newest last. Run records are given by their path from this folder, while
 the other paths and every command are those of the top of the checkout.
+Releases 1.0 to 1.3 were built from release 1.0's RTL, with releases 1.1 to
+1.3 as an ECO, spare cells and a metal-only change on its layout. Their
+stages, patches and configurations stay in the tree and run at commit
+fe1e94e, so the commands of their sections are those of that commit. From
+release 1.4 on the RTL holds the whole function and each release is a
+fresh run of the flow.
 
 Release 1.0
 -----------
@@ -226,6 +232,52 @@ not seen, and the route now holds the patches too
 (``../runs/park_clip.rst``). The mutants check names two survivors of
 release 1.1's hop controller that no test at the ports can kill, and the
 record says why.
+
+Release 1.4
+-----------
+
+Release 1.4 lays out release 1.3's function with four faults mended, in a
+fresh run of the flow at release 1.0's outline (die 2,150.88 by 1,353.24
+um), with release 1.2's spare cells added to its final layout. The RTL and
+bench now hold releases 1.1 and 1.3 directly, so the patches in ``eco/`` are
+no longer applied. The mends (Design review of fpr_engine, section Release
+1.4):
+
+* A host write into the active set that meets a load burst with nothing to
+  load clears both loaded flags, so the set is reloaded at the next
+  boundary.
+* A core reset clears the kernel's shadow and rotating register.
+* A transfer that waits for link ready after ``hresetn`` ends with ERROR
+  when the core is reset during the wait.
+* ``hresetn`` leaves the held request alone, so the core never performs an
+  access that the host did not issue, and a code table write is
+  acknowledged at the edge that writes the memory.
+
+The ports, registers, pin edges and order, SDC, clocks and grid are release
+1.3's. ``make gds views`` builds the layout without spares in
+``build/fpr_engine`` and ``make spares-gds spares-views spares-tables`` the
+release in ``build/fpr_engine_spares``. The ECO stage moves the root buffer
+of a subtree beside a clock gate placed far from it and buffers the clock
+pins of registers left early, both found on this layout
+(``../runs/release_1_4.rst``).
+
+On the working build, ``make gds views THREADS=8`` and ``make
+signoff-own`` gave every own check passed (scan shift through all five
+chains, the four-state reset check, the link reset simulation, the clock
+tree, 97.3% of flops behind gates, outline, TopMetal2 and both power
+ratios), and ``signoff run signoff/fpr_engine.toml`` passed every check
+but three: with ``--record``, which wrote this layout's figures to
+``../runs/signoff.csv``, it ended in SIGNOFF OPEN with 27 passed (timing
++0.510 ns setup and +0.061 ns hold over both modes and corners, clocks
+with a register skew of 0.470 ns and a clock pin slew of 119.5 ps at
+typical, DRC, equivalence, crossings, gate simulation, power and IR drop of
+0.049%). ``routing``, ``lvs`` and ``parasitics`` fail
+on nine shorts on Metal4, where the ECO stage's reroute took the two
+moved root buffers' output nets across band buffer ``u_band_ram0``, and on
+17 open nets between the ECO's clock pin buffers and their registers
+(``../runs/release_1_4.rst``). The misses stand in ``signoff/pending``.
+Release 1.4 is therefore not signed off, and neither its spares nor
+release 2.0 were built on its RTL.
 
 Release 2.0
 -----------

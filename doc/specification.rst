@@ -252,9 +252,9 @@ Resets
 Each reset must be held for at least 80 ns with both clocks running, which is
 four ``hclk`` cycles and eight ``core_clk`` cycles. That covers the two-flop
 synchronizers, one cycle to clear, the two ``hclk`` cycles that the host
-port needs to see core ready fall and the clear of the request toggle. ``hresetn`` must be released on a rising
-edge of ``hclk``, as AHB-Lite requires; its release is timed as recovery and
-removal.
+port needs to see core ready fall and the clear of the request toggle.
+``hresetn`` must be released on a rising edge of ``hclk``, as AHB-Lite
+requires; its release is timed as recovery and removal.
 
 Modes
 ~~~~~

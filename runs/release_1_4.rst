@@ -1,5 +1,5 @@
 Release 1.4 layout: a clock gate across a band buffer, and the ECO's gate and early-register steps
-=================================================================================================
+==================================================================================================
 
 Release 1.4 is the first fresh run of the flow since release 1.0, on the
 RTL that now holds release 1.3's function and the four mends. Synthesis,
@@ -106,20 +106,44 @@ a margin.
 The final stage renames 70 nets that ``insert_buffer`` had given the names
 of instances, which sign-off's Yosys could not read from the netlist.
 
-====================================  ===========  ===========  ===========
-Final layout of ``build/fpr_engine``  First ECO    Second ECO   Third ECO
-====================================  ===========  ===========  ===========
-``core_clk`` registers, slow (ns)     stopped      1.774-2.450  1.956-2.450
-Register spread, slow (ns)            1.0 and up   0.677        0.494
-Setup, slow, func / shift (ns)        n/a          +0.531 / +0.263  +0.533 / +0.510
-Hold, fast (ns)                       n/a          +0.061       +0.061
-Router violations after the ECO       n/a          19           9
-====================================  ===========  ===========  ===========
+=====================================  ===========  ===============  ===============
+Final layout of ``build/fpr_engine``   First ECO    Second ECO       Third ECO
+=====================================  ===========  ===============  ===============
+``core_clk`` registers, slow (ns)      stopped      1.774 to 2.450   1.956 to 2.450
+Register spread, slow (ns)             1.0 and up   0.677            0.494
+Setup, slow, func / shift (ns)         n/a          +0.531 / +0.263  +0.533 / +0.510
+Hold, fast (ns)                        n/a          +0.061           +0.061
+Router violations after the ECO        n/a          19               9
+=====================================  ===========  ===============  ===============
 
 The shorts are open. They are the next work: a crossing net must either
 keep the wire that detailed routing gave it, or be routed with the macro's
 layers closed to the detailed router as well, for example by routing
 blockages over the macros during the ECO's reroute.
+
+Sign-off of the third layout
+----------------------------
+
+``make signoff-own`` passed all eight own checks, and ``signoff run
+signoff/fpr_engine.toml --record`` on the same build gave:
+
+.. code-block:: text
+
+   FAIL  routing      3 of 6 items passed
+         fail opens: 17 of 39216 signal nets open: eco_skew14613_net (eco_skew14620/X on Metal1 at 1111.215 443.180 um does not reach eco_skew14621/A), ...
+         fail shorts: 2 shorts: VSS to clknet_0_u_ingress.track_clk on Metal4 at 316.320 788.930 um, VSS to clknet_0__23114_ on Via4 at 460.320 773.640 um
+   FAIL  lvs          10 of 12 items passed
+   FAIL  parasitics   0 of 3 items passed
+   PASS  drc          3 of 3 items passed, 1473 s
+   figures: ... setup_slack_ns=0.509781 hold_slack_ns=0.060641 clock_skew_ns=0.470 clock_slew_ps=119.485 ir_drop_pct=0.0488
+   SIGNOFF OPEN fpr_engine (not signed off): 27 passed; open: routing, lvs, parasitics
+
+Every open net belongs to the early-register buffers, between two of them
+or between one and its register. Their cause was not traced. A likely one
+is the second buffer that went on a pin in the same round or a later one,
+after the first buffer's net had been given its wire. The first sign-off run, before the final
+stage renamed the nets, also failed ``record`` against release 1.0's
+figures and could not read the netlist for six checks.
 
 Release 2.0 on the mended RTL
 -----------------------------
