@@ -312,6 +312,11 @@ not run to the end. The runs are recorded in
 ``../runs/compact_route.rst`` and ``../runs/compact_clock.rst``, and the
 misses stand in ``signoff/pending``.
 
+The figures above are those of release 1.3's function. On release 1.4's
+RTL the stages of release 2.0 ran through the ECO once, at a lower
+priority, and stopped there with recovery misses of the core reset
+(``../runs/release_1_4.rst``).
+
 CI runs release 2.0's lock and design checks, its flow through placement,
 ``make compact-check-floorplan`` and ``signoff run --early`` on its placed
 database.

@@ -88,7 +88,7 @@ are in [doc/releases.rst](doc/releases.rst). A Release 1.3 cell that reads
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the synthesized netlist, floorplan and placed design in `build/fpr_engine` |
 | `make route`, `make eco`, `make gds`, `make views` | the routed layout, its ECO stage, GDS, and the views of the layout without spares in `build/fpr_engine/views`, with the port timing of their Liberty models in `build/fpr_engine/reports/7_views_liberty.rst` |
-| `make spares-gds`, `make spares-views`, `make spares-tables` | release 1.4, the same layout with its spare cells, GDS, views, spare listing and candidate clock table, in `build/fpr_engine_spares` |
+| `make spares-gds`, `make spares-views`, `make spares-tables` | the same layout with spare cells added, its GDS, views, spare listing and candidate clock table, in `build/fpr_engine_spares` |
 | `make update-views`, `make update-spares` | the committed views in `views/` and `views/spares` replaced by the built ones, after a run that changes the layout |
 | `make signoff-own` | the project's own checks of a final layout |
 | `make compact-place`, `make compact-grt`, `make compact-route`, `make compact-base-gds` | release 2.0's stages through placement, global route, routing with repair and ECO, and the layout before the spares, in `build/fpr_engine_compact_base` |
@@ -106,11 +106,10 @@ threads and release 2.0 at 7.
 Releases 1.1 to 1.3 were built as an ECO, a spare-cell stage and a
 metal-only change on the release 1.0 layout. Their patches (`eco/`), stage
 scripts (`flow/eco` apart from its image script, `flow/park_clip`,
-`flow/spares/check_base.sh`),
-configurations (`signoff/fpr_engine_holdoff*.toml`,
-`signoff/fpr_engine_park_clip*.toml`), checksums and committed views
-(`views/holdoff`, `views/park_clip`) stay in the tree, outside the build and
-CI. They run at commit fe1e94e, whose README and
+`flow/spares/check_base.sh`), configurations
+(`signoff/fpr_engine_holdoff*.toml`, `signoff/fpr_engine_park_clip*.toml`),
+checksums and committed views (`views/holdoff`, `views/park_clip`) stay in
+the tree, outside the build and CI. They run at commit fe1e94e, whose README and
 [doc/releases.rst](doc/releases.rst) give their make targets.
 
 ## Repository
