@@ -137,8 +137,9 @@ INPUTS_cts_repair := $(BUILD_DIR)/4_1_cts.odb $(SDC) $(SETTINGS) $(SCRIPTS)/cts_
 INPUTS_grt := $(BUILD_DIR)/4_cts.odb $(SDC) $(SETTINGS) $(SCRIPTS)/grt.tcl $(SCRIPTS)/back_end.tcl
 INPUTS_drt := $(BUILD_DIR)/5_1_grt.odb $(SDC) $(SETTINGS) $(SCRIPTS)/drt.tcl $(SCRIPTS)/back_end.tcl
 INPUTS_route_repair := $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl \
-  $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/drv_misses.tcl
+  $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/incremental_route.tcl $(SCRIPTS)/drv_misses.tcl
 INPUTS_eco := $(BUILD_DIR)/5_3_repair.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/back_end.tcl \
+  $(SCRIPTS)/incremental_route.tcl \
   $(SCRIPTS)/drv_misses.tcl
 INPUTS_final := $(BUILD_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
@@ -430,7 +431,7 @@ INPUTS_spares_base := $(SPARES_BASE)/6_final.odb $(SPARES_BASE)/6_final.def $(SP
 INPUTS_spares_plan := $(SPARES_DIR)/9_0_base.odb $(SPARES_BASE)/6_final.def $(SPEC) $(SPARES_SCRIPTS)/plan.py \
   $(SPARES_KEEP_OFF)
 INPUTS_spares_route := $(SPARES_DIR)/9_0_base.odb $(SPARES_DIR)/9_0_spares.tcl $(SDC) $(SETTINGS) \
-  $(SCRIPTS)/back_end.tcl $(SPARES_SCRIPTS)/spares.tcl
+  $(SCRIPTS)/back_end.tcl $(SCRIPTS)/incremental_route.tcl $(SPARES_SCRIPTS)/spares.tcl
 INPUTS_spares_check := $(SPARES_DIR)/9_1_spares.odb $(SDC) $(SETTINGS) $(SCRIPTS)/back_end.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/drv_misses.tcl $(SPARES_SCRIPTS)/check.tcl
 INPUTS_spares_final := $(SPARES_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \

@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
+source flow/scripts/incremental_route.tcl
 source flow/scripts/drv_misses.tcl
 set ::clock_tree_built 1
 
@@ -40,6 +41,7 @@ proc eco_round {before macro_inputs driven {removed {}} {hold 1}} {
   global block drive_buffer pad_sites fill_masters route_thread_count hold_margin setup_margin
 
   remove_fillers
+  incremental_route_grid
   global_route -start_incremental
   foreach name $removed {
     remove_delay_buffer [$block findInst $name]
@@ -76,12 +78,8 @@ proc eco_round {before macro_inputs driven {removed {}} {hold 1}} {
   }
   check_placement -verbose
 
-  set rerouted [unroute_changed_cells $before]
-  global_route -end_incremental
+  set rerouted [reroute_changed_cells $before 5_eco]
   puts "eco: $rerouted nets rerouted"
-
-  set_thread_count $route_thread_count
-  route_with_antennas 5_eco
   filler_placement $fill_masters
   check_placement
   global_connect
@@ -439,10 +437,13 @@ proc move_far_roots {round apply} {
   return $moved
 }
 
-# Early registers. A register still more than the skew target ahead of the
-# latest one once the branches are sized, on a leaf that also clocks later
-# registers, gets a small buffer in front of its clock pin, and a second one
-# when it is more than 0.1 ns short.
+# Early registers. A register still more than the skew target and a margin
+# of 0.03 ns ahead of the latest one once the branches are sized gets a small
+# buffer in front of its clock pin, and a second one when it is more than
+# 0.1 ns short. The margin keeps a round from buffering registers that the
+# round before left a few picoseconds under the floor: one run buffered 19
+# such registers in its third round.
+set eco_early_margin 0.03
 proc delay_early_registers {round apply} {
   global block eco_skew_target report_dir
   set log [open $report_dir/5_eco_early_round$round.rpt w]
@@ -453,7 +454,7 @@ proc delay_early_registers {round apply} {
     set latest [expr {min([tcl::mathfunc::max {*}[dict values $times]], $::eco_insertion_ceiling)}]
     set floor [expr {$latest - $eco_skew_target}]
     dict for {name time} $times {
-      if {$time >= $floor} {
+      if {$time >= $floor - $::eco_early_margin} {
         continue
       }
       set buffers [expr {$floor - $time > 0.1 ? 2 : 1}]

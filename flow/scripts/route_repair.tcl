@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
+source flow/scripts/incremental_route.tcl
 source flow/scripts/drv_misses.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/5_2_route.odb
@@ -31,6 +32,7 @@ proc steady_clock_cells {before} {
 
 set before [cell_states]
 
+incremental_route_grid
 global_route -start_incremental
 
 # Slew and capacitance on the extracted parasitics. repair_design would
@@ -78,12 +80,8 @@ foreach cell $locked {
 }
 check_placement -verbose
 
-set rerouted [unroute_changed_cells $before]
-global_route -end_incremental
+set rerouted [reroute_changed_cells $before 5_repair]
 puts "route repair: $rerouted nets rerouted"
-
-set_thread_count $route_thread_count
-route_with_antennas 5_repair
 
 # fill, without decap cells, whose Metal1 breaks M1.b
 filler_placement $fill_masters

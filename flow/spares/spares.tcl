@@ -1,5 +1,6 @@
 source flow/scripts/settings.tcl
 source flow/scripts/back_end.tcl
+source flow/scripts/incremental_route.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/9_0_base.odb
 set block [ord::get_db_block]
@@ -15,6 +16,7 @@ foreach inst [$block getInsts] {
   lappend locked [list $inst [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }
+incremental_route_grid
 global_route -start_incremental
 
 # spares at the sites that the plan found free and off clock wiring
@@ -67,6 +69,10 @@ detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
 for {set round 1} {$round < $antenna_iterations && [antenna_count 9_spares] > 0} {incr round} {
   repair_antennas -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
+}
+set unwired [unwired_nets]
+if {[llength $unwired] > 0} {
+  utl::error FLW 92 "spares: [llength $unwired] nets have no wire after the detailed route: [lrange $unwired 0 9]"
 }
 filler_placement $fill_masters
 check_placement
