@@ -145,6 +145,101 @@ after the first buffer's net had been given its wire. The first sign-off run, be
 stage renamed the nets, also failed ``record`` against release 1.0's
 figures and could not read the netlist for six checks.
 
+Fourth layout: the incremental routes mended
+--------------------------------------------
+
+Both faults of the third layout came from the incremental routes of the
+stages that edit a routed layout, each in an OpenROAD session of its own.
+Such a session's global router starts from the guides stored in the
+database, on a grid without the global route stage's layer adjustments, and
+takes a net whose wire the script destroyed as unchanged:
+
+* The 17 open nets had no guides and no wire at all in ``5_4_eco.odb``.
+  They were nets that ``insert_buffer`` had made in rounds 2 and 3, most of
+  them with one buffer on the pin; a pin with two buffers was not the cause.
+* The two moved root nets kept the guides of round 1 across
+  ``u_band_ram0``. The macro's VDD, VSS and VDDARRAY pins and obstructions
+  cover Metal4 over it with gaps of about 2.3 um, and the full detailed
+  route of the gate's output net had gone round the macro's east end
+  (Metal3 to x = 607 um, Metal4 down, Metal5 back). The scratch run of the
+  third layout set the region adjustments but left the nets to a router
+  that did not take them up again, so its six shorts do not show that the
+  ECO's route crosses macros of itself.
+
+Two scratch runs on the third layout's ``5_4_eco.odb`` showed it. With the
+root nets' non-default rule taken off and their wires destroyed, the
+detailed router alone still left eight shorts on the old guides. With the
+layer adjustments, no Metal2 to Metal4 over the macros, and every net
+without a wire made anew inside ``global_route -start_incremental`` and
+``-end_incremental``, the 17 nets got guides, the two root nets were guided
+round the east end of ``u_band_ram0``, and the detailed route ended with 0
+violations and every net wired.
+
+``flow/scripts/incremental_route.tcl`` now does this for the repair after
+routing, each ECO round and the spares stage, and stops the stage when a
+net is left without a wire (the check listed the 17 nets of the third
+layout). The early-register step takes a margin of 0.03 ns below its floor.
+The stages ran again from the repair after routing, at 8 threads:
+
+.. code-block:: text
+
+   route repair: 0 macro inputs and 7 nets buffered
+   route repair: 1059 nets rerouted
+   eco: core_clk registers from 1.759 to 2.965 ns at the slow corner, with the 5% late derate
+   eco: round 1, 2 root buffers moved beside the clock gate that drives them
+   eco: core_clk registers from 2.057 to 2.587 ns at the slow corner, with the 5% late derate
+   eco: round 2, 0 macro pins and 0 nets over a limit, 22 endpoints under 0.055 ns of hold slack, 174 early branches given smaller buffers
+   eco: round 2, 444 early registers given buffers in front of their clock pins
+   eco: core_clk registers from 2.074 to 2.604 ns at the slow corner, with the 5% late derate
+   eco: round 3, 0 macro pins and 0 nets over a limit, 0 endpoints under 0.055 ns of hold slack, 20 early branches given smaller buffers
+   eco: round 3, 54 early registers given buffers in front of their clock pins
+   eco: core_clk registers from 2.065 to 2.604 ns at the slow corner, with the 5% late derate
+   eco: done after 3 rounds, 18 pins, nets, hold or setup endpoints or early branches left
+   router_violations 0
+
+The moved root nets now take the detour round the macro, which puts the
+ingress registers 0.14 ns later than on the third layout (2.604 against
+2.450 ns with the derate). The early floor rose with them, and round 2's
+smaller branch buffers left 444 registers under it, so 596 ``sg13g2_buf_1``
+stand at register clock pins in the final layout, against 84 on the
+third. The 18 items left are registers 0.03 to 0.04 ns under the floor,
+inside the margin. A tree that keeps the gate's subtree on one side of the
+macro would need neither the detour nor most of these buffers; that was not
+tried.
+
+=====================================  ===============  ===============
+Final layout of ``build/fpr_engine``   Third ECO        Fourth layout
+=====================================  ===============  ===============
+``core_clk`` registers, slow (ns)      1.956 to 2.450   2.065 to 2.604
+Register skew, slow, clock tree check  0.470            0.513
+Insertion delay, slow (ns)             2.334            2.480
+Setup, slow, func (ns, flow report)    +0.533           +0.602
+Hold, fast (ns, flow report)           +0.061           +0.062
+Clock pin buffers of the ECO           84               596
+Router violations after the ECO        9                0
+Nets without a wire                    17               0
+Cells placed                           39,171           39,710
+Idle and partial-load power ratios     12.43%, 27.15%   12.18%, 26.94%
+=====================================  ===============  ===============
+
+``make signoff-own`` passed all eight own checks on the fourth layout, and
+``signoff run signoff/fpr_engine.toml -j 6 --record``, once the views in
+``views/`` were copies of its own (``make update-views``) and the three
+rows of its misses had left ``signoff/pending``, gave:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  parasitics   3 of 3 items passed
+   figures: ... setup_slack_ns=0.33781 hold_slack_ns=0.061587 ...
+   SIGNOFF PASS fpr_engine: 30 passed; not applicable: frozen, levels, faults, record
+
+Its report gives setup +0.602 ns in func mode and +0.338 ns in shift mode
+at the slow corner, hold +0.062 ns at the fast corner, a register skew of
+0.513 ns, a clock pin slew of 119.3 ps at typical, 0 DRC violations and an
+IR drop of 0.044%.
+
 Release 2.0 on the mended RTL
 -----------------------------
 

@@ -3,19 +3,19 @@ fpr_engine,bench_band_cycles,4032
 fpr_engine,bench_latency_cycles,76
 fpr_engine,bench_power_end_ns,1.88746e+06
 fpr_engine,bench_power_start_ns,1.24166e+06
-fpr_engine,cell_area_um2,745290
+fpr_engine,cell_area_um2,745062
 fpr_engine,core_area_um2,2.83505e+06
 fpr_engine,die_area_um2,2.91066e+06
 fpr_engine,excepted_endpoints,10142
 fpr_engine,exceptions,16
-fpr_engine,hold_slack_ns,0.060641
+fpr_engine,hold_slack_ns,0.061587
 fpr_engine,max_delays_ns,30
 fpr_engine,period_ns,10
-fpr_engine,power_mw,14.341
-fpr_engine,setup_slack_ns,0.509781
+fpr_engine,power_mw,14.3085
+fpr_engine,setup_slack_ns,0.337815
 fpr_engine,synth_cells,29611
 fpr_engine,timed_endpoints,34198
-fpr_engine,wire_length_um,2.35761e+06
+fpr_engine,wire_length_um,2.36403e+06
 fpr_engine_holdoff,bench_band_cycles,4032
 fpr_engine_holdoff,bench_latency_cycles,76
 fpr_engine_holdoff,bench_power_end_ns,1.88618e+06
