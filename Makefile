@@ -140,7 +140,7 @@ INPUTS_route_repair := $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/
   $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/incremental_route.tcl $(SCRIPTS)/drv_misses.tcl
 INPUTS_eco := $(BUILD_DIR)/5_3_repair.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/back_end.tcl \
   $(SCRIPTS)/incremental_route.tcl \
-  $(SCRIPTS)/drv_misses.tcl
+  $(SCRIPTS)/drv_misses.tcl $(if $(ECO_EXTRA),$(ECO_EXTRA) flow/constraints/fpr_engine_shift.sdc)
 INPUTS_final := $(BUILD_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
 SPEF_CORNERS := slow typ fast
@@ -206,6 +206,13 @@ $(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sum
 	    || { tail -20 $(LOGS)/5_4_extract_$$round.log; exit 1; }; \
 	  input=5_4_eco; \
 	done
+	@if [ -n "$(ECO_EXTRA)" ]; then \
+	  log=$(LOGS)/5_4_eco_extra.log; \
+	  $(OPENROAD) $(ECO_EXTRA) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^eco" $$log; \
+	  EXTRACT_STAGE=5_4_eco $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/5_4_extract_extra.log 2>&1 \
+	    || { tail -20 $(LOGS)/5_4_extract_extra.log; exit 1; }; \
+	fi
 	@cat $(REPORTS)/5_eco_summary.rpt
 
 # The GDS is streamed from the DEF with the kit's cell and macro layouts.
@@ -567,7 +574,8 @@ CP_SETTINGS := flow/compact/settings.tcl
 CP_THREADS := 7
 CP_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) \
   THREADS=$(CP_THREADS) SPARES_DIR=$(CP_DIR) SPARES_BASE=$(CP_BASE_DIR) \
-  SPARES_KEEP_OFF=flow/compact/keep_off.txt SPARES_BASE_CHECK="$(CP_BASE_CHECK)" ECO_ROUNDS="$(CP_ECO_ROUNDS)"
+  SPARES_KEEP_OFF=flow/compact/keep_off.txt SPARES_BASE_CHECK="$(CP_BASE_CHECK)" ECO_ROUNDS="$(CP_ECO_ROUNDS)" \
+  ECO_EXTRA=$(SCRIPTS)/eco_shift.tcl
 
 # the ECO rounds of flow/compact/settings.tcl (eco_rounds) and one that judges
 CP_ECO_ROUNDS := 1 2 3 4 5 6 7
