@@ -193,10 +193,11 @@ Release 1.4
 -----------
 
 ``make check-power`` on the final layout of release 1.4 (``make
-signoff-own`` on ``build/fpr_engine``, whose routing is not closed; see
-Releases of fpr_engine, section Release 1.4) printed the figures below. The
-power windows moved by about 1.3 us against release 1.3's, because a code
-table write now completes one cycle later.
+signoff-own`` on ``build/fpr_engine``, the layout that ``signoff run
+signoff/fpr_engine.toml`` signed off; see Releases of fpr_engine, section
+Release 1.4) printed the figures below. The power windows moved by about
+1.3 us against release 1.3's, because a code table write now completes one
+cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -210,23 +211,24 @@ table write now completes one cycle later.
    * - Full load
      - ``+test=workload``
      - 1,241,661 to 1,887,463
-     - 31.96
+     - 32.00
      - 1.002
    * - Idle
      - ``+test=idle``
      - 1,591 to 21,591
-     - 3.97
+     - 3.90
      - 0.003
    * - Partial load
      - ``+test=partial``
      - 114,981 to 624,849
-     - 8.68
+     - 8.62
      - 0.021
 
-The idle ratio is 12.4% against 15% and the partial-load ratio 27.2%
-against 35%. At idle the standard cells take 0.24 mW more than release
-1.3's 3.73 mW, on a new layout with a new tree. The difference was not
-broken down.
+The idle ratio is 12.2% against 15% and the partial-load ratio 26.9%
+against 35%. At idle the standard cells take 0.17 mW more than release
+1.3's 3.73 mW, on a new layout with a new tree and 596 buffers at register
+clock pins. The difference was not broken down. These figures are of the
+layout without spares; the spares are tied and do not switch.
 
 Release 2.0
 -----------

@@ -264,20 +264,33 @@ pins of registers left early, both found on this layout
 On the working build, ``make gds views THREADS=8`` and ``make
 signoff-own`` gave every own check passed (scan shift through all five
 chains, the four-state reset check, the link reset simulation, the clock
-tree, 97.3% of flops behind gates, outline, TopMetal2 and both power
-ratios), and ``signoff run signoff/fpr_engine.toml`` passed every check
-but three: with ``--record``, which wrote this layout's figures to
-``../runs/signoff.csv``, it ended in SIGNOFF OPEN with 27 passed (timing
-+0.510 ns setup and +0.061 ns hold over both modes and corners, clocks
-with a register skew of 0.470 ns and a clock pin slew of 119.5 ps at
-typical, DRC, equivalence, crossings, gate simulation, power and IR drop of
-0.049%). ``routing``, ``lvs`` and ``parasitics`` fail
-on nine shorts on Metal4, where the ECO stage's reroute took the two
-moved root buffers' output nets across band buffer ``u_band_ram0``, and on
-17 open nets between the ECO's clock pin buffers and their registers
-(``../runs/release_1_4.rst``). The misses stand in ``signoff/pending``.
-Release 1.4 is therefore not signed off, and neither its spares nor
-release 2.0 were built on its RTL.
+tree with a register skew of 0.513 ns and an insertion delay of 2.480 ns at
+the slow corner, 97.3% of flops behind gates, outline, TopMetal2, and power
+ratios of 12.2% and 26.9%), and ``signoff run signoff/fpr_engine.toml
+--record``, which wrote this layout's figures to ``../runs/signoff.csv``,
+ended in SIGNOFF PASS with 30 checks passed: setup +0.338 ns (shift) and
++0.602 ns (func) at the slow corner, hold +0.062 ns at the fast corner, a
+clock pin slew of 119.3 ps at typical, DRC and LVS clean, and an IR drop of
+0.044%. The run that made these figures, and the two faults of the ECO's
+incremental route that an earlier layout of this release had, are in
+``../runs/release_1_4.rst``.
+
+``make spares-gds spares-views spares-tables`` then added 2,178 spare
+cells in 99 clusters, at free sites of the signed-off layout off its clock
+wiring, and routed their 594 tie nets with every other cell locked. On that
+layout ``signoff run signoff/fpr_engine_spares.toml --record`` ended in
+SIGNOFF PASS with 31 checks passed (setup +0.320 ns in shift and +0.372
+ns in func at the slow corner, hold +0.061 ns, skew 0.515 ns, a clock pin
+slew of 119.2 ps, ``frozen`` with no cell of the layout moved), ``make
+signoff-own`` passed all eight own checks on it (power ratios 12.2% and
+26.9%, 95.6% of flops behind gates with the spare registers counted), and
+``make check-spares`` found every kind of spare within 166.4 um of every
+row point, against 200 um. The first spares layout of this release failed
+``antenna`` on one net that the detailed router had rerouted beside the
+spares, without its jumper; the spares stage now routes such a net again
+from the global route (``../runs/release_1_4.rst``). ``views/spares``
+holds this layout's Liberty views, spare listing and candidate clock
+table.
 
 Release 2.0
 -----------
@@ -313,8 +326,14 @@ not run to the end. The runs are recorded in
 misses stand in ``signoff/pending``.
 
 The figures above are those of release 1.3's function. On release 1.4's
-RTL the stages of release 2.0 ran through the ECO once, at a lower
-priority, and stopped there with recovery misses of the core reset
+RTL, with the mended incremental routes and a shift round after the ECO
+(``flow/scripts/eco_shift.tcl``), the final layout of release 2.0's base
+meets setup (+0.184 ns in func, +0.625 ns in shift at the slow corner) and
+hold (+0.063 ns at the fast corner) in the flow's final report, with a
+register spread of 0.498 ns at the slow corner with the derate. Its spares
+stage stops at the check round on a clock pin slew of 262.1 ps at the
+typical corner, against 150 ps, which the base already has, and the spare
+plan leaves a row point 456.5 um from a spare of its kind
 (``../runs/release_1_4.rst``).
 
 CI runs release 2.0's lock and design checks, its flow through placement,

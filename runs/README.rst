@@ -55,6 +55,8 @@ compact_clock, setup repair     final                -0.038      -0.092      0.0
 release_1_4, second ECO         final                0.263       0           0.061       0         19     62.0%
 release_1_4, third ECO          sign-off             0.510       0           0.061       0         9      62.0%
 release_1_4, release 2.0        repair after route   -1.787      -24.054     -0.159      0         0      n/a
+release_1_4, fourth layout      sign-off             0.338       0           0.062       0         0      62.0%
+release_1_4, release 2.0 again  spares check round   0.184       0           0.063       0         0      n/a
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -70,4 +72,5 @@ The spares layouts start from the final database of release 1.1. The first broke
 The release 1.3 layouts route only their changed nets with every other net held, so they have no global-route overflow of their own. The DRC column of their routes is the router's count in the held route, the worst of the rounds, and of the second layout sign-off's ``routing`` count, which found what the held route had missed.
 The release 2.0 runs are a new layout in the smaller outline, so their utilization counts against its core; the placement's figure is ``check_floorplan``'s placed utilization, and its hold miss is the macro inputs before the hold repair. The first global route ran on a floorplan whose scan output pins the placer had ordered differently from release 1.0; the layout was built again with release 1.0's pin order.
 The release 2.0 routed layouts are judged by their clock tree, which missed skew at the slow corner on both (0.884 ns on the first, 1.384 ns on the second and 1.158 ns on the second with the tree's cells locked, after the repair after routing), so their setup and hold after the repair were not tabled.
+The fourth release 1.4 layout's figures are sign-off's; release 2.0's second run on the mended RTL is tabled by the final report of its base layout with the shift round, and stopped at the spares' check round.
 The release 2.0 layouts with the calibrated clock wire estimate (``compact_clock``) met the tree's limits after the ECO; their final figures are the flow's final reports on the base layout before the spares, their TNS the sum over both modes, and their DRC the router's count, since sign-off has not run on them.

@@ -240,16 +240,111 @@ at the slow corner, hold +0.062 ns at the fast corner, a register skew of
 0.513 ns, a clock pin slew of 119.3 ps at typical, 0 DRC violations and an
 IR drop of 0.044%.
 
+Release 1.4 with its spares
+---------------------------
+
+``make spares-gds spares-views spares-tables`` on the fourth layout placed
+2,178 spare cells in 99 clusters and routed their 594 tie nets with every
+other cell locked. ``signoff run signoff/fpr_engine_spares.toml`` on it
+passed every check but ``antenna``:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: cal_rd_data1[43] on Metal3 at _42004_/B (ratio 621.84, at most 200.00)
+
+The net belongs to the signed-off layout, where it carried a jumper (Metal3
+to Metal5 and back) beside ``_42004_``. The spares stage's detailed router
+had rerouted that part of it, round a spare, with a Metal3 run of 700 um
+and no jumper. The stage's antenna rounds (``repair_antennas
+-jumper_only``) work on the global route, which still held the old route,
+so four rounds left the violation. The stage now makes each net that breaks
+a rule anew before its antenna round, so the global route takes it again
+and a jumper can go in, and the detailed router routes it afresh. On the
+rebuilt spares layout the antenna check of the stage found 0 violations,
+and:
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.32048 hold_slack_ns=0.060753 ...
+   SIGNOFF PASS fpr_engine_spares: 31 passed; not applicable: levels, faults, record
+   signoff-own: all 8 checks passed on build/fpr_engine_spares/6_final.odb
+   spare_coverage: every kind within 200 um of every row point
+
+The worst kind is 166.4 um from a row point. The bad input of the coverage
+check named the east-end cluster of the lower channel by its release 1.2
+name (``spare_c034_``), which this plan numbers ``c33``; with the old name
+the make target stopped on its own guard ("the sed changed nothing"), and
+with the new one the check fails as it should.
+
 Release 2.0 on the mended RTL
 -----------------------------
 
-Release 2.0's stages ran again through the ECO on the same RTL at 7
-threads, beside this run and at a lower priority, so its ECO used the
-intermediate script of the second run for its first round. After the
-repair after routing, setup missed by 1.787 ns on 48 endpoints, all
-recovery checks of ``core_rst_n``'s clear at the lane registers
-(``g_lane[5].u_lane.product[5]_reg/RESET_B``), which the kernel's new
-clears load further. The ECO's tree-only rounds left 917 endpoints under
-0 ns of setup, since setup is repaired only in a round that does not change
-the tree, and every round did. Release 2.0 is therefore not rebuilt on the
-mended RTL, and its figures elsewhere are those of release 1.3's function.
+Release 2.0's stages first ran through the ECO on the same RTL at 7
+threads, beside the third layout and at a lower priority. After the repair
+after routing, recovery of ``core_rst_n``'s clear at the lane registers
+(``g_lane[5].u_lane.product[5]_reg/RESET_B``) missed by 1.73 ns: the
+repair's incremental route had rerouted the reset net ``_17699_``, from
+``_42237_`` (a ``sg13g2_nand2b_1`` by the north edge, beside the reset
+port) to the reset tree 330 um south and 280 um west, at 0.397 pF, so the
+cell's output slew was 3.7 ns. The ECO's tree-only rounds then left 917
+endpoints under 0 ns of setup, since setup is repaired only in a round that
+does not change the tree, and every round did.
+
+With the mended incremental routes (``make compact-views``, from the repair
+after routing, at 7 threads) the repair kept ``_17699_`` at 0.183 pF and
+recovery met with +0.88 ns. The ECO took five rounds, the first four
+changing the tree alone:
+
+.. code-block:: text
+
+   eco: core_clk registers from 1.713 to 2.615 ns at the slow corner, with the 5% late derate
+   eco: round 1, 1 root buffers moved beside the clock gate that drives them
+   eco: round 1, 2 delay buffers taken from late branches (delaybuf_59_core_clk delaybuf_48_core_clk), 0 late branches given larger buffers
+   eco: round 2, 0 delay buffers taken from late branches (), 3 late branches given larger buffers
+   eco: round 3, 0 macro pins and 1 nets over a limit, 5 endpoints under 0.055 ns of hold slack, 62 early branches given smaller buffers
+   eco: round 3, 92 early registers given buffers in front of their clock pins
+   eco: round 4, 0 macro pins and 0 nets over a limit, 6 endpoints under 0.055 ns of hold slack, 7 early branches given smaller buffers
+   eco: round 4, 4 early registers given buffers in front of their clock pins
+   eco: round 5, 0 macro pins and 0 nets over a limit, 1 endpoints under 0.055 ns of hold slack, 0 early branches given smaller buffers
+   eco: core_clk registers from 1.912 to 2.410 ns at the slow corner, with the 5% late derate
+   eco: done after 5 rounds, 0 pins, nets, hold or setup endpoints or early branches left
+
+The final report of that layout met func (setup +0.184 ns, hold +0.063 ns)
+but missed shift mode by 0.701 ns on 106 endpoints: the 20 ns bound from
+``core_rst_n`` through the same reset tree, which the stages never repair
+because they load the func constraints alone. Release 2.0 now names a
+shift round (``flow/scripts/eco_shift.tcl``, ``ECO_EXTRA`` in its make
+targets) after the ECO rounds. It found 180 endpoints under 0 ns on the
+ECO's extraction, sized ``_42237_`` up to ``sg13g2_nand2b_2``, and rerouted
+six nets:
+
+.. code-block:: text
+
+   corner   check     wns_ns     tns_ns  failing     (final report, func)
+   slow     setup      0.184      0.000        0
+   fast     hold       0.063      0.000        0
+   corner   check     wns_ns     tns_ns  failing     (final report, shift)
+   slow     setup      0.625      0.000        0
+   fast     hold       0.063      0.000        0
+   core_clk slow   5721 flops   1.911 to 2.410 ns   spread 0.498 ns (with the 5% derate)
+
+The spares stage on that base then stopped at its check round:
+
+.. code-block:: text
+
+   farthest row point from a spare of its kind 456.5 um, at (1130.2 1234.2)
+   PASS setup: 0 endpoints under 0 ns, worst 0.171 ns
+   PASS skew core_clk slow: 0.501 ns over 5721 registers, limit 0.6
+   FAIL clock_pin_slew: 262.1 ps at buf_wr_data[2]_reg/CLK, typical corner, limit 150 ps
+
+The slow clock pin is the base's, not the spares': in the base's final
+layout the same pin reads 262.9 ps at typical (an STA session on its
+typical parasitics), where leaf buffer ``clkbuf_4_1__f_u_ingress.track_clk`` at (125, 826)
+um drives five ``buf_wr_data`` registers at y = 622 to 645 um, across the
+band buffer between them. The spare plan's farthest row point, 456.5 um
+against the plan's bound of 200 um, is by the north edge, as on the earlier
+release 2.0 layouts. Release 2.0 is therefore still not signed off: its
+views, own checks, power figures and sign-off did not run. The next work is
+a tree stage or ECO step that keeps a leaf buffer on the side of the macro
+where its registers are, and a spare plan that reaches the north edge.

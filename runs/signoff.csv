@@ -52,18 +52,18 @@ fpr_engine_park_clip,timed_endpoints,31764
 fpr_engine_park_clip,wire_length_um,2.36882e+06
 fpr_engine_spares,bench_band_cycles,4032
 fpr_engine_spares,bench_latency_cycles,76
-fpr_engine_spares,bench_power_end_ns,1.88618e+06
-fpr_engine_spares,bench_power_start_ns,1.24037e+06
-fpr_engine_spares,cell_area_um2,768997
+fpr_engine_spares,bench_power_end_ns,1.88746e+06
+fpr_engine_spares,bench_power_start_ns,1.24166e+06
+fpr_engine_spares,cell_area_um2,772724
 fpr_engine_spares,core_area_um2,2.83505e+06
 fpr_engine_spares,die_area_um2,2.91066e+06
-fpr_engine_spares,excepted_endpoints,7598
+fpr_engine_spares,excepted_endpoints,10142
 fpr_engine_spares,exceptions,16
-fpr_engine_spares,hold_slack_ns,0.060509
+fpr_engine_spares,hold_slack_ns,0.060753
 fpr_engine_spares,max_delays_ns,30
 fpr_engine_spares,period_ns,10
-fpr_engine_spares,power_mw,13.8106
-fpr_engine_spares,setup_slack_ns,0.473555
-fpr_engine_spares,synth_cells,29481
-fpr_engine_spares,timed_endpoints,31758
-fpr_engine_spares,wire_length_um,2.36289e+06
+fpr_engine_spares,power_mw,14.3152
+fpr_engine_spares,setup_slack_ns,0.32048
+fpr_engine_spares,synth_cells,29611
+fpr_engine_spares,timed_endpoints,34198
+fpr_engine_spares,wire_length_um,2.3907e+06

@@ -61,12 +61,42 @@ set rerouted [unroute_changed_cells $before]
 global_route -end_incremental
 puts "spares: [llength $spare_cells] cells and [llength $spare_nets] tie nets added, $rerouted nets routed"
 
+# Nets with an antenna violation, from the report that antenna_count wrote.
+proc antenna_nets {stage} {
+  set report [open $::report_dir/${stage}_antennas.rpt r]
+  set nets {}
+  set name ""
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      continue
+    }
+    if {$name ne "" && [string match "*(VIOLATED)*" $line]} {
+      dict set nets $name 1
+    }
+  }
+  close $report
+  return [dict keys $nets]
+}
+
 # A diode would join a net of release 1.1, so antennas are mended by
-# jumpers alone.
+# jumpers alone. The detailed router can reroute part of a net of the
+# release beside the spares and drop its jumper: cal_rd_data1[43] of
+# release 1.4 lost the one beside _42004_ and kept a Metal3 ratio of 622.
+# A jumper goes in at the global route, so each net that breaks a rule is
+# made anew and routed again from there.
 set_thread_count $route_thread_count
 set drc_file $report_dir/9_spares_drc.rpt
 detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
 for {set round 1} {$round < $antenna_iterations && [antenna_count 9_spares] > 0} {incr round} {
+  global_route -start_incremental
+  foreach name [antenna_nets 9_spares] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 93 "spares: no net $name of the antenna report"
+    }
+    renew_net $net
+  }
+  global_route -end_incremental
   repair_antennas -jumper_only -iterations 1 -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $drc_file -drc_report_iter_step 5 -verbose 1
 }

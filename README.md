@@ -15,41 +15,42 @@ at 50 MHz, with six kit SRAMs and about 32,000 cells.
 Release 1.4 is release 1.3's function with four faults mended (a host
 write lost at a frame boundary, the kernel kept over a core reset, and two
 reset cases of the host link), laid out in one fresh run of the flow at
-release 1.0's outline. It is **not signed off**: the ECO stage's reroute
-left nine shorts where two clock nets cross band buffer `u_band_ram0`, and
-17 nets between its clock pin buffers and their registers open, so
-sign-off's `routing`, `lvs` and `parasitics` checks fail while its other
-checks pass (see `signoff/pending` and
-[runs/release_1_4.rst](runs/release_1_4.rst)). Its
-spares and release 2.0's layout were not built on the mended RTL. Release
-1.3, built at commit fe1e94e, is the last signed-off layout. The release 1.4
-figures are those of `signoff run signoff/fpr_engine.toml` and
-`make signoff-own` on the final layout of `build/fpr_engine`, and the
-release 1.3 figures those of its working-build sign-off, which a
-clean-checkout run repeated.
+release 1.0's outline. Its layout without spares is **signed off**:
+`signoff run signoff/fpr_engine.toml` ends in SIGNOFF PASS on the final
+layout of `build/fpr_engine`, and `make signoff-own` passes all eight own
+checks there. Release 1.4 with its spares (2,178 spare cells in
+99 clusters, placed by release 1.2's rules) is **signed off** too: `signoff run
+signoff/fpr_engine_spares.toml` ends in SIGNOFF PASS on `build/fpr_engine_spares`,
+where the own checks and the spare coverage check pass. Release 2.0 is not
+signed off on the mended RTL: its base meets timing, but its spares stage
+stops on a clock pin slew of 262 ps against 150 ps (`signoff/pending`).
+The release 1.4 figures below are those
+of the layout without spares (see [runs/release_1_4.rst](runs/release_1_4.rst)); the release
+1.3 figures are those of its working-build sign-off, which a clean-checkout
+run repeated.
 
 | Target (limit) | Release 1.4 | Release 1.3 |
 |---|---|---|
-| `core_clk` setup, slow corner, func (0 ns) | +0.510 ns worst over both modes and corners (func +0.533 ns in the flow's report) | +0.468 ns |
-| Hold, slow, typical and fast, both modes (0 ns) | +0.061 ns (fast corner) | +0.058 ns (fast corner) |
+| `core_clk` setup, slow corner, func (0 ns) | +0.602 ns in func, +0.338 ns in shift mode, the worst over both modes and corners | +0.468 ns |
+| Hold, slow, typical and fast, both modes (0 ns) | +0.062 ns (fast corner) | +0.058 ns (fast corner) |
 | `hclk` and shift mode (25 MHz) | met (sign-off `slack`) | met |
 | Port budgets | met (sign-off `constrained` and `corners`) | met |
 | Latency, last beat to first pixel (80 cycles) | 76 cycles | 76 cycles |
 | Band cycles at full load (4,032) | 4,032 | 4,032 |
-| Clock insertion delay, slow (2.7 ns) | 2.33 ns (`core_clk`), 0.97 ns (`hclk`) | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
-| Clock skew, slow (0.6 ns) | 0.470 ns, the same with the macro pins | 0.535 ns, the same with the macro pins |
-| Clock pin slew, typical (150 ps) | 119.5 ps at `buf_wr_addr[3]_reg/CLK` | 141 ps |
+| Clock insertion delay, slow (2.7 ns) | 2.48 ns (`core_clk`), 0.97 ns (`hclk`) | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
+| Clock skew, slow (0.6 ns) | 0.513 ns, the same with the macro pins | 0.535 ns, the same with the macro pins |
+| Clock pin slew, typical (150 ps) | 119.3 ps | 141 ps |
 | Flops behind clock gates (90%) | 97.3% (5,655 of 5,814) | 95.7%, the spare register in use counted as ungated |
-| Idle power against full load (15%) | 12.4% (3.97 of 31.96 mW) | 12.1% (3.73 of 30.88 mW) |
-| Partial-load power against full load (35%) | 27.2% (8.68 of 31.96 mW) | 26.9% (8.30 of 30.88 mW) |
-| Static IR drop per rail (2%) | 0.049% (VDD), 0.037% (VSS) | 0.04% |
+| Idle power against full load (15%) | 12.2% (3.90 of 32.00 mW) | 12.1% (3.73 of 30.88 mW) |
+| Partial-load power against full load (35%) | 26.9% (8.62 of 32.00 mW) | 26.9% (8.30 of 30.88 mW) |
+| Static IR drop per rail (2%) | 0.044% and 0.037% (the two rails, sign-off `ir`) | 0.04% |
 | Die area | 2,150.88 x 1,353.24 um, 2,910,657 um2, frozen | the same |
 | Starting utilization (54%) | 54.1% | 54.1% |
 | Outline aspect (about 1.6:1) | 1.601 | 1.601 |
 | Pins | same edges and order as release 1.0, LEF equal byte for byte | the same |
 | Layers | Metal1 to Metal5 for signals, nothing on TopMetal2 | as required |
-| DRC and LVS | DRC clean; **LVS fails** on the 9 shorts and 17 opens of the ECO's reroute, and sign-off `routing` with it | clean |
-| Cells (64,000) | 29,611 synthesized (29,604 logic cells); 39,171 placed | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
+| DRC and LVS | clean | clean |
+| Cells (64,000) | 29,611 synthesized (29,604 logic cells); 39,710 placed without the spares | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
 | Macros placed | 6, legal (sign-off `macros`) | the same |
 | Scan | chains of 1,430, 1,430, 1,430, 1,431 and 93 flops, each shifted intact (`make check-scan`) | chain 1 with 1,428 flops, the spare register among them |
 | Control outputs after reset | known from the end of both resets (`make check-reset-x`) | known from the end of reset |
