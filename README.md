@@ -50,7 +50,7 @@ run repeated.
 | Pins | same edges and order as release 1.0, LEF equal byte for byte | the same |
 | Layers | Metal1 to Metal5 for signals, nothing on TopMetal2 | as required |
 | DRC and LVS | clean | clean |
-| Cells (64,000) | 29,611 synthesized (29,604 logic cells); 39,710 placed without the spares | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
+| Cells (64,000) | 29,611 synthesized (29,604 logic cells); 39,710 placed without the spares, 41,888 with them | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
 | Macros placed | 6, legal (sign-off `macros`) | the same |
 | Scan | chains of 1,430, 1,430, 1,430, 1,431 and 93 flops, each shifted intact (`make check-scan`) | chain 1 with 1,428 flops, the spare register among them |
 | Control outputs after reset | known from the end of both resets (`make check-reset-x`) | known from the end of reset |
