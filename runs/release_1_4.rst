@@ -345,9 +345,12 @@ um drives five ``buf_wr_data`` registers at y = 622 to 645 um, across the
 band buffer between them. The spare plan's farthest row point, 456.5 um
 against the plan's bound of 200 um, is at the top of the 78 um gap between
 ``u_table_ram`` and ``u_cal_ram2`` by the north edge, 340 um above the
-macros' south edges. The plan added a cluster at that point three times
-without bringing the distance down; why was not traced. The plan on the
+macros' south edges. The plan added ten clusters there (``c82`` to
+``c91``), and its report puts their cells 472 to 562 um from that point:
+each cell takes the nearest free site off the clock wiring, and the gap and
+the row above the macros have none near it. The plan on the
 earlier release 2.0 layout missed the same bound, at 438.5 um. Release 2.0 is therefore still not signed off: its
 views, own checks, power figures and sign-off did not run. The next work is
 a tree stage or ECO step that keeps a leaf buffer on the side of the macro
-where its registers are, and a spare plan that reaches the north edge.
+where its registers are, and free sites kept for a spare cluster in that
+gap at placement.
