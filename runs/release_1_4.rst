@@ -342,7 +342,16 @@ The slow clock pin is the base's, not the spares': in the base's final
 layout the same pin reads 262.9 ps at typical (an STA session on its
 typical parasitics), where leaf buffer ``clkbuf_4_1__f_u_ingress.track_clk`` at (125, 826)
 um drives five ``buf_wr_data`` registers at y = 622 to 645 um, across the
-band buffer between them. The spare plan's farthest row point, 456.5 um
+band buffer between them. An STA session with the typical corner alone on
+the base's final parasitics counts 16 register clock pins over 150 ps, on
+five leaf nets of the ``u_ingress.track_clk`` and ``u_monitor.sequence_clk``
+subtrees (release 1.4's final layout: none). A scratch run on a copy of the
+base moved ``clkbuf_4_1__f_u_ingress.track_clk`` to the mean location of
+its registers and routed its two nets again with the incremental route: the
+five registers then read 21.6 ps at typical, and 0.112 ns earlier (1.342
+against 1.454 ns), the buffer's input 48.9 ps, and the worst pin became
+``u_monitor.sequences[498]_reg/CLK`` at 258 ps, on another of the five
+nets. The scratch layout was not kept. The spare plan's farthest row point, 456.5 um
 against the plan's bound of 200 um, is at the top of the 78 um gap between
 ``u_table_ram`` and ``u_cal_ram2`` by the north edge, 340 um above the
 macros' south edges. The plan added ten clusters there (``c82`` to
