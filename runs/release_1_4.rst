@@ -162,9 +162,10 @@ takes a net whose wire the script destroyed as unchanged:
   cover Metal4 over it with gaps of about 2.3 um, and the full detailed
   route of the gate's output net had gone round the macro's east end
   (Metal3 to x = 607 um, Metal4 down, Metal5 back). The scratch run of the
-  third layout set the region adjustments but left the nets to a router
-  that did not take them up again, so its six shorts do not show that the
-  ECO's route crosses macros of itself.
+  third layout set the region adjustments but, by all that the first
+  scratch run below shows, left the nets to a global router that did not
+  take them up again, so its six shorts do not show that the ECO's route
+  crosses macros of itself.
 
 Two scratch runs on the third layout's ``5_4_eco.odb`` showed it. With the
 root nets' non-default rule taken off and their wires destroyed, the
@@ -198,7 +199,7 @@ The stages ran again from the repair after routing, at 8 threads:
    router_violations 0
 
 The moved root nets now take the detour round the macro, which puts the
-ingress registers 0.14 ns later than on the third layout (2.604 against
+ingress registers 0.15 ns later than on the third layout (2.604 against
 2.450 ns with the derate). The early floor rose with them, and round 2's
 smaller branch buffers left 444 registers under it, so 596 ``sg13g2_buf_1``
 stand at register clock pins in the final layout, against 84 on the
@@ -246,7 +247,8 @@ Release 1.4 with its spares
 ``make spares-gds spares-views spares-tables`` on the fourth layout placed
 2,178 spare cells in 99 clusters and routed their 594 tie nets with every
 other cell locked. ``signoff run signoff/fpr_engine_spares.toml`` on it
-passed every check but ``antenna``:
+failed ``antenna``, and passed every other check that ended before the run
+was stopped during ``drc``:
 
 .. code-block:: text
 
@@ -285,15 +287,16 @@ threads, beside the third layout and at a lower priority. After the repair
 after routing, recovery of ``core_rst_n``'s clear at the lane registers
 (``g_lane[5].u_lane.product[5]_reg/RESET_B``) missed by 1.73 ns: the
 repair's incremental route had rerouted the reset net ``_17699_``, from
-``_42237_`` (a ``sg13g2_nand2b_1`` by the north edge, beside the reset
-port) to the reset tree 330 um south and 280 um west, at 0.397 pF, so the
-cell's output slew was 3.7 ns. The ECO's tree-only rounds then left 917
+``_42237_`` (a ``sg13g2_nand2b_1`` by the north edge) to the reset tree
+330 um west and 280 um south, at 0.397 pF, so the cell's output slew was
+3.7 ns. The ECO's tree-only rounds then left 917
 endpoints under 0 ns of setup, since setup is repaired only in a round that
 does not change the tree, and every round did.
 
 With the mended incremental routes (``make compact-views``, from the repair
-after routing, at 7 threads) the repair kept ``_17699_`` at 0.183 pF and
-recovery met with +0.88 ns. The ECO took five rounds, the first four
+after routing, at 7 threads) the ECO's first round found no setup miss, and
+after its third round ``_17699_`` read 0.183 pF and recovery met with
++0.88 ns. The ECO took five rounds, the first four
 changing the tree alone:
 
 .. code-block:: text
