@@ -310,7 +310,7 @@ below.
    * - Any transfer while the core is in reset
      - ERROR, with no effect, until the core has left reset and the port has seen it.
    * - Transfer in flight when ``core_rst_n`` asserts
-     - A transfer that the core performed before it entered reset (the second ``core_clk`` edge at which ``core_rst_n`` is seen low) completes normally. A code table write counts as performed at the edge that writes the memory. Any other transfer ends with ERROR and is never performed, a transfer that waits for link ready after ``hresetn`` among them, which ends with ERROR once the port sees core ready fall.
+     - A transfer that the core performed before it entered reset (the second ``core_clk`` edge at which ``core_rst_n`` is seen low) completes normally. A code table or calibration write counts as performed at the edge that writes the memory. Any other transfer ends with ERROR and is never performed, a transfer that waits for link ready after ``hresetn`` among them, which ends with ERROR once the port sees core ready fall.
    * - Transfer in flight when ``hresetn`` asserts
      - The AHB-Lite side returns to idle at once, and the core side of the link is reset within 40 ns. An access that the core copied before then is performed whole, unless it still waits for the code table or calibration memory, and is then cancelled. Any other access is cancelled and never performed. No access that the host did not issue is performed. The master must drive IDLE while ``hresetn`` is asserted, as AHB-Lite requires, since the held address and write data load with any transfer that the port accepts.
    * - First transfer after ``hresetn`` ends

@@ -66,6 +66,7 @@ module fpr_correct #(
   logic                 host_issued;
   logic                 host_sampled;
   logic                 host_captured;
+  logic                 host_returned;
   logic [1:0]           read_bank;
   logic [63:0]          read_data;
   logic [SLOT_BITS-1:0] fill_slot;
@@ -120,7 +121,7 @@ module fpr_correct #(
   end
 
   // macro port, prefetch first, host in the free cycles
-  assign host_go = cal_host_req && !fetching && !host_issued && !host_sampled && !host_captured && !cal_host_ack;
+  assign host_go = cal_host_req && !fetching && !host_issued && !host_sampled && !host_captured && !host_returned;
   assign port_go = fetching || host_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,7 +174,9 @@ module fpr_correct #(
   assign cal_wr_data = {write_word, write_word};
   assign cal_wr_mask = {{32{write_high}}, {32{~write_high}}};
 
-  // read data returns three cycles after the port registers load
+  // read data returns three cycles after the port registers load; a write is
+  // answered in the host_issued cycle, whose closing edge writes the macro, so
+  // a core reset that clears the registered enable also ends it with ERROR
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_sampled  <= 1'b0;
@@ -182,17 +185,19 @@ module fpr_correct #(
       host_issued    <= 1'b0;
       host_sampled   <= 1'b0;
       host_captured  <= 1'b0;
-      cal_host_ack   <= 1'b0;
+      host_returned  <= 1'b0;
     end else begin
       fetch_sampled  <= fetching;
       fetch_captured <= fetch_sampled;
       fill           <= fetch_captured;
       host_issued    <= host_go;
-      host_sampled   <= host_issued;
+      host_sampled   <= host_issued & ~cal_wr;
       host_captured  <= host_sampled;
-      cal_host_ack   <= host_captured;
+      host_returned  <= host_captured;
     end
   end
+
+  assign cal_host_ack = host_issued & cal_wr | host_returned;
 
   assign read_bank = host_captured ? cal_host_addr[12:11] : corr_band[3:2];
 

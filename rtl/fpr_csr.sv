@@ -167,8 +167,9 @@ module fpr_csr (
   assign table_go = busy & is_table & ~started & ~tbl_req;
   assign done_register = busy & is_register;
 
-  // a table write completes at the edge that writes the macro, so a core
-  // reset that clears the registered write enable also ends it with ERROR
+  // a table or calibration write completes at the edge that writes the
+  // macro, so a core reset that clears the registered write enable also ends
+  // it with ERROR (fpr_correct raises cal_host_ack in that cycle for a write)
   assign done_table = busy & is_table & started & (write ? table_wr : host_reads[2]);
 
   assign done_cal = busy & is_cal & cal_host_req & cal_host_ack;

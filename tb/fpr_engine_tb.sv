@@ -2926,8 +2926,9 @@ module fpr_engine_tb;
       check(CODE_BASE + 16'(4 * (128 * 5 + word)));
   endtask
 
-  // the target holds the old or the new value, never changes later, and the mirror follows it
-  task automatic settle_target(int resp, bit registers_cleared);
+  // the target holds the old or the new value, never changes later, and the mirror follows it; after a core reset
+  // a write answered ERROR was never performed
+  task automatic settle_target(int resp, bit registers_cleared, bit core_reset);
     logic [31:0] value;
     logic [31:0] later;
     if (!target_write || (registers_cleared && target_address == HYSTERESIS))
@@ -2938,10 +2939,13 @@ module fpr_engine_tb;
     if (resp == OKAY && value !== target_new)
       fail($sformatf("write to %h answered OKAY but was not performed", target_address));
     if (resp != OKAY) begin
-      if (value === target_new)
+      if (value === target_new) begin
         cut_writes_performed++;
-      else
+        if (core_reset)
+          fail($sformatf("write of %h to %h cut by a reset answered ERROR but was performed", target_new, target_address));
+      end else begin
         cut_writes_dropped++;
+      end
     end
     wait_core(150);
     read(target_address, later);
@@ -2999,6 +3003,53 @@ module fpr_engine_tb;
     check_counters();
     bench_expect(bands_decoded == decoded + 1 && pixels_checked == checked + BAND_PIXELS &&
                  loaded_version == cleared_version(), "one band with the cleared kernel");
+  endtask
+
+  // a core reset swept across a calibration write with the sequencer stopped, so the write takes the macro port in
+  // the first free cycle: OKAY means the word was written, ERROR that it was left unchanged
+  task automatic cal_write_core_reset();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [15:0] address;
+    int resp;
+    int word;
+    int half;
+    int answers[3] = '{0, 0, 0};
+    for (int step = 0; step < 40; step++) begin
+      word = 973 + 1024 * (step % 3);
+      half = (step / 3) % 2;
+      address = CAL_BASE + 16'(8 * word + 4 * half);
+      old_value = cal_now[word][32 * half +: 32];
+      new_value = $urandom;
+      if (new_value == old_value)
+        new_value = ~old_value;
+      fork
+        transfer(address, 1'b1, 3'd2, new_value, 1'b1, value, resp);
+        begin
+          int phases;
+          phases = address_phases;
+          wait (address_phases != phases);
+          #(5.0 * step);
+          core_rst_n = 1'b0;
+          #80;
+          core_rst_n = 1'b1;
+        end
+      join
+      answers[resp]++;
+      wait_host_ready();
+      read(address, value);
+      if (resp == OKAY && value !== new_value)
+        fail($sformatf("calibration write of %h to %h answered OKAY, core_rst_n asserted %0.1f ns after its address phase, left %h",
+                       new_value, address, 5.0 * step, value));
+      if (resp != OKAY && value !== old_value)
+        fail($sformatf("calibration write of %h to %h answered %0d, core_rst_n asserted %0.1f ns after its address phase, left %h (old %h)",
+                       new_value, address, resp, 5.0 * step, value, old_value));
+      mirror_write(address, value);
+    end
+    bench_expect(answers[OKAY] > 0 && answers[ERROR] > 0, "core resets before and after the calibration write");
+    check_reset_values();
+    $display("reset_core: calibration writes swept by a core reset ended OKAY %0d, ERROR %0d", answers[OKAY], answers[ERROR]);
   endtask
 
   task automatic test_reset_core();
@@ -3066,7 +3117,7 @@ module fpr_engine_tb;
       if (value != 32'hC0)
         fail($sformatf("CTRL reads %h after core reset", value));
       check_reset_values();
-      settle_target(resp, 1'b1);
+      settle_target(resp, 1'b1, 1'b1);
       check_sentinels();
     end
 
@@ -3108,6 +3159,7 @@ module fpr_engine_tb;
     check_counters();
     if (counter[C_BAND] != 4)
       fail("bench: reset_core final frames");
+    cal_write_core_reset();
     reset_core_kernel();
     $display("reset_core: transfers cut by the reset ended OKAY %0d, ERROR %0d; cut writes performed %0d, not performed %0d",
              cut_answers[OKAY], cut_answers[ERROR], cut_writes_performed, cut_writes_dropped);
@@ -3174,7 +3226,7 @@ module fpr_engine_tb;
       if (resp == ERROR)
         fail("a transfer cut by hresetn was answered ERROR");
       cut_answers[resp]++;
-      settle_target(resp, 1'b0);
+      settle_target(resp, 1'b0, 1'b0);
       check_sentinels();
       for (int index = 0; index < 7; index++)
         check(16'(4 * index));
