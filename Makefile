@@ -26,7 +26,7 @@ LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME
 # Inputs of each stage. A stage reruns when the content of its inputs
 # changes, never for a date alone.
 INPUTS_synth := $(sort $(wildcard rtl/*.sv)) $(SYNTH_SCRIPT)
-INPUTS_floorplan := $(BUILD_DIR)/1_synth.v $(SDC) $(SETTINGS) $(SCRIPTS)/floorplan.tcl
+INPUTS_floorplan := $(BUILD_DIR)/1_synth.v $(SDC) $(SETTINGS) $(SCRIPTS)/floorplan.tcl $(FLOORPLAN_EXTRA)
 INPUTS_scan := $(BUILD_DIR)/2_floorplan.odb $(SDC) $(SETTINGS) $(SCRIPTS)/scan.tcl
 INPUTS_pdn := $(BUILD_DIR)/3_scan.odb $(SDC) $(SETTINGS) $(SCRIPTS)/pdn.tcl
 INPUTS_global := $(BUILD_DIR)/3_pdn.odb $(SDC) $(SETTINGS) $(SCRIPTS)/place.tcl
@@ -75,7 +75,16 @@ $(BUILD_DIR)/$(1): $(STAMPS)/$(2).sum
 	@grep -h "^floorplan:\|^scan\|^\[ERROR" $(LOGS)/$(basename $(1)).log || true
 endef
 
-$(eval $(call stage,2_floorplan.odb,floorplan,floorplan.tcl))
+# a release can name a step of its own after the floorplan (FLOORPLAN_EXTRA)
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(SCRIPTS)/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+	@if [ -n "$(FLOORPLAN_EXTRA)" ]; then \
+	  $(OPENROAD) $(FLOORPLAN_EXTRA) > $(LOGS)/2_floorplan_extra.log 2>&1 || { tail -20 $(LOGS)/2_floorplan_extra.log; exit 1; }; \
+	  grep -h "^floorplan:" $(LOGS)/2_floorplan_extra.log; \
+	fi
+	@grep -h "^floorplan:\|^scan\|^\[ERROR" $(LOGS)/2_floorplan.log || true
+
 $(eval $(call stage,3_scan.odb,scan,scan.tcl))
 $(eval $(call stage,3_pdn.odb,pdn,pdn.tcl))
 $(eval $(call stage,4_1_global.odb,global,place.tcl))
@@ -140,7 +149,7 @@ INPUTS_route_repair := $(BUILD_DIR)/5_2_route.odb $(SDC) $(SETTINGS) $(SCRIPTS)/
   $(SCRIPTS)/route_repair.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/incremental_route.tcl $(SCRIPTS)/drv_misses.tcl
 INPUTS_eco := $(BUILD_DIR)/5_3_repair.odb $(SDC) $(SETTINGS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/back_end.tcl \
   $(SCRIPTS)/incremental_route.tcl \
-  $(SCRIPTS)/drv_misses.tcl $(if $(ECO_EXTRA),$(ECO_EXTRA) flow/constraints/fpr_engine_shift.sdc)
+  $(SCRIPTS)/drv_misses.tcl $(if $(ECO_EXTRA),$(ECO_EXTRA) flow/constraints/fpr_engine_shift.sdc) $(ECO_SLEWS)
 INPUTS_final := $(BUILD_DIR)/5_4_eco.odb $(MODE_SDCS) $(SETTINGS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl \
   $(SCRIPTS)/timing.tcl $(SCRIPTS)/back_end.tcl $(SCRIPTS)/stream.py $(SCRIPTS)/layout_image.py
 SPEF_CORNERS := slow typ fast
@@ -199,7 +208,7 @@ $(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco.sum
 	@rm -f $(REPORTS)/5_eco_summary.rpt; input=5_3_repair; \
 	for round in $(ECO_ROUNDS); do \
 	  log=$(LOGS)/5_4_eco_$$round.log; \
-	  ECO_INPUT=$$input ECO_ROUND=$$round $(OPENROAD) $(SCRIPTS)/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  ECO_INPUT=$$input ECO_ROUND=$$round ECO_SLEWS=$(ECO_SLEWS) $(OPENROAD) $(SCRIPTS)/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep "^eco:" $$log; \
 	  if grep -q "^eco: done" $$log; then break; fi; \
 	  EXTRACT_STAGE=5_4_eco $(OPENROAD) $(SCRIPTS)/extract.tcl > $(LOGS)/5_4_extract_$$round.log 2>&1 \
@@ -575,7 +584,7 @@ CP_THREADS := 7
 CP_FLOW = $(MAKE) --no-print-directory BUILD_DIR=$(CP_BASE_DIR) RELEASE_SETTINGS=$(CP_SETTINGS) \
   THREADS=$(CP_THREADS) SPARES_DIR=$(CP_DIR) SPARES_BASE=$(CP_BASE_DIR) \
   SPARES_KEEP_OFF=flow/compact/keep_off.txt SPARES_BASE_CHECK="$(CP_BASE_CHECK)" ECO_ROUNDS="$(CP_ECO_ROUNDS)" \
-  ECO_EXTRA=$(SCRIPTS)/eco_shift.tcl
+  ECO_EXTRA=$(SCRIPTS)/eco_shift.tcl ECO_SLEWS=flow/compact/eco_slews.tcl FLOORPLAN_EXTRA=flow/compact/reserve.tcl
 
 # the ECO rounds of flow/compact/settings.tcl (eco_rounds) and one that judges
 CP_ECO_ROUNDS := 1 2 3 4 5 6 7

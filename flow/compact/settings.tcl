@@ -14,6 +14,14 @@ set cal_upper_channel 75.56
 # the pins keep release 1.0's order along each edge
 set pin_order_view views/fpr_engine.lef
 
+# Sites kept free for a spare cluster at the north end of the 78 um slot
+# between u_table_ram and u_cal_ram2, in um. Filled with cells, that slot
+# left a row point 456.5 um from a spare of its kind on one layout, against
+# the plan's bound of 200 um. A blockage keeps placement and the later
+# stages out of the box (flow/compact/reserve.tcl), and the spares stage
+# takes it away before it places the spares.
+set spare_reserve {1114.0 1120.0 1184.0 1228.0}
+
 # placement
 # The placer raised the trial's 0.66 to the minimum feasible density of
 # 0.68, the cell area over the free area (GPL-0302).
@@ -21,6 +29,13 @@ set place_density 0.68
 
 # threads of the stages that route
 set route_thread_count 7
+
+# A register clock pin over this slew at the slow corner, where slew was
+# 1.29 times the typical one (settings of the tree), is mended in the ECO
+# (flow/compact/eco_slews.tcl): its leaf buffer moves to its registers,
+# or it gets a buffer of its own. 0.17 ns is about 132 ps at the typical
+# corner, inside sign-off's 150 ps.
+set eco_leaf_slew 0.17
 
 # The routed tree's late leaves get larger buffers in the ECO stage, since
 # a long leaf wire behind a small buffer read 0.16 ns later once routed
@@ -38,10 +53,6 @@ set lock_clock_tree 1
 set eco_clock_alone 1
 set eco_rounds 6
 
-# The early branches are brought up to no later than this (slow corner,
-# with the 5% late derate), 0.13 ns inside the insertion target of 2.7 ns.
-set eco_insertion_ceiling 2.7
-
 # Clock wire estimate. The platform's figures (2.49 ohm and 0.145 fF per um)
 # put the registers 0.165 ns later on average than the extracted parasitics
 # of the routed layout, most of it on the long wires of the strong buffers,
@@ -57,8 +68,3 @@ if {[info procs shared_load_stage] eq ""} {
     set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
   }
 }
-
-# The tree-only rounds move register clocks by up to 0.4 ns after the
-# repair after routing has met setup, so the ECO's later rounds repair
-# setup before hold.
-set eco_setup_repair 1

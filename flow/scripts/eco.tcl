@@ -478,6 +478,14 @@ proc delay_early_registers {round apply} {
 }
 
 set gates_moved [move_far_roots $round [expr {$round <= $eco_rounds}]]
+# A release can name a script of its own (ECO_SLEWS in its make targets)
+# whose mend_clock_pin_slews {round apply} mends slow register clock pins
+# and returns the changes that it made, or would make.
+set slews_mended 0
+if {[env_or ECO_SLEWS ""] ne ""} {
+  source $::env(ECO_SLEWS)
+  set slews_mended [mend_clock_pin_slews $round [expr {$round <= $eco_rounds}]]
+}
 
 set late_branches 0
 set late_delays {}
@@ -493,7 +501,7 @@ if {$eco_late_branches} {
 # their gates and the late branches have their delay buffers and sizes
 set early_branches 0
 set early_registers 0
-if {$gates_moved == 0 && [llength $late_delays] == 0 && $late_branches == 0} {
+if {$gates_moved == 0 && $slews_mended == 0 && [llength $late_delays] == 0 && $late_branches == 0} {
   set early_branches [delay_early_branches $round [expr {$round <= $eco_rounds}]]
   set early_registers [delay_early_registers $round [expr {$round <= $eco_rounds}]]
 }
@@ -520,7 +528,7 @@ dict for {clock by_corner} [register_arrivals] {
 }
 
 set misses [expr {[dict size $macro_inputs] + [dict size $driven] + $hold_misses + $early_branches + $late_branches
-  + [llength $late_delays] + $setup_misses + $gates_moved + $early_registers}]
+  + [llength $late_delays] + $setup_misses + $gates_moved + $slews_mended + $early_registers}]
 if {$misses == 0 || $round > $eco_rounds} {
   puts "eco: done after [expr {$round - 1}] rounds, $misses pins, nets, hold or setup endpoints or early branches left"
   write_route_summary 5_eco
@@ -529,6 +537,9 @@ if {$misses == 0 || $round > $eco_rounds} {
  $hold_misses endpoints under $eco_hold_target ns of hold slack, $early_branches early branches given smaller buffers"
   if {$gates_moved > 0} {
     puts "eco: round $round, $gates_moved root buffers moved beside the clock gate that drives them"
+  }
+  if {$slews_mended > 0} {
+    puts "eco: round $round, $slews_mended leaf buffers moved or register clock pins buffered for their slew"
   }
   if {$early_registers > 0} {
     puts "eco: round $round, $early_registers early registers given buffers in front of their clock pins"
@@ -542,7 +553,8 @@ if {$misses == 0 || $round > $eco_rounds} {
   # tree in a round that changes the tree, so that the reroute takes up only
   # the tree's nets, and repairs hold in the rounds after it, on the
   # arrivals of the new tree.
-  set clock_changes [expr {$early_branches + $late_branches + [llength $late_delays] + $gates_moved + $early_registers}]
+  set clock_changes [expr {$early_branches + $late_branches + [llength $late_delays] + $gates_moved + $slews_mended
+    + $early_registers}]
   if {[info exists eco_clock_alone] && $eco_clock_alone && $clock_changes > 0} {
     puts "eco: round $round changes only the clock tree"
     eco_round $before {} {} $late_delays 0

@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
 incremental_route_grid
 global_route -start_incremental
 
+# the box that a release kept free for spares (spare_reserve) is free now
+if {[info exists spare_reserve]} {
+  set units [$block getDbUnitsPerMicron]
+  set reserve [lmap value $spare_reserve {expr {round($value * $units)}}]
+  foreach blockage [$block getBlockages] {
+    set box [[$blockage getBBox] getBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $reserve} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # spares at the sites that the plan found free and off clock wiring
 foreach cell $spare_cells {
   lassign $cell name master_name x y orient
