@@ -3005,6 +3005,17 @@ module fpr_engine_tb;
                  loaded_version == cleared_version(), "one band with the cleared kernel");
   endtask
 
+  // core_rst_n low for 80 ns, from the given time after the next address phase
+  task automatic pulse_core_reset(real delay);
+    int phases;
+    phases = address_phases;
+    wait (address_phases != phases);
+    #(delay);
+    core_rst_n = 1'b0;
+    #80;
+    core_rst_n = 1'b1;
+  endtask
+
   // a core reset swept across a calibration write with the sequencer stopped, so the write takes the macro port in
   // the first free cycle: OKAY means the word was written, ERROR that it was left unchanged
   task automatic cal_write_core_reset();
@@ -3026,15 +3037,7 @@ module fpr_engine_tb;
         new_value = ~old_value;
       fork
         transfer(address, 1'b1, 3'd2, new_value, 1'b1, value, resp);
-        begin
-          int phases;
-          phases = address_phases;
-          wait (address_phases != phases);
-          #(5.0 * step);
-          core_rst_n = 1'b0;
-          #80;
-          core_rst_n = 1'b1;
-        end
+        pulse_core_reset(5.0 * step);
       join
       answers[resp]++;
       wait_host_ready();
@@ -3271,15 +3274,7 @@ module fpr_engine_tb;
       hresetn = 1'b1;
       fork
         transfer(SHIFT, 1'b1, 3'd2, 32'hC, 1'b0, value, resp);
-        begin
-          int phases;
-          phases = address_phases;
-          wait (address_phases != phases);
-          #(1.25 * step);
-          core_rst_n = 1'b0;
-          #80;
-          core_rst_n = 1'b1;
-        end
+        pulse_core_reset(1.25 * step);
       join
       if (resp != ERROR)
         fail($sformatf("write of C to SHIFT held after hresetn, core_rst_n asserted %0.2f ns after its address phase: %s",
