@@ -3031,7 +3031,9 @@ module fpr_engine_tb;
       word = 973 + 1024 * (step % 3);
       half = (step / 3) % 2;
       address = CAL_BASE + 16'(8 * word + 4 * half);
-      old_value = cal_now[word][32 * half +: 32];
+      // a known word first, since the bench writes no calibration data to these words before
+      old_value = $urandom;
+      write(address, old_value);
       new_value = $urandom;
       if (new_value == old_value)
         new_value = ~old_value;
