@@ -1,6 +1,6 @@
 DESIGN := fpr_engine
 BUILD_DIR ?= build/$(DESIGN)
-# release 1.4 is built at 8 threads, and a stage repeats exactly
+# release 1.5 is built at 8 threads, and a stage repeats exactly
 # only at the count that it ran with
 THREADS ?= 8
 RELEASE_SETTINGS ?=
@@ -667,7 +667,7 @@ update-compact:
 
 # The whole sign-off: every stage from a clean checkout to the GDS and the
 # views, the signoff command in full and the project's own checks, on the
-# layout without spares and on the one with them (release 1.4), with
+# layout without spares and on the one with them (release 1.5), with
 # release 2.0 alongside at its own thread count.
 .PHONY: signoff signoff-release
 RELEASE_THREADS := 8
@@ -682,7 +682,7 @@ signoff-release: gds views
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "release 1.4 in $(SIGNOFF_LOGS)/signoff_release.log, release 2.0 in $(SIGNOFF_LOGS)/signoff_compact.log"
+	@echo "release 1.5 in $(SIGNOFF_LOGS)/signoff_release.log, release 2.0 in $(SIGNOFF_LOGS)/signoff_compact.log"
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-release THREADS=$(RELEASE_THREADS) > $(SIGNOFF_LOGS)/signoff_release.log 2>&1 & \
 	release=$$!; \

@@ -619,3 +619,39 @@ was acknowledged at the edge that registers the memory's write enable, so a
 core reset entered at that edge cleared the enable after the OKAY was on its
 way. The write is now acknowledged at the edge that writes the memory
 (interface manual, Requests that meet).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function with the fault below mended, in a new
+run of the flow at release 1.0's outline. The fault was shown by simulation
+of release 1.4 against the interface manual, and the RTL and the interface
+manual carry the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 16 10
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - ac
+     - high
+     - With the sequencer stopped, the host writes 0x56513C41 to
+       calibration address 0x9E68, and ``core_rst_n`` asserts 60 to 90 ns
+       after the address phase. The write is answered ERROR, yet the word
+       reads 0x56513C41 after the reset: the macro was written at the edge
+       after the request was issued, and the answer came three cycles later
+       through the read pipeline.
+     - A calibration write is answered in the cycle whose closing edge
+       writes the macro, like a code table write, and only reads run the
+       read pipeline. Every access is now answered at the edge at which it
+       takes effect.
+     - reset_core run, ``cal_write_core_reset``: 40 core reset times 5 ns
+       apart across a calibration write, in each bank and half; OKAY must
+       leave the new word and ERROR the old one. The run's random transfers
+       cut by a core reset fail on a write answered ERROR and performed.
+     - passes (bench, 12 runs); failed before the fix, at 60 ns

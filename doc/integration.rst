@@ -1193,70 +1193,11 @@ Release 1.4
 
 Release 1.4 is release 1.3's function with four faults mended (Design
 review of fpr_engine, section Release 1.4), laid out afresh at release
-1.0's outline. Ports, pin edges and pin order, the LEF (byte for byte
-``views/fpr_engine.lef``), the SDC of both modes, the port budgets, the
-clocks, the supplies and the grid's figures are release 1.3's. ``make
-views`` builds its views into ``build/fpr_engine/views``, and both Liberty
-models in ``views/`` are those of its layout, which ``signoff run
-signoff/fpr_engine.toml`` signed off (Releases of fpr_engine, section
-Release 1.4).
-
-Its tree is new, so the arrival at the registers moved. The chip's tree
-must reach each clock pin earlier than its own flops by the mean arrival
-below, at the corner in question. The figures leave out the 5% derates of
-the constraints.
-
-.. list-table:: Clock arrival at the registers of release 1.4 (``make check-clock-tree`` on ``build/fpr_engine``, mean from sign-off ``clocks``)
-   :header-rows: 1
-   :widths: 12 9 10 12 12 15 13
-
-   * - Clock
-     - Corner
-     - Registers
-     - Earliest (ns)
-     - Mean (ns)
-     - Latest, insertion delay (ns)
-     - Register skew (ns)
-   * - ``core_clk``
-     - slow
-     - 5,721
-     - 1.967
-     - 2.150
-     - 2.480
-     - 0.513
-   * - ``core_clk``
-     - fast
-     - 5,721
-     - 0.842
-     - 0.934
-     - 1.221
-     - 0.379
-   * - ``hclk``
-     - slow
-     - 93
-     - 0.895
-     - 0.945
-     - 0.974
-     - 0.079
-   * - ``hclk``
-     - fast
-     - 93
-     - 0.388
-     - 0.411
-     - 0.424
-     - 0.036
-
-The typical corner's means are 1.377 ns (``core_clk``) and 0.605 ns
-(``hclk``).
-
-Release 1.4 is handed off with its spares: ``make spares-gds spares-views
-spares-tables`` adds 2,178 spare cells in 99 clusters to this layout by the
-rules of release 1.2, and ``signoff run signoff/fpr_engine_spares.toml``
-signed that layout off. Its LEF equals ``views/fpr_engine.lef``. Its
-Liberty models, spare listing and candidate clock table are committed in
-``views/spares``, and replace release 1.2's there. The clusters are
-numbered anew, so a metal-only change on release 1.4 takes its spares from
-that listing, by the rules of the section Release 1.2 above.
+1.0's outline. Ports, pin edges and pin order, the LEF, the SDC of both
+modes, the port budgets, the clocks, the supplies and the grid's figures are
+release 1.3's. Its tree was new, so the arrival at the registers moved
+(Releases of fpr_engine, section Release 1.4). It was handed off with
+release 1.2's spares, numbered anew.
 
 For the chip, the mends change what is seen at the ports in three places:
 
@@ -1270,6 +1211,85 @@ For the chip, the mends change what is seen at the ports in three places:
 
 The host must drive IDLE while ``hresetn`` is asserted, as AHB-Lite
 requires, because the held request no longer clears with the reset.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function with one fault mended (Design review
+of fpr_engine, section Release 1.5), laid out afresh at release 1.0's
+outline. Ports, pin edges and pin order, the LEF (byte for byte
+``views/fpr_engine.lef``), the SDC of both modes, the port budgets, the
+clocks, the supplies and the grid's figures are release 1.4's. ``make
+views`` builds its views into ``build/fpr_engine/views``, and both Liberty
+models in ``views/`` are those of its layout, which ``signoff run
+signoff/fpr_engine.toml`` signed off (Releases of fpr_engine, section
+Release 1.5).
+
+Its tree is new, so the arrival at the registers moved. The chip's tree
+must reach each clock pin earlier than its own flops by the mean arrival
+below, at the corner in question. The figures leave out the 5% derates of
+the constraints.
+
+.. list-table:: Clock arrival at the registers of release 1.5 (``make check-clock-tree`` on ``build/fpr_engine``, mean from sign-off ``clocks``)
+   :header-rows: 1
+   :widths: 12 9 10 12 12 15 13
+
+   * - Clock
+     - Corner
+     - Registers
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest, insertion delay (ns)
+     - Register skew (ns)
+   * - ``core_clk``
+     - slow
+     - 5,721
+     - 1.698
+     - 1.899
+     - 2.159
+     - 0.461
+   * - ``core_clk``
+     - fast
+     - 5,721
+     - 0.751
+     - 0.833
+     - 0.921
+     - 0.170
+   * - ``hclk``
+     - slow
+     - 93
+     - 0.902
+     - 0.943
+     - 0.980
+     - 0.078
+   * - ``hclk``
+     - fast
+     - 93
+     - 0.393
+     - 0.409
+     - 0.419
+     - 0.027
+
+The typical corner's means are 1.220 ns (``core_clk``) and 0.603 ns
+(``hclk``).
+
+Release 1.5 is handed off with its spares: ``make spares-gds spares-views
+spares-tables`` adds 2,178 spare cells in 99 clusters to this layout by the
+rules of release 1.2, and ``signoff run signoff/fpr_engine_spares.toml``
+signed that layout off. Its LEF equals ``views/fpr_engine.lef``. Its
+Liberty models, spare listing and candidate clock table are committed in
+``views/spares``, and replace release 1.4's there. The clusters are
+numbered anew, so a metal-only change on release 1.5 takes its spares from
+that listing, by the rules of the section Release 1.2 above.
+
+For the chip, the mend changes one thing at the ports: a calibration write
+is answered three ``core_clk`` cycles earlier than in release 1.4, at the
+edge that writes the memory, so a write that a core reset meets is either
+performed and answered OKAY, or answered ERROR and not performed.
+
+The hold margin of the ``afe_`` inputs against their minimum budget of 0 ns
+is small at the fast corner: sign-off reads +0.016 ns on ``afe_in_data[21]``
+to its ingress register.
 
 Release 2.0
 -----------

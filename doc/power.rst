@@ -230,6 +230,50 @@ against 35%. At idle the standard cells take 0.17 mW more than release
 clock pins. The difference was not broken down. These figures are of the
 layout without spares; the spares are tied and do not switch.
 
+Release 1.5
+-----------
+
+``make check-power`` on the final layout of release 1.5 (``make
+signoff-own`` on ``build/fpr_engine``, the layout that ``signoff run
+signoff/fpr_engine.toml`` signed off; see Releases of fpr_engine, section
+Release 1.5) printed the figures below. The full-load window starts
+239.67 us earlier than release 1.4's and the partial-load window 19.97 us
+earlier: a calibration write now completes three ``core_clk`` cycles
+sooner, and the runs write 6,144 and 512 calibration halves before their
+windows, 39.0 ns less for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 26 18 18
+
+   * - Load
+     - Run
+     - Window (ns)
+     - Standard cells (mW)
+     - Macros (mW)
+   * - Full load
+     - ``+test=workload``
+     - 1,001,991 to 1,647,795
+     - 31.07
+     - 1.002
+   * - Idle
+     - ``+test=idle``
+     - 1,591 to 21,591
+     - 3.85
+     - 0.003
+   * - Partial load
+     - ``+test=partial``
+     - 95,011 to 604,880
+     - 8.46
+     - 0.021
+
+The idle ratio is 12.4% against 15% and the partial-load ratio 27.2%
+against 35%. Full load takes 0.93 mW less in the standard cells than
+release 1.4's 32.00 mW, on a new layout whose tree has no buffers at
+register clock pins (release 1.4: 596); the difference was not broken
+down. These figures are of the layout without spares; the spares are tied
+and do not switch.
+
 Release 2.0
 -----------
 

@@ -288,9 +288,50 @@ signoff-own`` passed all eight own checks on it (power ratios 12.2% and
 row point, against 200 um. The first spares layout of this release failed
 ``antenna`` on one net that the detailed router had rerouted beside the
 spares, without its jumper; the spares stage now routes such a net again
-from the global route (``../runs/release_1_4.rst``). ``views/spares``
-holds this layout's Liberty views, spare listing and candidate clock
-table.
+from the global route (``../runs/release_1_4.rst``).
+
+Release 1.5
+-----------
+
+Release 1.5 lays out release 1.4's function with one fault mended, in a
+fresh run of the flow at release 1.0's outline, with release 1.2's spare
+cells added to its final layout. A calibration write was answered three
+``core_clk`` cycles after the edge that wrote the macro, so a core reset in
+between ended a performed write with ERROR. It is now answered at that edge,
+like a code table write (Design review of fpr_engine, section Release 1.5).
+The ports, registers, pin edges and order, SDC, clocks and grid are release
+1.4's, and the LEF is unchanged. ``make gds views`` builds the layout without
+spares in ``build/fpr_engine`` and ``make spares-gds spares-views
+spares-tables`` the release in ``build/fpr_engine_spares``, with the stage
+scripts and settings of release 1.4.
+
+On the working build, ``make gds views THREADS=8`` ran every stage from
+synthesis in about 90 minutes. Its ECO took one round and left the tree as
+it was built: no root buffer moved, and no register clock pin got a buffer
+(release 1.4: 596). ``make signoff-own`` passed every own check (scan shift
+through all five chains, the four-state reset check, the link reset
+simulation, the clock tree with a register skew of 0.461 ns and an insertion
+delay of 2.159 ns at the slow corner, 97.3% of flops behind gates, outline,
+TopMetal2, and power ratios of 12.4% and 27.2%), and ``signoff run
+signoff/fpr_engine.toml --record``, which wrote this layout's figures to
+``../runs/signoff.csv``, ended in SIGNOFF PASS with 30 checks passed: setup
++0.418 ns (func) and +0.781 ns (shift) at the slow corner, hold +0.016 ns at
+the fast corner, a clock pin slew of 133.9 ps at typical, DRC and LVS clean,
+and an IR drop of 0.033%. The hold figure is the input ``afe_in_data[21]``
+to its ingress register against the port budget's minimum of 0 ns; the
+flow's stages read the constraints before the parasitics, so they time the
+port budgets against another reference register and saw no endpoint under
+0.055 ns there (``../runs/release_1_5.rst``).
+
+``make spares-gds spares-views spares-tables`` then added 2,178 spare cells
+in 99 clusters and routed their 594 tie nets with every other cell locked.
+On that layout ``signoff run signoff/fpr_engine_spares.toml --record`` ended
+in SIGNOFF PASS with 31 checks passed (setup +0.415 ns in func and +0.779 ns
+in shift at the slow corner, hold +0.017 ns, skew 0.478 ns, a clock pin slew
+of 134.2 ps), ``make signoff-own`` passed all eight own checks on it, and
+``make check-spares`` found every kind of spare within 180.1 um of every row
+point, against 200 um (``../runs/release_1_5.rst``). ``views/spares`` holds this layout's Liberty
+views, spare listing and candidate clock table.
 
 Release 2.0
 -----------
@@ -335,6 +376,18 @@ stage stops at the check round on a clock pin slew of 262.1 ps at the
 typical corner, against 150 ps, which the base already has, and the spare
 plan leaves a row point 456.5 um from a spare of its kind
 (``../runs/release_1_4.rst``).
+
+For both, release 2.0 now keeps a box of sites at the north end of the slot
+between ``u_table_ram`` and ``u_cal_ram2`` free for a spare cluster
+(``flow/compact/reserve.tcl``), and its ECO mends register clock pins over
+0.17 ns at the slow corner (``flow/compact/eco_slews.tcl``), which one
+scratch round on the earlier base took from 262.9 to 107.0 ps at typical.
+Its run on release 1.5's RTL stopped in global route: the stage's hold
+repair put 236 buffers around the ingress channel, for misses down to
+-0.549 ns at the band buffers' write registers, and the incremental global
+route after them ran for an hour without ending
+(``../runs/release_1_5.rst``). Release 2.0 has not been laid out on release
+1.5's RTL.
 
 CI runs release 2.0's lock and design checks, its flow through placement,
 ``make compact-check-floorplan`` and ``signoff run --early`` on its placed

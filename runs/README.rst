@@ -57,6 +57,8 @@ release_1_4, third ECO          sign-off             0.510       0           0.0
 release_1_4, release 2.0        repair after route   -1.787      -24.054     -0.159      0         0      n/a
 release_1_4, fourth layout      sign-off             0.338       0           0.062       0         0      62.0%
 release_1_4, release 2.0 again  spares check round   0.184       0           0.063       0         0      n/a
+release_1_5, layout             sign-off             0.418       0           0.016       0         0      61.6%
+release_1_5, release 2.0        global route, stop   n/a         n/a         n/a         n/a       n/a    n/a
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 
 The synthesis trial timed the netlist with ideal clocks and no wires, and its utilization is the floorplan's target.
@@ -73,4 +75,5 @@ The release 1.3 layouts route only their changed nets with every other net held,
 The release 2.0 runs are a new layout in the smaller outline, so their utilization counts against its core; the placement's figure is ``check_floorplan``'s placed utilization, and its hold miss is the macro inputs before the hold repair. The first global route ran on a floorplan whose scan output pins the placer had ordered differently from release 1.0; the layout was built again with release 1.0's pin order.
 The release 2.0 routed layouts are judged by their clock tree, which missed skew at the slow corner on both (0.884 ns on the first, 1.384 ns on the second and 1.158 ns on the second with the tree's cells locked, after the repair after routing), so their setup and hold after the repair were not tabled.
 The fourth release 1.4 layout's figures are sign-off's; release 2.0's second run on the mended RTL is tabled by the final report of its base layout with the shift round, and stopped at the spares' check round.
+The release 1.5 layout's figures are sign-off's; release 2.0's run on release 1.5's RTL was stopped in the incremental global route after the stage's hold repair, so it has no figures of its own.
 The release 2.0 layouts with the calibrated clock wire estimate (``compact_clock``) met the tree's limits after the ECO; their final figures are the flow's final reports on the base layout before the spares, their TNS the sum over both modes, and their DRC the router's count, since sign-off has not run on them.

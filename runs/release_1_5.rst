@@ -1,0 +1,148 @@
+Release 1.5 layout: the calibration write mended, and release 2.0's run stopped in global route
+=============================================================================================
+
+Release 1.5 is release 1.4's function with the calibration write answered at
+the edge that writes the macro (Design review of fpr_engine, section Release
+1.5). Every stage ran again from synthesis, since the RTL changed.
+
+The fault and its test
+----------------------
+
+``fpr_correct`` acknowledged a calibration write through the read pipeline,
+three ``core_clk`` cycles after the edge that wrote the macro, so a core
+reset that the core entered in between ended a performed write with ERROR.
+The reset_core run now sweeps a core reset across a calibration write
+(``cal_write_core_reset``: 40 assertion times 5 ns apart, three banks, both
+halves, a known word written before each step). Its random transfers cut by
+a core reset also fail on a write answered ERROR and performed. On a copy of
+the RTL before the mend, with that second check taken out so that the sweep
+is reached, the run failed:
+
+.. code-block:: text
+
+   test reset_core: calibration write of 374dde3f to de6c answered 1, core_rst_n asserted 55.0 ns after its address phase, left 374dde3f (old 08b6a0c6)
+   BENCH FAIL
+
+With the mend (a write answered in the ``host_issued`` cycle, only reads in
+the read pipeline) it passes:
+
+.. code-block:: text
+
+   reset_core: calibration writes swept by a core reset ended OKAY 28, ERROR 12
+   BENCH PASS
+
+The first sign-off run of the new layout failed ``gatesim`` on this test:
+the sweep compared with the bench's mirror of words that the bench had never
+written, which the gate-level runs start at random values, and the macro
+model held other random values. The sweep now writes a known word before
+each step, and the second run passed ``gatesim`` (24 of 24).
+
+Stages of the layout without spares
+-----------------------------------
+
+``make gds views THREADS=8`` on the working build, with release 1.4's
+scripts and settings, ran from 04:01 to 05:31 (UTC, on this machine):
+
+.. code-block:: text
+
+   stage              slow setup  slow hold  fast hold   router
+   clock tree           +0.297     +0.133     +0.052
+   global route         +0.037     +0.041     +0.016
+   detailed route       -0.255     -0.040     -0.025     0 violations
+   eco: core_clk registers from 1.777 to 2.268 ns at the slow corner, with the 5% late derate
+   eco: round 1, 0 macro pins and 1 nets over a limit, 0 endpoints under 0.055 ns of hold slack, 1 early branches given smaller buffers
+   eco: done after 1 rounds, 0 pins, nets, hold or setup endpoints or early branches left
+   final (func)         +0.418     +0.129     +0.015     0 violations
+   final (shift)        +0.781     +0.129     +0.015
+
+The tree needed no root move and no buffer at a register clock pin
+(release 1.4's fourth layout: 2 roots moved, 596 buffers at clock pins).
+The final report's fast hold of +0.015 ns is the input
+``afe_in_data[21]`` to ``u_ingress.beat_data[21]_reg``: its budget is
+timed against the mean arrival of ``core_clk``
+(``at_mean_arrival``), whose reference register the constraints pick when
+they are read. The flow's stages read them before the parasitics, the
+final report and sign-off after them, so the ECO's hold judge timed the
+port against another register and saw no endpoint under 0.055 ns. It was
+not mended: sign-off's hold limit is 0 ns, and the figure is listed in the
+integration notes.
+
+Sign-off
+--------
+
+``signoff run signoff/fpr_engine.toml -j 6 --record`` (second run, with the
+bench's sweep mended) on ``build/fpr_engine``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpr_engine: 30 passed; not applicable: frozen, levels, faults, record
+   setup_slack_func_slow_1p08V_125C_ns 0.418   setup_slack_shift_slow_1p08V_125C_ns 0.781
+   hold_slack_ns 0.016 (func and shift, fast corner)
+   clock_skew_ns 0.461   clock_slew_ps 133.9   ir drop/VDD 0.0325 %   drop/VSS 0.0329 %
+   placed_cells 38349   synth_cells 29588   drc_violations 0
+
+``make signoff-own`` passed all eight own checks: the five chains shifted
+intact (1,430, 1,430, 1,430, 1,431 and 93 flops), the control outputs known
+from the end of both resets, 0 of 837 link reset trials performing an access
+that the host did not issue, a register skew of 0.461 ns and an insertion
+delay of 2.159 ns at the slow corner, 97.3% of flops behind gates (5,655 of
+5,814), the outline, nothing on TopMetal2, and power ratios of 12.40% (3.854
+of 31.070 mW) and 27.23% (8.459 of 31.070 mW).
+
+Spares
+------
+
+``make spares-gds spares-views spares-tables THREADS=8`` added 2,178 spare
+cells in 99 clusters (the plan's farthest row point 179.6 um from a spare of
+its kind, at (1158.5, 308.1)) and routed their 594 tie nets:
+
+.. code-block:: text
+
+   PASS hold: 0 endpoints under 0.055 ns, worst 0.057 ns
+   PASS setup: 0 endpoints under 0 ns, worst 0.415 ns
+   PASS skew core_clk slow: 0.502 ns over 5721 registers, limit 0.6
+   PASS clock_pin_slew: 134.2 ps at kload_valid_reg/CLK, typical corner, limit 150 ps
+
+``signoff run signoff/fpr_engine_spares.toml -j 5 --record`` ended in
+SIGNOFF PASS with 31 checks passed: setup +0.415 ns (func) and +0.779 ns
+(shift), hold +0.017 ns, skew 0.478 ns, clock pin slew 134.2 ps, 40,527
+placed cells. ``make signoff-own BUILD_DIR=build/fpr_engine_spares
+CHAINS=build/fpr_engine/reports/scan_chains.txt`` passed all eight own
+checks on that layout (95.6% of flops behind gates, 5,655 of 5,913 with the
+spare registers counted; power ratios 12.41% and 27.23%), ``make
+check-spares`` found every kind of spare within 180.1 um of every row point
+(flops, at (1173.1, 323.2)), against 200 um, and ``make check-spares-bad``
+failed on the layout without cluster ``c33``, as it must (343.9 um for the
+flops).
+
+Release 2.0 on release 1.5's RTL
+--------------------------------
+
+Release 2.0 now takes two steps of its own. A floorplan step
+(``flow/compact/reserve.tcl``) keeps the box (1114, 1120) to (1184, 1228) um
+at the north end of the slot between ``u_table_ram`` and ``u_cal_ram2`` free
+of cells with a hard blockage, which the spares stage takes away, so that
+the spare plan finds free sites there. An ECO step
+(``flow/compact/eco_slews.tcl``) mends register clock pins over 0.17 ns at
+the slow corner, by moving a leaf buffer to its registers or buffering a pin
+on a branch net. One scratch round of that step on the earlier release 2.0
+base (4 leaves moved, 7 clock pins buffered) took the worst clock pin slew
+at the typical corner from 262.9 to 107.0 ps, with a register skew of
+0.512 ns at the slow corner before the hold rounds; that scratch layout was
+not kept.
+
+``make compact-views`` then ran at 7 threads beside release 1.5. Placement
+kept the box empty (no cell inside it in ``4_place.odb``), and the tree met
+its estimates (setup +0.038 ns, fast hold +0.061 ns). In global route the
+repair found 212 hold misses down to -0.549 ns at ``buf_wr_data[2]_reg``,
+whose clock crosses band buffer ``u_band_ram0`` on the global route's
+parasitics, and inserted 236 hold buffers around the ingress channel. The
+incremental global route after that legalization
+(``global_route -end_incremental``) then ran for an hour without ending,
+where release 2.0's earlier run finished the whole stage in 3 minutes. The
+run was stopped. A copy of the stage started from the same tree database
+reached the same point, and a stack sample of it showed FastRoute's maze
+routing of the dirty nets. Release 2.0 is therefore not signed off on this RTL.
+The next work is the hold misses at the band buffers' write registers
+before global route, whose clock pins the ECO step above would mend only
+after routing.

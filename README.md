@@ -8,56 +8,55 @@ offset and gain, and hops once per frame to the quietest of eight code sets.
 The datapath runs on `core_clk` at 100 MHz and the AHB-Lite host port on `hclk`
 at 50 MHz, with six kit SRAMs and about 32,000 cells.
 
-![Routed layout of release 1.4: band buffers on the west edge, code table at north centre, calibration column on the east edge, lanes in the centre](doc/images/layout_1_4.png)
+![Routed layout of release 1.5: band buffers on the west edge, code table at north centre, calibration column on the east edge, lanes in the centre](doc/images/layout_1_5.png)
 
 ## Targets and results
 
-Release 1.4 is release 1.3's function with four faults mended (a host
-write lost at a frame boundary, the kernel kept over a core reset, and two
-reset cases of the host link), laid out in one fresh run of the flow at
-release 1.0's outline. Its layout without spares is **signed off**:
-`signoff run signoff/fpr_engine.toml` ends in SIGNOFF PASS on the final
-layout of `build/fpr_engine`, and `make signoff-own` passes all eight own
-checks there. Release 1.4 with its spares (2,178 spare cells in
-99 clusters, placed by release 1.2's rules) is **signed off** too: `signoff run
-signoff/fpr_engine_spares.toml` ends in SIGNOFF PASS on `build/fpr_engine_spares`,
-where the own checks and the spare coverage check pass. Release 2.0 is not
-signed off on the mended RTL: its base meets timing, but its spares stage
-stops on a clock pin slew of 262 ps against 150 ps (`signoff/pending`).
-The release 1.4 figures below are those
-of the layout without spares (see [runs/release_1_4.rst](runs/release_1_4.rst)); the release
-1.3 figures are those of its working-build sign-off, which a clean-checkout
-run repeated.
+Release 1.5 is release 1.4's function with one fault mended (a
+calibration write cut by a core reset was answered ERROR although the
+memory had been written), laid out in one fresh run of the flow at release
+1.0's outline. Its layout without spares is **signed off**: `signoff run
+signoff/fpr_engine.toml` ends in SIGNOFF PASS on the final layout of
+`build/fpr_engine`, and `make signoff-own` passes all eight own checks
+there. Release 1.5 with its spares (2,178 spare cells in 99 clusters,
+placed by release 1.2's rules) is **signed off** too: `signoff run
+signoff/fpr_engine_spares.toml` ends in SIGNOFF PASS on
+`build/fpr_engine_spares`, where the own checks and the spare coverage check
+pass. Release 2.0 is not signed off on the mended RTL: its run of this
+release stopped in global route (`signoff/pending`). The release 1.5
+figures below are those of the layout without spares (see
+[runs/release_1_5.rst](runs/release_1_5.rst)), and the release 1.4 figures
+those of its signed-off layout.
 
-| Target (limit) | Release 1.4 | Release 1.3 |
+| Target (limit) | Release 1.5 | Release 1.4 |
 |---|---|---|
-| `core_clk` setup, slow corner, func (0 ns) | +0.602 ns in func, +0.338 ns in shift mode, the worst over both modes and corners | +0.468 ns |
-| Hold, slow, typical and fast, both modes (0 ns) | +0.062 ns (fast corner) | +0.058 ns (fast corner) |
+| `core_clk` setup, slow corner, func (0 ns) | +0.418 ns in func, +0.781 ns in shift mode; +0.418 ns is the worst over both modes and corners | +0.602 ns in func, +0.338 ns in shift mode |
+| Hold, slow, typical and fast, both modes (0 ns) | +0.016 ns (fast corner, input `afe_in_data[21]`) | +0.062 ns (fast corner) |
 | `hclk` and shift mode (25 MHz) | met (sign-off `slack`) | met |
 | Port budgets | met (sign-off `constrained` and `corners`) | met |
 | Latency, last beat to first pixel (80 cycles) | 76 cycles | 76 cycles |
 | Band cycles at full load (4,032) | 4,032 | 4,032 |
-| Clock insertion delay, slow (2.7 ns) | 2.48 ns (`core_clk`), 0.97 ns (`hclk`) | 2.23 ns (`core_clk`), 1.03 ns (`hclk`) |
-| Clock skew, slow (0.6 ns) | 0.513 ns, the same with the macro pins | 0.535 ns, the same with the macro pins |
-| Clock pin slew, typical (150 ps) | 119.3 ps | 141 ps |
-| Flops behind clock gates (90%) | 97.3% (5,655 of 5,814) | 95.7%, the spare register in use counted as ungated |
-| Idle power against full load (15%) | 12.2% (3.90 of 32.00 mW) | 12.1% (3.73 of 30.88 mW) |
-| Partial-load power against full load (35%) | 26.9% (8.62 of 32.00 mW) | 26.9% (8.30 of 30.88 mW) |
-| Static IR drop per rail (2%) | 0.044% and 0.037% (the two rails, sign-off `ir`) | 0.04% |
+| Clock insertion delay, slow (2.7 ns) | 2.16 ns (`core_clk`), 0.98 ns (`hclk`) | 2.48 ns (`core_clk`), 0.97 ns (`hclk`) |
+| Clock skew, slow (0.6 ns) | 0.461 ns, the same with the macro pins | 0.513 ns, the same with the macro pins |
+| Clock pin slew, typical (150 ps) | 133.9 ps | 119.3 ps |
+| Flops behind clock gates (90%) | 97.3% (5,655 of 5,814) | the same |
+| Idle power against full load (15%) | 12.4% (3.85 of 31.07 mW) | 12.2% (3.90 of 32.00 mW) |
+| Partial-load power against full load (35%) | 27.2% (8.46 of 31.07 mW) | 26.9% (8.62 of 32.00 mW) |
+| Static IR drop per rail (2%) | 0.033% on each rail (sign-off `ir`) | 0.044% and 0.037% |
 | Die area | 2,150.88 x 1,353.24 um, 2,910,657 um2, frozen | the same |
-| Starting utilization (54%) | 54.1% | 54.1% |
-| Outline aspect (about 1.6:1) | 1.601 | 1.601 |
+| Starting utilization (54%) | 54.1% | the same |
+| Outline aspect (about 1.6:1) | 1.601 | the same |
 | Pins | same edges and order as release 1.0, LEF equal byte for byte | the same |
-| Layers | Metal1 to Metal5 for signals, nothing on TopMetal2 | as required |
+| Layers | Metal1 to Metal5 for signals, nothing on TopMetal2 | the same |
 | DRC and LVS | clean | clean |
-| Cells (64,000) | 29,611 synthesized (29,604 logic cells); 39,710 placed without the spares, 41,888 with them | 29,744 synthesized logic cells; 41,612 placed, 40 of the spares in use |
+| Cells (64,000) | 29,588 synthesized (29,581 logic cells); 38,349 placed without the spares, 40,527 with them | 29,611 synthesized (29,604 logic cells); 39,710 placed without the spares, 41,888 with them |
 | Macros placed | 6, legal (sign-off `macros`) | the same |
-| Scan | chains of 1,430, 1,430, 1,430, 1,431 and 93 flops, each shifted intact (`make check-scan`) | chain 1 with 1,428 flops, the spare register among them |
-| Control outputs after reset | known from the end of both resets (`make check-reset-x`) | known from the end of reset |
+| Scan | chains of 1,430, 1,430, 1,430, 1,431 and 93 flops, each shifted intact (`make check-scan`) | the same |
+| Control outputs after reset | known from the end of both resets (`make check-reset-x`) | the same |
 
 The limits and the figures of every release, with the runs that made them,
-are in [doc/releases.rst](doc/releases.rst). A Release 1.3 cell that reads
-"the same" or "as release 1.1" refers to the earlier figures listed there.
+are in [doc/releases.rst](doc/releases.rst). A Release 1.4 cell that reads
+"the same" holds release 1.5's figure.
 
 ## Documents
 
@@ -97,11 +96,11 @@ are in [doc/releases.rst](doc/releases.rst). A Release 1.3 cell that reads
 | `make compact-signoff` | `signoff run signoff/fpr_engine_compact.toml`, the own checks on the release 2.0 layout with its settings, the spare coverage and floorplan checks, and every bad input |
 | `make compact-congestion` | the congestion map of release 2.0's global route |
 | `make update-compact` | the committed views and listings in `views/compact` replaced by the built ones |
-| `make signoff` | release 1.4 (`make signoff-release`, at 8 threads) and release 2.0 (at 7 threads) side by side, every stage from a clean checkout, then `signoff run` on `signoff/fpr_engine.toml` and `signoff/fpr_engine_spares.toml` (and release 2.0's) and the own checks of each; logs in `build/logs` |
-| `bash .ci/run` | the CI test: the model's checks; `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement of releases 1.4 and 2.0 with the floorplan, scan and placement checks and `signoff run --early` on each placed database; the link reset simulation and its bad input; lock and design of the spares and release 2.0 configurations |
+| `make signoff` | release 1.5 (`make signoff-release`, at 8 threads) and release 2.0 (at 7 threads) side by side, every stage from a clean checkout, then `signoff run` on `signoff/fpr_engine.toml` and `signoff/fpr_engine_spares.toml` (and release 2.0's) and the own checks of each; logs in `build/logs` |
+| `bash .ci/run` | the CI test: the model's checks; `signoff run --only lock,design,bench,coverage,mutants`; the flow through placement of releases 1.5 and 2.0 with the floorplan, scan and placement checks and `signoff run --early` on each placed database; the link reset simulation and its bad input; lock and design of the spares and release 2.0 configurations |
 
 Built files go to `build/`, which is not committed. The flow repeats its
-results exactly only at one thread count, so release 1.4 is pinned at 8
+results exactly only at one thread count, so release 1.5 is pinned at 8
 threads and release 2.0 at 7.
 
 Releases 1.1 to 1.3 were built as an ECO, a spare-cell stage and a
@@ -121,10 +120,10 @@ the tree, outside the build and CI. They run at commit fe1e94e, whose README and
 | `tb/` | self-checking top-level testbench, and the bench of the link reset simulation |
 | `model/` | reference model and golden-data generator |
 | `flow/` | constraints by mode and flow scripts by stage, with the spares stage in `flow/spares`, release 2.0's settings and region figures in `flow/compact`, and the stages of releases 1.1 and 1.3 in `flow/eco` and `flow/park_clip` |
-| `signoff/` | sign-off configurations (the layout without spares, release 1.4 with its spares, release 2.0, and releases 1.1 and 1.3 for commit fe1e94e), limits and the pending list |
+| `signoff/` | sign-off configurations (the layout without spares, release 1.5 with its spares, release 2.0, and releases 1.1 and 1.3 for commit fe1e94e), limits and the pending list |
 | `eco/` | releases 1.1 and 1.3 as patches to the release 1.0 RTL and testbench, and the checksums of the release 1.0, 1.1 and 1.2 netlists and layouts, for commit fe1e94e |
 | `doc/` | specification, interface, design review, integration notes, power note and releases |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tests/cases/` | test inputs written by the project |
 | `scripts/` | the project's own checks, the spare coverage check and the link reset simulation among them |
-| `views/` | LEF and Liberty views of the layout without spares, and in `views/spares` the Liberty views of release 1.4 with its spare listing and candidate clock table, copies of the ones that `make views`, `make spares-views` and `make spares-tables` build, which sign-off's `rebuilt` check compares; `views/compact` holds release 2.0's, and `views/holdoff` and `views/park_clip` those of releases 1.1 and 1.3 |
+| `views/` | LEF and Liberty views of the layout without spares, and in `views/spares` the Liberty views of release 1.5 with its spare listing and candidate clock table, copies of the ones that `make views`, `make spares-views` and `make spares-tables` build, which sign-off's `rebuilt` check compares; `views/compact` holds release 2.0's, and `views/holdoff` and `views/park_clip` those of releases 1.1 and 1.3 |
