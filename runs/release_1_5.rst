@@ -143,6 +143,27 @@ where release 2.0's earlier run finished the whole stage in 3 minutes. The
 run was stopped. A copy of the stage started from the same tree database
 reached the same point, and a stack sample of it showed FastRoute's maze
 routing of the dirty nets. Release 2.0 is therefore not signed off on this RTL.
-The next work is the hold misses at the band buffers' write registers
-before global route, whose clock pins the ECO step above would mend only
-after routing.
+
+Two further scratch copies of the global route stage, on the same tree
+database with tree cells moved first, did not remove the misses. With the 41
+leaf buffers that lay more than 100 um from their registers moved to the
+registers' mean location, the repair still started at -0.508 ns
+(``buf_wr_data[23]_reg/SCD``). With the root buffers of three clock gates
+also moved beside their gates (that of ``u_ingress.u_track_gate`` lay 170 um
+away), it started at -0.520 ns. On the global route's parasitics of the
+second copy, the capture clock of ``buf_wr_data[23]_reg`` reads 1.735 ns at
+the fast corner, against 1.114 ns at its launching register
+``u_monitor.sequences[456]_reg``:
+
+.. code-block:: text
+
+   u_ingress.u_track_gate.u_cell/GCLK          0.809
+   clkbuf_0_u_ingress.track_clk/X              0.879   8 loads, 0.348 pF
+   clkbuf_3_0_0_u_ingress.track_clk/X          1.363   0.485 ns after its driver
+   clkbuf_4_1__f_u_ingress.track_clk/X         1.535   5 loads, 0.260 pF
+   buf_wr_data[23]_reg/CLK                     1.735   slew 0.380 ns
+
+The global router disabled the non-default rule of five clock nets there to
+reduce congestion. The scratch copies were not kept. The next work is the
+tree of ``u_ingress.track_clk`` around the band buffers in release 2.0's
+narrower ingress channel, before global route.
