@@ -302,8 +302,9 @@ like a code table write (Design review of fpr_engine, section Release 1.5).
 The ports, registers, pin edges and order, SDC, clocks and grid are release
 1.4's, and the LEF is unchanged. ``make gds views`` builds the layout without
 spares in ``build/fpr_engine`` and ``make spares-gds spares-views
-spares-tables`` the release in ``build/fpr_engine_spares``, with the stage
-scripts and settings of release 1.4.
+spares-tables`` the release in ``build/fpr_engine_spares``, with release
+1.4's settings and stage scripts; the steps that those scripts gained for
+release 2.0 do nothing without its settings.
 
 On the working build, ``make gds views THREADS=8`` ran every stage from
 synthesis in about 90 minutes. Its ECO took one round and left the tree as
@@ -320,8 +321,9 @@ the fast corner, a clock pin slew of 133.9 ps at typical, DRC and LVS clean,
 and an IR drop of 0.033%. The hold figure is the input ``afe_in_data[21]``
 to its ingress register against the port budget's minimum of 0 ns; the
 flow's stages read the constraints before the parasitics, so they time the
-port budgets against another reference register and saw no endpoint under
-0.055 ns there (``../runs/release_1_5.rst``).
+port budgets against another reference register (``u_ingress.beat_band_reg``
+for sign-off's ``u_monitor.sequences[382]_reg``) and read +0.062 ns there
+(``../runs/release_1_5.rst``).
 
 ``make spares-gds spares-views spares-tables`` then added 2,178 spare cells
 in 99 clusters and routed their 594 tie nets with every other cell locked.
@@ -330,8 +332,8 @@ in SIGNOFF PASS with 31 checks passed (setup +0.415 ns in func and +0.779 ns
 in shift at the slow corner, hold +0.017 ns, skew 0.478 ns, a clock pin slew
 of 134.2 ps), ``make signoff-own`` passed all eight own checks on it, and
 ``make check-spares`` found every kind of spare within 180.1 um of every row
-point, against 200 um (``../runs/release_1_5.rst``). ``views/spares`` holds this layout's Liberty
-views, spare listing and candidate clock table.
+point, against 200 um (``../runs/release_1_5.rst``). ``views/spares``
+holds this layout's Liberty views, spare listing and candidate clock table.
 
 Release 2.0
 -----------

@@ -63,9 +63,18 @@ timed against the mean arrival of ``core_clk``
 (``at_mean_arrival``), whose reference register the constraints pick when
 they are read. The flow's stages read them before the parasitics, the
 final report and sign-off after them, so the ECO's hold judge timed the
-port against another register and saw no endpoint under 0.055 ns. It was
-not mended: sign-off's hold limit is 0 ns, and the figure is listed in the
-integration notes.
+port against another register and saw no endpoint under 0.055 ns. A session
+on the ECO's database and extraction showed it:
+
+.. code-block:: text
+
+   constraints read as the stages do:  reference u_ingress.beat_band_reg/CLK         hold at beat_data[21]_reg/D +0.062 ns (fast)
+   constraints read after the SPEF:    reference u_monitor.sequences[382]_reg/CLK   hold at beat_data[21]_reg/D +0.015 ns (fast)
+
+It was not mended: sign-off's hold limit is 0 ns, and the figure is listed
+in the integration notes. Mending it in the stages (reading the constraints
+again once the parasitics are in) changes every stage's input, so it is left
+for a run that redoes them all.
 
 Sign-off
 --------
