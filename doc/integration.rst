@@ -1244,17 +1244,17 @@ the constraints.
    * - ``core_clk``
      - slow
      - 5,721
-     - 1.698
-     - 1.899
-     - 2.159
-     - 0.461
+     - 1.689
+     - 1.898
+     - 2.158
+     - 0.469
    * - ``core_clk``
      - fast
      - 5,721
-     - 0.751
-     - 0.833
+     - 0.744
+     - 0.831
      - 0.921
-     - 0.170
+     - 0.177
    * - ``hclk``
      - slow
      - 93
@@ -1270,7 +1270,7 @@ the constraints.
      - 0.419
      - 0.027
 
-The typical corner's means are 1.220 ns (``core_clk``) and 0.603 ns
+The typical corner's means are 1.219 ns (``core_clk``) and 0.604 ns
 (``hclk``).
 
 Release 1.5 is handed off with its spares: ``make spares-gds spares-views
@@ -1288,7 +1288,7 @@ edge that writes the memory, so a write that a core reset meets is either
 performed and answered OKAY, or answered ERROR and not performed.
 
 The hold margin of the ``afe_`` inputs against their minimum budget of 0 ns
-is small at the fast corner: sign-off reads +0.016 ns on ``afe_in_data[21]``
+is small at the fast corner: sign-off reads +0.019 ns on ``afe_in_data[45]``
 to its ingress register.
 
 Release 2.0

@@ -254,21 +254,21 @@ windows, 39.0 ns less for each.
    * - Full load
      - ``+test=workload``
      - 1,001,991 to 1,647,795
-     - 31.07
+     - 31.12
      - 1.002
    * - Idle
      - ``+test=idle``
      - 1,591 to 21,591
-     - 3.85
+     - 3.88
      - 0.003
    * - Partial load
      - ``+test=partial``
      - 95,011 to 604,880
-     - 8.46
+     - 8.49
      - 0.021
 
-The idle ratio is 12.4% against 15% and the partial-load ratio 27.2%
-against 35%. Full load takes 0.93 mW less in the standard cells than
+The idle ratio is 12.5% against 15% and the partial-load ratio 27.3%
+against 35%. Full load takes 0.88 mW less in the standard cells than
 release 1.4's 32.00 mW, on a new layout whose tree has no buffers at
 register clock pins (release 1.4: 596); the difference was not broken
 down. These figures are of the layout without spares; the spares are tied

@@ -307,29 +307,32 @@ spares-tables`` the release in ``build/fpr_engine_spares``, with release
 release 2.0 do nothing without its settings.
 
 On the working build, ``make gds views THREADS=8`` ran every stage from
-synthesis in about 90 minutes. Its ECO took one round and left the tree as
-it was built: no root buffer moved, and no register clock pin got a buffer
-(release 1.4: 596). ``make signoff-own`` passed every own check (scan shift
+synthesis in about 90 minutes. Its ECO left the tree as it was built: no
+root buffer moved, and no register clock pin got a buffer (release 1.4:
+596). The ECO stage now reads the parasitics before the constraints, as
+sign-off does, so that it times the port budgets against the same reference
+register; run again so, its three rounds repaired hold at 19 endpoints, 17
+of them ``afe_in_data`` inputs, and left one. ``make signoff-own`` passed every own check (scan shift
 through all five chains, the four-state reset check, the link reset
-simulation, the clock tree with a register skew of 0.461 ns and an insertion
-delay of 2.159 ns at the slow corner, 97.3% of flops behind gates, outline,
-TopMetal2, and power ratios of 12.4% and 27.2%), and ``signoff run
+simulation, the clock tree with a register skew of 0.469 ns and an insertion
+delay of 2.158 ns at the slow corner, 97.3% of flops behind gates, outline,
+TopMetal2, and power ratios of 12.5% and 27.3%), and ``signoff run
 signoff/fpr_engine.toml --record``, which wrote this layout's figures to
 ``../runs/signoff.csv``, ended in SIGNOFF PASS with 30 checks passed: setup
-+0.418 ns (func) and +0.781 ns (shift) at the slow corner, hold +0.016 ns at
++0.406 ns (func) and +0.783 ns (shift) at the slow corner, hold +0.019 ns at
 the fast corner, a clock pin slew of 133.9 ps at typical, DRC and LVS clean,
-and an IR drop of 0.033%. The hold figure is the input ``afe_in_data[21]``
-to its ingress register against the port budget's minimum of 0 ns; the
-flow's stages read the constraints before the parasitics, so they time the
-port budgets against another reference register (``u_ingress.beat_band_reg``
-for sign-off's ``u_monitor.sequences[382]_reg``) and read +0.062 ns there
+and an IR drop of 0.033%. The hold figure is the input ``afe_in_data[45]``
+to its ingress register against the port budget's minimum of 0 ns, which the
+ECO's third round left there and had no round left to repair; the first ECO
+run, which read the constraints before the parasitics, had timed the port
+budgets against another reference register and left +0.016 ns
 (``../runs/release_1_5.rst``).
 
 ``make spares-gds spares-views spares-tables`` then added 2,178 spare cells
 in 99 clusters and routed their 594 tie nets with every other cell locked.
 On that layout ``signoff run signoff/fpr_engine_spares.toml --record`` ended
-in SIGNOFF PASS with 31 checks passed (setup +0.415 ns in func and +0.779 ns
-in shift at the slow corner, hold +0.017 ns, skew 0.478 ns, a clock pin slew
+in SIGNOFF PASS with 31 checks passed (setup +0.402 ns in func and +0.780 ns
+in shift at the slow corner, hold +0.019 ns, skew 0.487 ns, a clock pin slew
 of 134.2 ps), ``make signoff-own`` passed all eight own checks on it, and
 ``make check-spares`` found every kind of spare within 180.1 um of every row
 point, against 200 um (``../runs/release_1_5.rst``). ``views/spares``
@@ -387,7 +390,8 @@ scratch round on the earlier base took from 262.9 to 107.0 ps at typical.
 Its run on release 1.5's RTL stopped in global route: the stage's hold
 repair put 236 buffers around the ingress channel, for misses down to
 -0.549 ns at the band buffers' write registers, and the incremental global
-route after them ran for an hour without ending
+route after them ran for an hour without ending (a copy of the stage stopped
+after 1 hour 44 minutes on routing congestion, GRT-0232)
 (``../runs/release_1_5.rst``). Release 2.0 has not been laid out on release
 1.5's RTL.
 

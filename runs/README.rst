@@ -57,7 +57,7 @@ release_1_4, third ECO          sign-off             0.510       0           0.0
 release_1_4, release 2.0        repair after route   -1.787      -24.054     -0.159      0         0      n/a
 release_1_4, fourth layout      sign-off             0.338       0           0.062       0         0      62.0%
 release_1_4, release 2.0 again  spares check round   0.184       0           0.063       0         0      n/a
-release_1_5, layout             sign-off             0.418       0           0.016       0         0      61.6%
+release_1_5, layout             sign-off             0.406       0           0.019       0         0      61.6%
 release_1_5, release 2.0        global route, stop   n/a         n/a         n/a         n/a       n/a    n/a
 ==============================  ===================  ==========  ==========  ==========  ========  =====  ===========
 

@@ -41,7 +41,8 @@ Stages of the layout without spares
 -----------------------------------
 
 ``make gds views THREADS=8`` on the working build, with release 1.4's
-scripts and settings, ran from 04:01 to 05:31 (UTC, on this machine):
+scripts and settings, ran from 04:01 to 05:31 (UTC, on this machine). This
+first layout's ECO and final report:
 
 .. code-block:: text
 
@@ -71,32 +72,54 @@ on the ECO's database and extraction showed it:
    constraints read as the stages do:  reference u_ingress.beat_band_reg/CLK         hold at beat_data[21]_reg/D +0.062 ns (fast)
    constraints read after the SPEF:    reference u_monitor.sequences[382]_reg/CLK   hold at beat_data[21]_reg/D +0.015 ns (fast)
 
-It was not mended: sign-off's hold limit is 0 ns, and the figure is listed
-in the integration notes. Mending it in the stages (reading the constraints
-again once the parasitics are in) changes every stage's input, so it is left
-for a run that redoes them all.
+The ECO stage now reads the parasitics before the constraints, as sign-off
+does (``flow/scripts/eco.tcl``), and ran again from the same repaired
+layout, followed by the final stage, the views, the spares and both
+sign-off runs. The other stages still read the constraints first; changing
+them would redo every stage:
+
+.. code-block:: text
+
+   eco: round 1, 0 macro pins and 1 nets over a limit, 17 endpoints under 0.055 ns of hold slack, 1 early branches given smaller buffers
+   eco: round 2, 0 macro pins and 0 nets over a limit, 2 endpoints under 0.055 ns of hold slack, 0 early branches given smaller buffers
+   eco: round 3, 0 macro pins and 0 nets over a limit, 1 endpoints under 0.055 ns of hold slack, 0 early branches given smaller buffers
+   eco: done after 3 rounds, 1 pins, nets, hold or setup endpoints or early branches left
+   final (func)         +0.406     +0.130     +0.019     0 violations
+
+Rounds 1 and 2 repaired the 17 ``afe_in_data`` endpoints and two more, but
+the third round's legalization and reroute left ``afe_in_data[45]`` to
+``u_ingress.beat_data[45]_reg`` at +0.019 ns (it read over 0.06 ns in the
+rounds before), and the settings' three rounds (``eco_rounds``) were spent.
+The spares stage's check round reads its constraints before the parasitics
+too, so it reads this layout's worst hold as +0.060 ns; with the order of
+sign-off it would stop the build at its 0.055 ns target.
+
+The first layout was signed off as well (``signoff run`` on both levels
+ended in SIGNOFF PASS, with hold +0.016 ns at ``afe_in_data[21]``); its
+figures were overwritten by the second layout's in ``runs/signoff.csv``,
+``views/`` and the documents. Every figure below is the second layout's.
 
 Sign-off
 --------
 
-``signoff run signoff/fpr_engine.toml -j 6 --record`` (second run, with the
-bench's sweep mended) on ``build/fpr_engine``:
+``signoff run signoff/fpr_engine.toml -j 6 --record`` on the second layout
+in ``build/fpr_engine``:
 
 .. code-block:: text
 
    SIGNOFF PASS fpr_engine: 30 passed; not applicable: frozen, levels, faults, record
-   setup_slack_func_slow_1p08V_125C_ns 0.418   setup_slack_shift_slow_1p08V_125C_ns 0.781
-   hold_slack_ns 0.016 (func and shift, fast corner)
-   clock_skew_ns 0.461   clock_slew_ps 133.9   ir drop/VDD 0.0325 %   drop/VSS 0.0329 %
-   placed_cells 38349   synth_cells 29588   drc_violations 0
+   setup_slack_func_slow_1p08V_125C_ns 0.406   setup_slack_shift_slow_1p08V_125C_ns 0.783
+   hold_slack_ns 0.019 (func and shift, fast corner)
+   clock_skew_ns 0.469   clock_slew_ps 133.9   ir drop/VDD 0.0325 %   drop/VSS 0.0328 %
+   placed_cells 38401   synth_cells 29588   drc_violations 0
 
 ``make signoff-own`` passed all eight own checks: the five chains shifted
 intact (1,430, 1,430, 1,430, 1,431 and 93 flops), the control outputs known
 from the end of both resets, 0 of 837 link reset trials performing an access
-that the host did not issue, a register skew of 0.461 ns and an insertion
-delay of 2.159 ns at the slow corner, 97.3% of flops behind gates (5,655 of
-5,814), the outline, nothing on TopMetal2, and power ratios of 12.40% (3.854
-of 31.070 mW) and 27.23% (8.459 of 31.070 mW).
+that the host did not issue, a register skew of 0.469 ns and an insertion
+delay of 2.158 ns at the slow corner, 97.3% of flops behind gates (5,655 of
+5,814), the outline, nothing on TopMetal2, and power ratios of 12.47% (3.880
+of 31.115 mW) and 27.28% (8.489 of 31.115 mW).
 
 Spares
 ------
@@ -107,14 +130,14 @@ its kind, at (1158.5, 308.1)) and routed their 594 tie nets:
 
 .. code-block:: text
 
-   PASS hold: 0 endpoints under 0.055 ns, worst 0.057 ns
-   PASS setup: 0 endpoints under 0 ns, worst 0.415 ns
-   PASS skew core_clk slow: 0.502 ns over 5721 registers, limit 0.6
+   PASS hold: 0 endpoints under 0.055 ns, worst 0.060 ns
+   PASS setup: 0 endpoints under 0 ns, worst 0.402 ns
+   PASS skew core_clk slow: 0.512 ns over 5721 registers, limit 0.6
    PASS clock_pin_slew: 134.2 ps at kload_valid_reg/CLK, typical corner, limit 150 ps
 
 ``signoff run signoff/fpr_engine_spares.toml -j 5 --record`` ended in
-SIGNOFF PASS with 31 checks passed: setup +0.415 ns (func) and +0.779 ns
-(shift), hold +0.017 ns, skew 0.478 ns, clock pin slew 134.2 ps, 40,527
+SIGNOFF PASS with 31 checks passed: setup +0.402 ns (func) and +0.780 ns
+(shift), hold +0.019 ns, skew 0.487 ns, clock pin slew 134.2 ps, 40,579
 placed cells. ``make signoff-own BUILD_DIR=build/fpr_engine_spares
 CHAINS=build/fpr_engine/reports/scan_chains.txt`` passed all eight own
 checks on that layout (95.6% of flops behind gates, 5,655 of 5,913 with the
@@ -150,8 +173,9 @@ incremental global route after that legalization
 (``global_route -end_incremental``) then ran for an hour without ending,
 where release 2.0's earlier run finished the whole stage in 3 minutes. The
 run was stopped. A copy of the stage started from the same tree database
-reached the same point, and a stack sample of it showed FastRoute's maze
-routing of the dirty nets. Release 2.0 is therefore not signed off on this RTL.
+reached the same point, where a stack sample showed FastRoute's maze routing
+of the dirty nets, and stopped there after 1 hour 44 minutes with
+GRT-0232, routing congestion too high. Release 2.0 is therefore not signed off on this RTL.
 
 Two further scratch copies of the global route stage, on the same tree
 database with tree cells moved first, did not remove the misses. With the 41

@@ -3,19 +3,19 @@ fpr_engine,bench_band_cycles,4032
 fpr_engine,bench_latency_cycles,76
 fpr_engine,bench_power_end_ns,1.6478e+06
 fpr_engine,bench_power_start_ns,1.00199e+06
-fpr_engine,cell_area_um2,733923
+fpr_engine,cell_area_um2,734631
 fpr_engine,core_area_um2,2.83505e+06
 fpr_engine,die_area_um2,2.91066e+06
 fpr_engine,excepted_endpoints,10140
 fpr_engine,exceptions,16
-fpr_engine,hold_slack_ns,0.01603
+fpr_engine,hold_slack_ns,0.019482
 fpr_engine,max_delays_ns,30
 fpr_engine,period_ns,10
-fpr_engine,power_mw,15.384
-fpr_engine,setup_slack_ns,0.418347
+fpr_engine,power_mw,15.4181
+fpr_engine,setup_slack_ns,0.406383
 fpr_engine,synth_cells,29588
 fpr_engine,timed_endpoints,34197
-fpr_engine,wire_length_um,2.32087e+06
+fpr_engine,wire_length_um,2.32239e+06
 fpr_engine_holdoff,bench_band_cycles,4032
 fpr_engine_holdoff,bench_latency_cycles,76
 fpr_engine_holdoff,bench_power_end_ns,1.88618e+06
@@ -54,16 +54,16 @@ fpr_engine_spares,bench_band_cycles,4032
 fpr_engine_spares,bench_latency_cycles,76
 fpr_engine_spares,bench_power_end_ns,1.6478e+06
 fpr_engine_spares,bench_power_start_ns,1.00199e+06
-fpr_engine_spares,cell_area_um2,761585
+fpr_engine_spares,cell_area_um2,762293
 fpr_engine_spares,core_area_um2,2.83505e+06
 fpr_engine_spares,die_area_um2,2.91066e+06
 fpr_engine_spares,excepted_endpoints,10140
 fpr_engine_spares,exceptions,16
-fpr_engine_spares,hold_slack_ns,0.016544
+fpr_engine_spares,hold_slack_ns,0.019197
 fpr_engine_spares,max_delays_ns,30
 fpr_engine_spares,period_ns,10
-fpr_engine_spares,power_mw,15.3907
-fpr_engine_spares,setup_slack_ns,0.414695
+fpr_engine_spares,power_mw,15.425
+fpr_engine_spares,setup_slack_ns,0.401949
 fpr_engine_spares,synth_cells,29588
 fpr_engine_spares,timed_endpoints,34197
-fpr_engine_spares,wire_length_um,2.34668e+06
+fpr_engine_spares,wire_length_um,2.34827e+06

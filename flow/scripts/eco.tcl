@@ -8,14 +8,27 @@ set ::clock_tree_built 1
 # (slow corner, with the 5% late derate)
 set eco_insertion_ceiling 2.7
 
+# The parasitics are read before the constraints, as sign-off reads them,
+# because the port budgets are timed against the register nearest the
+# tree's mean arrival at the time that the constraints are read
+# (at_mean_arrival). Read the other way round, release 1.5's ECO timed the
+# afe_ inputs against u_ingress.beat_band_reg and read +0.062 ns of hold at
+# u_ingress.beat_data[21]_reg, where sign-off, against
+# u_monitor.sequences[382]_reg, read +0.015 ns.
 set input $::env(ECO_INPUT)
 set round $::env(ECO_ROUND)
-load_stage $build_dir/$input.odb
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
+set_thread_count $thread_count
+read_libraries
+read_db $build_dir/$input.odb
 foreach corner $corners {
   read_spef -corner $corner $build_dir/${input}_$corner.spef
 }
+read_sdc $sdc_file
+source $rc_file
+set_routing_layers -signal $signal_min_layer-$signal_max_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
 file mkdir $report_dir
 
 # Clock tree cells unchanged since the state given, which a release can

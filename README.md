@@ -30,18 +30,18 @@ those of its signed-off layout.
 
 | Target (limit) | Release 1.5 | Release 1.4 |
 |---|---|---|
-| `core_clk` setup, slow corner, func (0 ns) | +0.418 ns in func, +0.781 ns in shift mode; +0.418 ns is the worst over both modes and corners | +0.602 ns in func, +0.338 ns in shift mode |
-| Hold, slow, typical and fast, both modes (0 ns) | +0.016 ns (fast corner, input `afe_in_data[21]`) | +0.062 ns (fast corner) |
+| `core_clk` setup, slow corner, func (0 ns) | +0.406 ns in func, +0.783 ns in shift mode; +0.406 ns is the worst over both modes and corners | +0.602 ns in func, +0.338 ns in shift mode |
+| Hold, slow, typical and fast, both modes (0 ns) | +0.019 ns (fast corner, input `afe_in_data[45]`) | +0.062 ns (fast corner) |
 | `hclk` and shift mode (25 MHz) | met (sign-off `slack`) | met |
 | Port budgets | met (sign-off `constrained` and `corners`) | met |
 | Latency, last beat to first pixel (80 cycles) | 76 cycles | 76 cycles |
 | Band cycles at full load (4,032) | 4,032 | 4,032 |
 | Clock insertion delay, slow (2.7 ns) | 2.16 ns (`core_clk`), 0.98 ns (`hclk`) | 2.48 ns (`core_clk`), 0.97 ns (`hclk`) |
-| Clock skew, slow (0.6 ns) | 0.461 ns, the same with the macro pins | 0.513 ns, the same with the macro pins |
+| Clock skew, slow (0.6 ns) | 0.469 ns, the same with the macro pins | 0.513 ns, the same with the macro pins |
 | Clock pin slew, typical (150 ps) | 133.9 ps | 119.3 ps |
 | Flops behind clock gates (90%) | 97.3% (5,655 of 5,814) | the same |
-| Idle power against full load (15%) | 12.4% (3.85 of 31.07 mW) | 12.2% (3.90 of 32.00 mW) |
-| Partial-load power against full load (35%) | 27.2% (8.46 of 31.07 mW) | 26.9% (8.62 of 32.00 mW) |
+| Idle power against full load (15%) | 12.5% (3.88 of 31.12 mW) | 12.2% (3.90 of 32.00 mW) |
+| Partial-load power against full load (35%) | 27.3% (8.49 of 31.12 mW) | 26.9% (8.62 of 32.00 mW) |
 | Static IR drop per rail (2%) | 0.033% on each rail (sign-off `ir`) | 0.044% and 0.037% |
 | Die area | 2,150.88 x 1,353.24 um, 2,910,657 um2, frozen | the same |
 | Starting utilization (54%) | 54.1% | the same |
@@ -49,7 +49,7 @@ those of its signed-off layout.
 | Pins | same edges and order as release 1.0, LEF equal byte for byte | the same |
 | Layers | Metal1 to Metal5 for signals, nothing on TopMetal2 | the same |
 | DRC and LVS | clean | clean |
-| Cells (64,000) | 29,588 synthesized (29,581 logic cells); 38,349 placed without the spares, 40,527 with them | 29,611 synthesized (29,604 logic cells); 39,710 placed without the spares, 41,888 with them |
+| Cells (64,000) | 29,588 synthesized (29,581 logic cells); 38,401 placed without the spares, 40,579 with them | 29,611 synthesized (29,604 logic cells); 39,710 placed without the spares, 41,888 with them |
 | Macros placed | 6, legal (sign-off `macros`) | the same |
 | Scan | chains of 1,430, 1,430, 1,430, 1,431 and 93 flops, each shifted intact (`make check-scan`) | the same |
 | Control outputs after reset | known from the end of both resets (`make check-reset-x`) | the same |
