@@ -141,7 +141,7 @@ SIGNOFF PASS with 31 checks passed: setup +0.402 ns (func) and +0.780 ns
 placed cells. ``make signoff-own BUILD_DIR=build/fpr_engine_spares
 CHAINS=build/fpr_engine/reports/scan_chains.txt`` passed all eight own
 checks on that layout (95.6% of flops behind gates, 5,655 of 5,913 with the
-spare registers counted; power ratios 12.41% and 27.23%), ``make
+spare registers counted; power ratios 12.48% and 27.28%), ``make
 check-spares`` found every kind of spare within 180.1 um of every row point
 (flops, at (1173.1, 323.2)), against 200 um, and ``make check-spares-bad``
 failed on the layout without cluster ``c33``, as it must (343.9 um for the
